@@ -66,7 +66,7 @@ views: final
 ci-flow: place-db
 
 signoff: views
-	signoff run signoff/zeq.toml
+	BUILD=$(BUILD) bash mk/signoff_steps.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -112,6 +112,16 @@ set core [list $left $bottom $right $bottom $right $notch_y $notch_x $notch_y $n
 initialize_floorplan -die_area $die -core_area $core -site $site
 source $platform/openRoad/make_tracks.tcl
 
+# Block every layer over the notch, because the global router spills guides there when
+# congested although the die excludes it. The gap keeps the blockage clear of the edge pins.
+set tech [[ord::get_db] getTech]
+set gap 0.5
+set notch_box [list [expr {round(($half_width + $gap) * $dbu)}] [expr {round(($half_height + $gap) * $dbu)}] \
+  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$notch_box
+}
+
 # Place the SRAM pairs face to face
 source flow/macros.tcl
 

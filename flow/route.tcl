@@ -19,7 +19,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+utl::redirectStringBegin
+global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
+set groute [utl::redirectStringEnd]
+puts $groute
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $groute -> overflow]} {
+  error "route: no congestion table in the global route report"
+}
+set handle [open $reports/route_overflow.txt w]
+puts $handle "global route overflow $overflow"
+close $handle
+puts "route: global route overflow $overflow"
 
 # Repair timing on global-route parasitics
 progress "timing repair on global routes"
@@ -38,6 +48,16 @@ global_connect
 check_supplies
 progress "detailed route"
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+  -top_routing_layer [lindex [split $signal_layers -] 1] -droute_end_iter $detail_route_iterations -verbose 1
+
+# Check antennas on the routed wires, and repair any that the rules find
+progress "antenna check"
+set antenna_violations [check_antennas -report_file $reports/route_antenna.rpt]
+if {$antenna_violations > 0} {
+  repair_antennas
+  detailed_route -output_drc $reports/route_drc_antenna.rpt -droute_end_iter $detail_route_iterations -verbose 1
+  set antenna_violations [check_antennas -report_file $reports/route_antenna.rpt]
+}
+puts "route: $antenna_violations antenna violations"
 write_db $build/5_route.odb
 progress "wrote $build/5_route.odb"

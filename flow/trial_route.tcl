@@ -7,7 +7,6 @@ suppress_message STA 1212
 
 load_stage $build/3_place.odb slow
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 
 # Route the placed design, clock nets aside, with overflow removal cut short
 progress "trial global route"

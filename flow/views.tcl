@@ -13,6 +13,11 @@ set_propagated_clock [all_clocks]
 read_spef $build/6_final.spef
 file mkdir $build/views
 
+# Write the functional constraints as the integrating level reads them, test pins held
+if {$corner eq "slow"} {
+  write_sdc -no_timestamp $build/views/zeq.sdc
+}
+
 # Inputs drive ideally in the model, because the integrating level adds its own drivers
 set_drive 0 [all_inputs]
 
@@ -43,6 +48,5 @@ if {$corner eq "slow"} {
   file copy -force $build/6_final.gds $build/views/zeq.gds
   file copy -force $build/6_final.v $build/views/zeq.v
   file copy -force $build/6_final.spef $build/views/zeq.spef
-  file copy -force $build/6_final.sdc $build/views/zeq.sdc
 }
 progress "wrote $build/views for $corner"

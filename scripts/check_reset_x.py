@@ -23,7 +23,7 @@ def fail(text):
 def main():
     root = Path(__file__).resolve().parent.parent
     rtl = Path(os.environ.get("RTL_DIR", root / "rtl"))
-    build = Path(os.environ.get("BUILD", root / "build" / "checks" / "reset_x"))
+    build = Path(os.environ.get("CHECK_OUT", root / "build" / "checks" / "reset_x"))
     kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
     bench = root / "scripts" / "reset_x_tb.sv"
     memory = root / "sim" / "fakeram_256x128.v"

@@ -53,7 +53,7 @@ def cell_models(netlist_text, kit_texts, build):
 def main():
     root = Path(__file__).resolve().parent.parent
     database = Path(os.environ.get("DATABASE", root / "build/zeq/6_final.odb"))
-    build = Path(os.environ.get("BUILD", root / "build/checks/scan_shift"))
+    build = Path(os.environ.get("CHECK_OUT", root / "build/checks/scan_shift"))
     kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
     bench = root / "scripts" / "scan_shift_tb.sv"
     memory = root / "sim" / "fakeram_256x128.v"

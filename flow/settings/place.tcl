@@ -1,6 +1,8 @@
 # Placement settings
 
-set place_density 0.60
+# Spread the cells close to the utilization target, because at 0.60 the lane
+# quadrant packed and the trial route overflowed 359 times against 135 at 0.50
+set place_density 0.50
 
 # Reweight timing-critical nets once, at 30% overflow, because each reweight is a full
 # virtual repair of the netlist
@@ -10,7 +12,9 @@ set timing_reweight_overflow {30}
 set lane_prefix {u_engine.g_lane[%d].u_lane.}
 set slice_bits 32
 set slice_height_fraction 0.70
-set slice_flop_density 0.70
+
+# Leave space between the fixed flops for the tile read multiplexers
+set slice_flop_density 0.55
 
 # Setup repair before legalization: the worst 5% of the violating endpoints,
 # bounded in passes to keep the stage near half an hour
