@@ -40,6 +40,8 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+write_db $build/5_1_global_route.odb
+progress "wrote $build/5_1_global_route.odb"
 
 # Fill the rows, then route in detail
 progress "filler cells"

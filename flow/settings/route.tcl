@@ -9,4 +9,4 @@ set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L D
 
 # Stop detailed routing after this many search-and-repair passes, so that a congested
 # run ends with its markers listed rather than running for hours
-set detail_route_iterations 30
+set detail_route_iterations 20
