@@ -60,17 +60,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=stress +case=small +seed=1",
-      "+test=stress +case=spacing2,chunk12 +seed=2 +chain",
-      "+test=stress +case=permuted,zerocol,fullscale +seed=3",
+      "+test=stress +case=small,chunk12,permuted,zerocol,fullscale,small +seed=1",
+      "+test=stress +case=spacing2,chunk12,chunks +seed=2 +chain",
       "+test=reconfig +case=reconfig",
       "+test=errors +case=opcode,small +seed=4",
       "+test=registers",
-      "+test=core_reset +case=small +seed=5",
-      "+test=core_reset +case=chunk12 +seed=8",
+      "+test=core_reset +case=small,chunk12 +seed=5",
       "+test=fabric_reset +case=small +seed=6",
-      "+test=stress +case=small,chunk12 +seed=7",
-      "+test=stress +case=workload +seed=9 +lone"
+      "+test=stress +case=workload +seed=9 +lone",
+      "+test=resend +case=chunks +seed=10",
+      "+test=reset_timing +case=small +seed=11",
+      "+test=lookahead +case=lookahead"
     ]
   },
   "spec": "doc/interface.rst",

@@ -106,10 +106,11 @@ run that covers the row.
        beats the FFT side still holds beat 21, which the next EQUALIZE takes
        as subcarrier 0. The pilot stream shifts the same way.
      - serious
-     - ``pil_last`` and ``smp_last`` frame the streams. After a core reset
-       each feed discards beats up to and including the next ``last``, and a
-       mismatch sets ``FRAME_ERR``. The integration notes tell the demapper
-       to drop a symbol cut off by the reset.
+     - ``pil_last`` and ``smp_last`` frame the streams, and a mismatch sets
+       ``FRAME_ERR``. The pilot and sample sources are reset with the core
+       and restart at the first beat of the chunk that the host resends (S1
+       below replaced an earlier discard rule). The integration notes tell
+       the demapper to drop a symbol cut off by the reset.
      - bench runs ``test=core_reset,case=small,seed=5``,
        ``test=core_reset,case=chunk12,seed=8`` and
        ``test=errors,case=opcode,small,seed=4``
@@ -184,3 +185,59 @@ The reviewers also worked the following cases through and found them sound:
 - Each port edge holds its pins at ASAP7 pitches.
 - Registering ``rd_out`` once avoids the X that the macro model drives when
   ``ce_in`` is low.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found the cases below.
+Each held for the plan, and each now has a bench run that fails on the
+design before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After a core reset each feed dropped beats up to the next ``last``.
+       At power-up no stream is cut, so PILOT 0 lost its whole set and took
+       chunk 1's pilots, and a reset in mid-chunk left the two feeds at
+       different chunks.
+     - serious
+     - The discard rule is gone. The pilot and sample sources are reset with
+       the core and restart at the first beat of the chunk that the host
+       resends, and the first beat accepted after a reset is the first beat
+       of an operation.
+     - bench run ``test=resend,case=chunks,seed=10``
+   * - S2
+     - The core reset was asserted asynchronously and cleared the ready
+       outputs in mid-cycle, inside the setup window of the neighbours' flops,
+       while static timing saw only clock-edge paths.
+     - serious
+     - The reset synchronizer also synchronizes assertion. The core reset and
+       the ready outputs change only on the second ``clk`` edge after
+       ``rst_n`` falls.
+     - bench run ``test=reset_timing,case=small,seed=11``
+   * - S3
+     - With one EQUALIZE a symbol and two-entry unit queues, 14 EQUALIZE
+       operations filled the queues, so the next chunk's PILOT could not be
+       accepted. A pilot source that sent chunk 1's pilots before chunk 0's
+       last samples deadlocked the slice.
+     - serious
+     - One EQUALIZE covers all the symbols of a chunk (field ``SYMBOLS``),
+       and each unit holds three operations. The slice takes the pilots of
+       the next three chunks while an EQUALIZE waits for samples, and the
+       interface guide bounds the pilot source's lead to that.
+     - bench run ``test=lookahead,case=lookahead``
+
+The same review asked whether the noise rows use sigma or sigma^2. The design
+already converts ``NOISE_VAR`` to sigma by a square root at the start of each
+WEIGHTS, so the case did not hold. Because the bench compares the design with
+a model that shares this conversion, ``model/evm.py`` now also compares the
+model's weights with floating-point MMSE weights on weak channels, where the
+noise rows dominate, and fails when sigma^2 is used in place of sigma.
+

@@ -40,10 +40,19 @@ from the register bank, so its ready outputs stay low until the register
 bank is out of reset and has sent that copy. ``STATUS.CORE_READY`` reads 1
 when the core holds it.
 
-When ``rst_n`` is asserted, ``op_ready``, ``pil_ready``, ``smp_ready`` and
-``eq_valid`` fall without waiting for a ``clk`` edge. A beat that is being
-offered at that moment is not transferred, and the sender keeps it as the
-valid/ready rule requires.
+The slice synchronizes both edges of ``rst_n``. Its core enters reset on the
+second ``clk`` edge after ``rst_n`` falls, and ``op_ready``, ``pil_ready``,
+``smp_ready`` and ``eq_valid`` fall on that edge, so every port output
+changes only on a ``clk`` edge. Keep ``clk`` running for at least two cycles
+while ``rst_n`` is low, at power-up too. A transfer that completes before the
+core enters reset is lost with the core's other state.
+
+At power-up, release ``hresetn`` no earlier than 16 ``clk`` cycles after
+both clocks run with ``rst_n`` low. The status crossing keeps its
+synchronizers and its fabric-side acknowledge free of reset, so that a reset
+of either side alone never tears a transfer, and it needs these cycles to
+settle to the core's reset state. An earlier release can show undefined
+sticky error bits in ``STATUS``.
 
 Starting and configuring the slice
 ----------------------------------
@@ -57,19 +66,24 @@ use as follows:
 #. Send the first chunk's PILOT, INTERP and WEIGHTS, and then its EQUALIZE
    operations.
 
-Each input feed of the slice drops beats up to and including the next beat
-that carries ``last`` after a core reset. A stream that starts at a chunk or
-symbol boundary must therefore begin with one flush beat with ``pil_last`` or
-``smp_last`` set, whose data is ignored. A stream that was cut in the middle
-of a set by the reset needs no flush beat, because the rest of the cut set is
-dropped up to its ``last``.
+The pilot and sample sources must be reset with the slice's core. Each drops
+the beats that the slice has not accepted and starts again at the first beat
+of the first chunk that the host sends after the reset. The slice keeps no
+framing state across a core reset and takes the first beat it accepts as the
+first beat of an operation.
+
+Send one EQUALIZE for all the symbols of a chunk (``SYMBOLS`` 13 for 14
+symbols), because the queues hold only three operations of a kind. With this
+order the slice takes the pilots of the next three chunks while it waits for
+the samples of the current one. A source that sends the pilots of chunk
+``k+4`` before the samples of chunk ``k`` can deadlock the slice.
 
 The same procedure applies whenever you change the configuration in use.
 Write the registers, wait for ``CFG_PENDING`` to read 0, and only then send
 the operations that need the new values. Operations that were accepted
 earlier keep the values that they took on acceptance, so you can shorten the
 last chunk of a slot (for example to 12 subcarriers) while the previous
-chunk's EQUALIZE operations are still queued.
+chunk's EQUALIZE is still queued.
 
 Core reset during operation
 ---------------------------
@@ -78,7 +92,7 @@ A core reset alone loses every queued and running operation, and the banks
 hold undefined data afterwards. The registers keep their values, and the core
 fetches a fresh copy of them by itself. After the release you wait for
 ``CORE_READY`` and then resend the current chunk's operations from its PILOT
-onwards, together with its pilot set.
+onwards. The pilot and sample sources restart with the same chunk.
 
 An output symbol that the reset cut off ends without ``eq_last``, and the
 slice sends nothing to mark it. The demapper must drop the beats that it

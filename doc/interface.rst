@@ -24,8 +24,9 @@ Clocks and resets
        sampled on its rising edge.
    * - ``rst_n``
      - in
-     - Core reset, active low, asynchronous to ``clk``. Assertion takes effect
-       at once, and release is synchronized inside the slice by two stages.
+     - Core reset, active low, asynchronous to ``clk``. Assertion and release
+       are both synchronized inside the slice by two stages, so they take
+       effect on the second ``clk`` edge.
    * - ``hclk``
      - in
      - Fabric clock, 500 MHz, asynchronous to ``clk``. The AHB-Lite port is
@@ -126,9 +127,12 @@ Reserved bits are ignored.
    * - 48
      - ``PBANK``
      - Pilot bank, 0 or 1.
+   * - 19:16
+     - ``SYMBOLS``
+     - Number of symbols of an EQUALIZE, minus one (0 to 15 for 1 to 16).
    * - 15:0
      - ``TAG``
-     - Symbol tag of an EQUALIZE, shown in ``EQ_COUNT`` when it completes.
+     - Tag of an EQUALIZE, shown in ``EQ_COUNT`` when it completes.
 
 When the slice accepts an operation, it copies the chunk size ``N`` and the
 noise variance from the configuration that the core holds at that moment into
@@ -156,9 +160,10 @@ already been accepted.
        ``CBANK`` and the operation's noise variance into weight bank
        ``WBANK``.
    * - EQUALIZE
-     - ``WBANK``, ``TAG``
-     - Takes ``N`` sample beats, the last with ``smp_last``, and sends ``N``
-       equalized beats, the last with ``eq_last``, using weight bank
+     - ``WBANK``, ``SYMBOLS``, ``TAG``
+     - Takes ``N`` sample beats for each of its ``SYMBOLS + 1`` symbols, the
+       last beat of each symbol with ``smp_last``, and sends ``N`` equalized
+       beats a symbol, the last of each with ``eq_last``, using weight bank
        ``WBANK``.
 
 INTERP writes one channel word a cycle, so it runs for at least ``4N``
@@ -193,12 +198,22 @@ of one operation in subcarrier order. WEIGHTS and EQUALIZE share the
 multiply-accumulate lanes, and the order in which their cycles interleave is
 free: it changes timing, never a result.
 
-Sample beats are assigned to EQUALIZE operations in order, ``N`` beats each,
-and pilot beats to PILOT operations in order, ``4E`` beats each. The slice may
-accept beats of an operation ahead of the moment at which the operation
-starts. An operation ends on its beat count. A beat that carries ``last``
-before the operation's final beat, or a final beat without ``last``, sets the
-sticky ``FRAME_ERR`` bit, and the count is kept.
+Sample beats are assigned to EQUALIZE operations in order, ``N`` beats for
+each symbol, and pilot beats to PILOT operations in order, ``4E`` beats each.
+The slice may accept beats of an operation ahead of the moment at which the
+operation starts. A symbol and a pilot set end on their beat counts. A beat
+that carries ``last`` before the final beat of its symbol or set, or a final
+beat without ``last``, sets the sticky ``FRAME_ERR`` bit, and the count is
+kept.
+
+The slice holds up to 8 accepted operations in its queue and up to three
+operations of each kind in its units, one of them running. You send the
+operations of a chunk in the order PILOT, INTERP, WEIGHTS and EQUALIZE, one
+EQUALIZE for all the chunk's symbols, and alternate the banks from chunk to
+chunk. While the EQUALIZE of chunk ``k`` waits for samples, the slice then
+accepts and completes the PILOT operations of chunks ``k+1`` to ``k+3``. A
+pilot source that holds back the samples of chunk ``k`` until it has sent
+the pilots of chunk ``k+4`` or later can deadlock the slice.
 
 An operation with an unknown opcode is accepted, dropped, and sets the sticky
 ``OPCODE_ERR`` bit. A column whose squared norm is 0 during WEIGHTS sets the
@@ -334,8 +349,12 @@ A reset of one domain alone does the following.
    * - event
      - effect
    * - ``rst_n`` asserted
-     - From that moment ``op_ready``, ``pil_ready``, ``smp_ready`` and
-       ``eq_valid`` are 0. Every queued and running operation is lost. An
+     - The core enters reset on the second ``clk`` edge after ``rst_n``
+       falls, because the assertion is synchronized like the release, and
+       ``clk`` must run for at least two cycles while ``rst_n`` is low.
+       From that edge ``op_ready``, ``pil_ready``, ``smp_ready`` and
+       ``eq_valid`` are 0, so they change only on a ``clk`` edge. A transfer
+       taken before that edge is lost with the rest of the core's state. Every queued and running operation is lost. An
        output symbol that was cut off stays incomplete, and the demapper must
        drop it. The registers
        keep their values, ``STATUS.CORE_READY`` reads 0, and ``EQ_COUNT``
@@ -344,12 +363,10 @@ A reset of one domain alone does the following.
      - The core requests a fresh copy of the configuration from the register
        bank. The three ready outputs stay 0 until it holds that copy, so they
        also stay 0 while ``hresetn`` is held. A register write during the
-       core reset leaves ``CFG_PENDING`` at 1 until the copy arrives. Then
-       each input feed drops beats up to and including the next beat that carries ``last``, so that
-       a stream cut by the reset cannot shift the next chunk. This also
-       happens at power-up. A sender that starts at a chunk or symbol boundary
-       after a core reset therefore sends one beat with ``last`` first, which
-       is dropped.
+       core reset leaves ``CFG_PENDING`` at 1 until the copy arrives. The
+       first pilot beat accepted after release is the first beat of the
+       first PILOT, and the first sample beat is the first beat of the first
+       EQUALIZE.
    * - ``hresetn`` asserted
      - The registers return to their reset values, and the sticky bits are
        cleared. The core keeps the configuration that it holds, and keeps
@@ -392,15 +409,18 @@ Where requests meet
        register
      - The read returns the new value.
    * - A stream beat while the core is in reset
-     - It is not accepted. After release the feed drops beats up to and
-       including the next beat with ``last``.
+     - It is not accepted. The pilot and sample sources must be reset with
+       the core: each drops the beats that were not accepted and restarts at
+       the first beat of the chunk that the host sends first after the reset.
 
 Throughput
 ----------
 
-With four lanes a weight set takes 64 cycles and an equalized subcarrier 4.
-A chunk of 64 subcarriers with 14 symbols takes 7,680 cycles when the streams
-never stall. The testbench measures the steady-state cycles between the last
+With four lanes the plan gives a weight set 64 cycles and an equalized
+subcarrier 4, so a chunk of 64 subcarriers with 14 symbols takes 7,680 cycles
+when the streams never stall. The sequencer's schedule takes more cycles a
+weight set than the plan, and the README gives the measured chunk time. The
+testbench measures the steady-state cycles between the last
 equalized beats of two consecutive full chunks, taken where the link carries
 the next chunk's WEIGHTS between them, so that the interval holds one chunk of
 weight sets and one of equalization.

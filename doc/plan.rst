@@ -26,11 +26,11 @@ Operations
 
 The host works in chunks of N subcarriers, where N is 1 to 64 and comes from
 ``CHUNK_SIZE``. For each chunk it sends one PILOT, one INTERP and one WEIGHTS,
-and then one EQUALIZE for every OFDM symbol of the slot, normally 14. The
+and then one EQUALIZE that covers every OFDM symbol of the slot, normally 14. The
 operation fields and the bank rule are given in the interface guide (section
 Operations). The three memory pairs work as ping-pong banks, so the next
 chunk's PILOT, INTERP and WEIGHTS run while the current chunk's EQUALIZE
-operations read the other weight bank.
+operation reads the other weight bank.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +63,12 @@ operation is then dispatched to the queue of its unit as soon as that queue has
 room, and a unit executes its operations in order. A per-bank scoreboard holds
 a reader until the last earlier writer of its bank has completed, and holds a
 writer until all earlier readers of its bank have completed. Each wait points
-to an earlier operation, so the unit queues cannot deadlock, and an EQUALIZE
-that waits for samples never blocks a PILOT behind it.
+to an earlier operation, so the unit queues cannot deadlock among
+themselves. Each unit holds three operations, one of them running. An
+EQUALIZE that waits for samples therefore holds back the PILOT of chunk
+``k+4`` at most, behind the EQUALIZE operations of chunks ``k+1`` to ``k+3``,
+which is why one EQUALIZE covers a whole chunk and the pilot source must not
+run more than three chunks ahead of the sample source.
 
 WEIGHTS and EQUALIZE share the lanes. The column-step sequencer arbitrates
 between them cycle by cycle, as Datapath describes, and the order changes
@@ -231,8 +235,10 @@ Each crossing is bounded by a ``set_max_delay`` of one ``clk`` period
 Resets
 ~~~~~~
 
-The core reset ``rst_n`` is asserted asynchronously and released through the
-two-stage synchronizer in ``zeq_reset_sync``. Its output is the synchronous
+The core reset ``rst_n`` is asserted and released through the two-stage
+synchronizer in ``zeq_reset_sync``, so the core reset and the ready outputs
+that it gates change only on a ``clk`` edge and never inside the setup window
+of the neighbours' flops. Its output is the synchronous
 reset of the other core flops. Registers whose value is always written
 before it is read (tile entries, pipeline data) have no reset. The fabric
 reset ``hresetn`` is released by the fabric on an ``hclk`` edge, so the
@@ -249,18 +255,18 @@ effect at the ports is given in the interface guide (section Resets).
    * - event
      - inside the slice
    * - ``rst_n`` asserted
-     - The synchronizer output falls at once, and ``core_ready`` falls with
-       it. ``core_ready`` gates ``op_ready``, ``pil_ready``, ``smp_ready`` and
-       ``eq_valid`` combinationally, so no port accepts or presents a
-       transfer from that moment. Queues, scoreboard, feeds and status
+     - The synchronizer output falls on the second ``clk`` edge, and
+       ``core_ready`` falls with it. ``core_ready`` gates ``op_ready``,
+       ``pil_ready``, ``smp_ready`` and ``eq_valid`` combinationally, so no
+       port accepts or presents a transfer from that edge. Queues, scoreboard, feeds and status
        counters return to their reset state. Tile entries, pipeline data and
        SRAM contents are kept but are treated as undefined.
    * - ``rst_n`` released
      - The core leaves reset on the second ``clk`` edge without a
        configuration copy, and the register bank, which sees that through a
        synchronizer, sends it a fresh one. ``core_ready`` rises when the copy
-       arrives, and each input feed then discards beats up to and including
-       the next beat that carries ``last``.
+       arrives. The feeds keep no framing state across the reset, because
+       the stream sources restart with the core.
    * - ``hresetn`` asserted
      - The registers and sticky bits return to their reset values at the
        next ``hclk`` edge, and ``ahb_hreadyout`` stays 1. The core keeps its

@@ -51,12 +51,51 @@ def trial(rng, noise_var, symbols):
     return fixed_error, mmse_error, power
 
 
+def weak_trial(rng, noise_var, rms):
+    # Weights of one weak channel against the float MMSE solution of the same quantized H
+    gauss = rng.normal(size=(4, 4)) + 1j * rng.normal(size=(4, 4))
+    codes = [[to_code(v) for v in row] for row in gauss * rms / np.sqrt(2)]
+    channel = np.array([[from_code(code, 15) for code in row] for row in codes])
+    variance = noise_var / 65536
+    gram = channel.conj().T @ channel
+    reference = np.linalg.solve(gram + variance * np.eye(4), channel.conj().T)
+    fixed = np.array([[from_code(code, model.FRAC_WEIGHT) for code in row]
+                      for row in model.WeightSet(codes, noise_var).weights])
+
+    # Output error that the weight error adds, against the MMSE error, for unit-power layers
+    difference = fixed - reference
+    received = channel @ channel.conj().T + variance * np.eye(4)
+    added = np.real(np.trace(difference @ received @ difference.conj().T))
+    mmse = np.real(np.trace(variance * np.linalg.inv(gram + variance * np.eye(4))))
+    return added, mmse
+
+
+def weak_channels(rng, trials, limit_db):
+    # Use channels on which the noise term dominates H^H H, so that a wrong noise term shows
+    print(f"weak channels: {trials} random 4x4 channels per point, fixed-point weights against float "
+          f"(H^H H + v I)^-1 H^H, limit {limit_db} dB")
+    print(f"{'v':>7} {'NOISE_VAR':>9} {'|H| rms':>8} {'added vs MMSE':>14} {'worst channel':>14}")
+    failed = False
+    for variance in (0.005, 0.01, 0.02):
+        noise_var = int(round(variance * 65536))
+        for rms in (0.05, 0.075, 0.1):
+            results = np.array([weak_trial(rng, noise_var, rms) for _ in range(trials)])
+            total_db = 10 * np.log10(results[:, 0].sum() / results[:, 1].sum())
+            worst_db = 10 * np.log10(np.max(results[:, 0] / results[:, 1]))
+            print(f"{noise_var / 65536:>7.4f} {noise_var:>9} {rms:>8.3f} {total_db:>11.1f} dB {worst_db:>11.1f} dB")
+            if worst_db > limit_db:
+                failed = True
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--trials", type=int, default=200)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--limit-db", type=float, default=-20.0,
                         help="largest fixed-point error accepted at 20 dB SNR")
+    parser.add_argument("--weak-limit-db", type=float, default=-20.0,
+                        help="largest output error that the weights may add on a weak channel, against the MMSE error")
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
 
@@ -76,6 +115,10 @@ def main():
             failed = True
     if failed:
         print(f"FAIL: fixed-point error at 20 dB SNR is above {args.limit_db} dB")
+    if weak_channels(rng, args.trials, args.weak_limit_db):
+        print(f"FAIL: on a weak channel the fixed-point weights add more than {args.weak_limit_db} dB of the MMSE error")
+        failed = True
+    if failed:
         return 1
     print("PASS")
     return 0

@@ -294,14 +294,18 @@ def decode_op(word):
         "wbank": (word >> 50) & 1,
         "cbank": (word >> 49) & 1,
         "pbank": (word >> 48) & 1,
+        "symbols": ((word >> 16) & 0xF) + 1,
         "tag": word & 0xFFFF,
     }
 
 
-def encode_op(opcode, spacing=4, wbank=0, cbank=0, pbank=0, tag=0):
+def encode_op(opcode, spacing=4, wbank=0, cbank=0, pbank=0, symbols=1, tag=0):
+    if not 1 <= symbols <= 16:
+        raise ValueError(f"an EQUALIZE covers 1 to 16 symbols, not {symbols}")
     word = (opcode & 0xF) << 60
     word |= (1 if spacing == 4 else 0) << 52
-    word |= wbank << 50 | cbank << 49 | pbank << 48 | (tag & 0xFFFF)
+    word |= wbank << 50 | cbank << 49 | pbank << 48
+    word |= (symbols - 1) << 16 | (tag & 0xFFFF)
     return word
 
 
@@ -374,32 +378,23 @@ class Slice:
                 for layer in range(4):
                     bank[4 * k + layer] = pack_word(result.weights[layer])
         elif op["opcode"] == OP_EQUALIZE:
-            beats = self.take(self.sample_beats, size)
             bank = self.weight_bank[op["wbank"]]
-            for k, data in enumerate(beats):
-                weights = [unpack_word(bank[4 * k + layer]) for layer in range(4)]
-                x = equalize(weights, unpack_word(data))
-                self.output.append((1 if k == size - 1 else 0, pack_word(x)))
+            for _ in range(op["symbols"]):
+                beats = self.take(self.sample_beats, size)
+                for k, data in enumerate(beats):
+                    weights = [unpack_word(bank[4 * k + layer]) for layer in range(4)]
+                    x = equalize(weights, unpack_word(data))
+                    self.output.append((1 if k == size - 1 else 0, pack_word(x)))
             self.eq_count += 1
             self.eq_tag = op["tag"]
         else:
             self.status |= STATUS_OPCODE_ERR
 
 
-def drop_flush(stream):
-    # Drop beats up to and including the first one with last
-    while stream:
-        last, _ = stream.pop(0)
-        if last:
-            break
-
-
 def run(config, ops, pilots, samples):
     model = Slice()
     model.pilot_beats = list(pilots)
     model.sample_beats = list(samples)
-    drop_flush(model.pilot_beats)
-    drop_flush(model.sample_beats)
     for index, word in enumerate(ops):
         for op_index, addr, data in config:
             if op_index == index:
@@ -410,8 +405,12 @@ def run(config, ops, pilots, samples):
 
 # Case files
 def read_hex(path):
-    return [int(line.split("//")[0], 16) for line in Path(path).read_text().split()
-            if line.strip() and not line.startswith("//")]
+    values = []
+    for line in Path(path).read_text().splitlines():
+        text = line.split("//")[0].strip()
+        if text:
+            values.append(int(text, 16))
+    return values
 
 
 def read_case(directory):
@@ -433,8 +432,11 @@ def main(argv):
         config, ops, pilots, samples, expect, counts = read_case(name)
         model = run(config, ops, pilots, samples)
         same = model.output == expect and model.status == counts[5]
+        left = len(model.pilot_beats) + len(model.sample_beats)
         print(f"{name}: {len(model.output)} beats, status 0x{model.status:03x}, "
-              f"{'matches' if same else 'DIFFERS from'} the case files")
+              f"{'matches' if same else 'DIFFERS from'} the case files"
+              + (f", {left} stream beats left over" if left else ""))
+        same = same and not left
         failures += 0 if same else 1
     return 1 if failures else 0
 

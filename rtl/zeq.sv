@@ -101,6 +101,7 @@ module zeq #(
   logic         eqz_start;
   logic         eqz_wbank;
   logic [6:0]   eqz_count;
+  logic [3:0]   eqz_symbols;
   logic [15:0]  eqz_tag;
   logic         eqz_busy;
   logic         eqz_done;
@@ -235,6 +236,7 @@ module zeq #(
     .eqz_start(eqz_start),
     .eqz_wbank(eqz_wbank),
     .eqz_count(eqz_count),
+    .eqz_symbols(eqz_symbols),
     .eqz_tag(eqz_tag),
     .eqz_busy(eqz_busy),
     .eqz_done(eqz_done),
@@ -329,6 +331,7 @@ module zeq #(
     .eqz_start(eqz_start),
     .eqz_wbank(eqz_wbank),
     .eqz_count(eqz_count),
+    .eqz_symbols(eqz_symbols),
     .eqz_tag(eqz_tag),
     .eqz_busy(eqz_busy),
     .eqz_done(eqz_done),

@@ -11,6 +11,7 @@ module zeq_eq_feed #(
   input  logic               eqz_start,
   input  logic               eqz_wbank,
   input  logic [6:0]         eqz_count,
+  input  logic [3:0]         eqz_symbols,
   output logic               eqz_busy,
   output logic               eqz_done,
 
@@ -54,23 +55,11 @@ module zeq_eq_feed #(
   logic [128:0] sample_fifo_q [2];
   logic [1:0]   sample_count_q;
   logic         sample_head_q;
-  logic         dropping_q;
-  logic         sample_accept;
   logic         sample_push;
   logic         sample_pop;
 
-  assign smp_ready = core_ready && (dropping_q || sample_count_q != 2'd2);
-  assign sample_accept = smp_valid && smp_ready;
-  assign sample_push = sample_accept && !dropping_q;
-
-  // Drop beats up to the next last after a core reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dropping_q <= 1'b1;
-    end else if (sample_accept && smp_last) begin
-      dropping_q <= 1'b0;
-    end
-  end
+  assign smp_ready = core_ready && sample_count_q != 2'd2;
+  assign sample_push = smp_valid && smp_ready;
 
   always_ff @(posedge clk) begin
     if (sample_push) begin
@@ -92,17 +81,31 @@ module zeq_eq_feed #(
 
   // Track the operation
   logic       active_q;
+  logic       issuing_q;
   logic       bank_q;
   logic [6:0] count_q;
   logic [6:0] issued_q;
+  logic [3:0] symbols_left_q;
+  logic       symbol_end_q;
+  logic       final_symbol_q;
+  logic       final_beat;
+
+  assign final_beat = symbol_end_q && final_symbol_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q <= 1'b0;
+      issuing_q <= 1'b0;
     end else if (eqz_start) begin
       active_q <= 1'b1;
-    end else if (eqz_done) begin
-      active_q <= 1'b0;
+      issuing_q <= 1'b1;
+    end else begin
+      if (eqz_done) begin
+        active_q <= 1'b0;
+      end
+      if (grant && final_beat) begin
+        issuing_q <= 1'b0;
+      end
     end
   end
 
@@ -113,11 +116,24 @@ module zeq_eq_feed #(
     end
   end
 
+  // Keep the end of the symbol and of the operation in flops, because the
+  // request reaches the lane arbiter in the same cycle
   always_ff @(posedge clk) begin
     if (eqz_start) begin
       issued_q <= 7'd0;
+      symbol_end_q <= (eqz_count == 7'd1);
+      symbols_left_q <= eqz_symbols;
+      final_symbol_q <= (eqz_symbols == 4'd0);
     end else if (grant) begin
-      issued_q <= issued_q + 7'd1;
+      if (symbol_end_q) begin
+        issued_q <= 7'd0;
+        symbol_end_q <= (count_q == 7'd1);
+        symbols_left_q <= symbols_left_q - 4'd1;
+        final_symbol_q <= (symbols_left_q == 4'd1);
+      end else begin
+        issued_q <= issued_q + 7'd1;
+        symbol_end_q <= (issued_q + 7'd2) == count_q;
+      end
     end
   end
 
@@ -129,21 +145,20 @@ module zeq_eq_feed #(
   logic       out_push;
   logic       out_pop;
 
-  assign request = active_q && issued_q != count_q && sample_count_q != 2'd0
+  assign request = issuing_q && sample_count_q != 2'd0
                    && (3'(out_count_q) + in_flight_q) < 3'(OUT_DEPTH);
   assign sample_pop = grant;
 
-  // Check the last flag
+  // Check the last flag of every symbol
   logic [128:0] sample_head;
-  logic         final_beat;
 
   assign sample_head = sample_fifo_q[sample_head_q];
-  assign final_beat = (issued_q == count_q - 7'd1);
-  assign frame_err = grant && (sample_head[128] != final_beat);
+  assign frame_err = grant && (sample_head[128] != symbol_end_q);
 
   // Follow each beat to the tree
   logic [SPAN:0] beat_valid_q;
   logic [SPAN:0] beat_last_q;
+  logic [SPAN:0] beat_final_q;
   logic [127:0]  beat_sample_q [4];
 
   always_ff @(posedge clk) begin
@@ -155,7 +170,8 @@ module zeq_eq_feed #(
   end
 
   always_ff @(posedge clk) begin
-    beat_last_q <= {beat_last_q[SPAN-1:0], final_beat};
+    beat_last_q <= {beat_last_q[SPAN-1:0], symbol_end_q};
+    beat_final_q <= {beat_final_q[SPAN-1:0], final_beat};
     beat_sample_q[0] <= sample_head[127:0];
     for (int step = 1; step < 4; step++) begin
       beat_sample_q[step] <= beat_sample_q[step-1];
@@ -232,7 +248,7 @@ module zeq_eq_feed #(
   assign out_push = beat_valid_q[TREE_OFFSET + 3 * WORD_CYCLES];
 
   // Queue output beats
-  logic [128:0] out_fifo_q [OUT_DEPTH];
+  logic [129:0] out_fifo_q [OUT_DEPTH];
   logic [1:0]   out_head_q;
   logic [1:0]   out_tail_q;
 
@@ -240,7 +256,10 @@ module zeq_eq_feed #(
 
   always_ff @(posedge clk) begin
     if (out_push) begin
-      out_fifo_q[out_tail_q] <= {beat_last_q[TREE_OFFSET + 3 * WORD_CYCLES], layer, layers_q};
+      out_fifo_q[out_tail_q] <= {beat_final_q[TREE_OFFSET + 3 * WORD_CYCLES],
+                                 beat_last_q[TREE_OFFSET + 3 * WORD_CYCLES],
+                                 layer,
+                                 layers_q};
     end
   end
 
@@ -263,6 +282,6 @@ module zeq_eq_feed #(
   // Gate the flag with valid, because the FIFO entries have no reset and an
   // empty FIFO would otherwise show an unknown last flag after reset
   assign eq_last = eq_valid && out_fifo_q[out_head_q][128];
-  assign eqz_done = out_pop && eq_last;
+  assign eqz_done = out_pop && out_fifo_q[out_head_q][129];
 
 endmodule

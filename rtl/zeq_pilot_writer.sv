@@ -27,14 +27,12 @@ module zeq_pilot_writer (
   output logic [127:0] wr_data
 );
 
-  logic         discard_q;
   logic         active_q;
   logic         taking_q;
   logic         bank_q;
   logic [7:0]   index_q;
   logic [7:0]   final_index_q;
   logic [5:0]   estimates;
-  logic         accept;
   logic         take;
   logic         final_beat;
   logic         beat_valid_q;
@@ -46,19 +44,9 @@ module zeq_pilot_writer (
   // Four beats for each of ceil(N/S) + 1 estimates
   assign estimates = (spacing ? 6'((count + 7'd3) >> 2) : 6'((count + 7'd1) >> 1)) + 6'd1;
 
-  assign pil_ready = core_ready & (discard_q | taking_q);
-  assign accept = pil_valid & pil_ready;
-  assign take = accept & ~discard_q;
+  assign pil_ready = core_ready & taking_q;
+  assign take = pil_valid & pil_ready;
   assign final_beat = index_q == final_index_q;
-
-  // Drop beats up to and including the next last after a core reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      discard_q <= 1'b1;
-    end else if (accept && pil_last) begin
-      discard_q <= 1'b0;
-    end
-  end
 
   // Operation state
   always_ff @(posedge clk) begin

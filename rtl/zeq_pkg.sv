@@ -9,6 +9,8 @@ package zeq_pkg;
   localparam int OP_WBANK_BIT = 50;
   localparam int OP_CBANK_BIT = 49;
   localparam int OP_PBANK_BIT = 48;
+  localparam int OP_SYMBOLS_MSB = 19;
+  localparam int OP_SYMBOLS_LSB = 16;
   localparam int OP_TAG_MSB = 15;
 
   // Opcodes
@@ -28,6 +30,7 @@ package zeq_pkg;
   localparam int COUNT_WIDTH = 7;
   localparam int NOISE_WIDTH = 16;
   localparam int TAG_WIDTH = 16;
+  localparam int SYMBOLS_WIDTH = 4;
   localparam int MAX_CHUNK_SIZE = 64;
   localparam int SRAM_READ_LATENCY = 3;
 

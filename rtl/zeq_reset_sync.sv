@@ -9,13 +9,11 @@ module zeq_reset_sync (
 
   logic [1:0] stage_q;
 
-  // Assert at once, release on the second clock edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_q <= 2'b00;
-    end else begin
-      stage_q <= {stage_q[0], 1'b1};
-    end
+  // Assert and release on the second clock edge. rst_n reaches only the first
+  // stage's data input, so the core reset and every output that it gates change
+  // on clock edges alone, and clk must run while rst_n is low.
+  always_ff @(posedge clk) begin
+    stage_q <= {stage_q[0], rst_n};
   end
 
   // Hand the reset to scan in test mode

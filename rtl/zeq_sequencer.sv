@@ -44,6 +44,7 @@ module zeq_sequencer
   output logic        eqz_start,
   output logic        eqz_wbank,
   output logic [COUNT_WIDTH-1:0] eqz_count,
+  output logic [SYMBOLS_WIDTH-1:0] eqz_symbols,
   output logic [TAG_WIDTH-1:0] eqz_tag,
   input  logic        eqz_busy,
   input  logic        eqz_done,
@@ -56,13 +57,15 @@ module zeq_sequencer
 );
 
   // Entry fields. The argument is the tag of an EQUALIZE or the noise variance of a WEIGHTS.
-  localparam int ENTRY_WIDTH = 29;
+  localparam int ENTRY_WIDTH = 33;
   localparam int UNIT_LSB = 0;
   localparam int BANK_LSB = 2;
   localparam int SPACING_BIT = 5;
   localparam int COUNT_LSB = 6;
   localparam int ARGUMENT_LSB = 13;
+  localparam int SYMBOLS_LSB = 29;
   localparam int QUEUE_DEPTH = 8;
+  localparam int UNIT_DEPTH = 3;
   localparam int STAGES = 3;
 
   typedef logic [ENTRY_WIDTH-1:0] entry_t;
@@ -106,16 +109,19 @@ module zeq_sequencer
   tally_t                dispatch_wait_readers;
   tally_t                dispatch_wait_writers;
 
-  entry_t                unit_entry_q [UNITS][2];
-  tally_t                unit_wait_source_q [UNITS][2];
-  tally_t                unit_wait_readers_q [UNITS][2];
-  tally_t                unit_wait_writers_q [UNITS][2];
-  logic [1:0]            unit_valid_q [UNITS];
-  logic [1:0]            unit_started_q [UNITS];
+  entry_t                unit_entry_q [UNITS][UNIT_DEPTH];
+  tally_t                unit_wait_source_q [UNITS][UNIT_DEPTH];
+  tally_t                unit_wait_readers_q [UNITS][UNIT_DEPTH];
+  tally_t                unit_wait_writers_q [UNITS][UNIT_DEPTH];
+  logic [UNIT_DEPTH-1:0] unit_valid_q [UNITS];
+  logic [UNIT_DEPTH-1:0] unit_started_q [UNITS];
+  logic [UNITS-1:0]      unit_dispatch;
+  logic [1:0]            fill_slot [UNITS];
   logic [UNITS-1:0]      unit_empty;
   logic [UNITS-1:0]      unit_busy;
   logic [UNITS-1:0]      unit_done;
-  logic [UNITS-1:0]      candidate_slot;
+  logic                  equalize_done_q;
+  logic [1:0]            candidate_slot [UNITS];
   logic [UNITS-1:0]      candidate_clear;
   logic [UNITS-1:0]      launch;
   logic [UNITS-1:0]      start_q;
@@ -154,7 +160,8 @@ module zeq_sequencer
   always_ff @(posedge clk) begin
     if (accept) begin
       incoming_known_q <= opcode_known;
-      incoming_q <= {argument,
+      incoming_q <= {op_data[OP_SYMBOLS_MSB:OP_SYMBOLS_LSB],
+                     argument,
                      config_chunk_size,
                      op_data[OP_SPACING_BIT],
                      op_data[OP_WBANK_BIT],
@@ -181,7 +188,7 @@ module zeq_sequencer
   // Operation queue
   assign head_entry = queue_q[head_q];
   assign head_unit = head_entry[UNIT_LSB+:2];
-  assign dispatch = (queue_count_q != 4'd0) & ~unit_valid_q[head_unit][1];
+  assign dispatch = (queue_count_q != 4'd0) & ~unit_valid_q[head_unit][UNIT_DEPTH-1];
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -237,9 +244,18 @@ module zeq_sequencer
     end
   end
 
-  // Retire the oldest started entry of a unit when it reports done
+  // Retire the oldest started entry of a unit when it reports done. Take the
+  // EQUALIZE done a cycle late, because it follows the eq_ready port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      equalize_done_q <= 1'b0;
+    end else begin
+      equalize_done_q <= eqz_done;
+    end
+  end
+
   assign unit_busy = {eqz_busy, wt_busy, interp_busy, pilot_busy};
-  assign unit_done = {eqz_done, wt_done, interp_done, pilot_done};
+  assign unit_done = {equalize_done_q, wt_done, interp_done, pilot_done};
 
   always_comb begin
     for (int stage = 0; stage < STAGES; stage++) begin
@@ -285,15 +301,16 @@ module zeq_sequencer
     end
   end
 
-  // Choose the oldest entry that has not started and check its banks
+  // Choose the oldest entry that has not started and check its banks. Only
+  // slot 0 can be running, so the candidate is slot 0 or slot 1.
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      logic   slot;
-      entry_t entry;
-      logic   source_clear;
-      logic   target_clear;
+      logic [1:0] slot;
+      entry_t     entry;
+      logic       source_clear;
+      logic       target_clear;
 
-      slot = unit_started_q[unit][0];
+      slot = {1'b0, unit_started_q[unit][0]};
       entry = unit_entry_q[unit][slot];
       source_clear = 1'b1;
       target_clear = 1'b1;
@@ -314,17 +331,28 @@ module zeq_sequencer
 
   assign launch = candidate_clear & ~start_q & ~unit_busy;
 
-  // Unit queues, two entries each, compacted towards slot 0
+  // Find the first free slot once the retiring entry has moved out
+  always_comb begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      logic [1:0] held;
+
+      held = unit_done[unit] ? unit_valid_q[unit][2:1] : unit_valid_q[unit][1:0];
+      unit_dispatch[unit] = dispatch && head_unit == 2'(unit);
+      fill_slot[unit] = held[1] ? 2'd2 : held[0] ? 2'd1 : 2'd0;
+    end
+  end
+
+  // Unit queues, three entries each, compacted towards slot 0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int unit = 0; unit < UNITS; unit++) begin
-        unit_valid_q[unit] <= 2'b00;
-        unit_started_q[unit] <= 2'b00;
+        unit_valid_q[unit] <= '0;
+        unit_started_q[unit] <= '0;
       end
     end else begin
       for (int unit = 0; unit < UNITS; unit++) begin
-        logic [1:0] valid;
-        logic [1:0] started;
+        logic [UNIT_DEPTH-1:0] valid;
+        logic [UNIT_DEPTH-1:0] started;
 
         valid = unit_valid_q[unit];
         started = unit_started_q[unit];
@@ -334,18 +362,13 @@ module zeq_sequencer
         end
 
         if (unit_done[unit]) begin
-          valid = {1'b0, valid[1]};
-          started = {1'b0, started[1]};
+          valid = valid >> 1;
+          started = started >> 1;
         end
 
-        if (dispatch && head_unit == 2'(unit)) begin
-          if (valid[0]) begin
-            valid[1] = 1'b1;
-            started[1] = 1'b0;
-          end else begin
-            valid[0] = 1'b1;
-            started[0] = 1'b0;
-          end
+        if (unit_dispatch[unit]) begin
+          valid[fill_slot[unit]] = 1'b1;
+          started[fill_slot[unit]] = 1'b0;
         end
 
         unit_valid_q[unit] <= valid;
@@ -357,22 +380,20 @@ module zeq_sequencer
   // Entry contents follow the same moves as the valid bits
   always_ff @(posedge clk) begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      logic fill_slot;
-
-      fill_slot = unit_valid_q[unit][0] & ~unit_done[unit];
-
       if (unit_done[unit]) begin
-        unit_entry_q[unit][0] <= unit_entry_q[unit][1];
-        unit_wait_source_q[unit][0] <= unit_wait_source_q[unit][1];
-        unit_wait_readers_q[unit][0] <= unit_wait_readers_q[unit][1];
-        unit_wait_writers_q[unit][0] <= unit_wait_writers_q[unit][1];
+        for (int slot = 0; slot < UNIT_DEPTH - 1; slot++) begin
+          unit_entry_q[unit][slot] <= unit_entry_q[unit][slot+1];
+          unit_wait_source_q[unit][slot] <= unit_wait_source_q[unit][slot+1];
+          unit_wait_readers_q[unit][slot] <= unit_wait_readers_q[unit][slot+1];
+          unit_wait_writers_q[unit][slot] <= unit_wait_writers_q[unit][slot+1];
+        end
       end
 
-      if (dispatch && head_unit == 2'(unit)) begin
-        unit_entry_q[unit][fill_slot] <= head_entry;
-        unit_wait_source_q[unit][fill_slot] <= dispatch_wait_writers_of_source;
-        unit_wait_readers_q[unit][fill_slot] <= dispatch_wait_readers;
-        unit_wait_writers_q[unit][fill_slot] <= dispatch_wait_writers;
+      if (unit_dispatch[unit]) begin
+        unit_entry_q[unit][fill_slot[unit]] <= head_entry;
+        unit_wait_source_q[unit][fill_slot[unit]] <= dispatch_wait_writers_of_source;
+        unit_wait_readers_q[unit][fill_slot[unit]] <= dispatch_wait_readers;
+        unit_wait_writers_q[unit][fill_slot[unit]] <= dispatch_wait_writers;
       end
     end
   end
@@ -414,42 +435,28 @@ module zeq_sequencer
   assign eqz_start = start_q[UNIT_EQUALIZE];
   assign eqz_wbank = entry_bank(issue_q[UNIT_EQUALIZE], 2);
   assign eqz_count = issue_q[UNIT_EQUALIZE][COUNT_LSB+:7];
+  assign eqz_symbols = issue_q[UNIT_EQUALIZE][SYMBOLS_LSB+:SYMBOLS_WIDTH];
   assign eqz_tag = issue_q[UNIT_EQUALIZE][ARGUMENT_LSB+:16];
 
-  // Count completed EQUALIZE operations a cycle after the last beat, because
-  // eqz_done follows the eq_ready port. The count and tag change together, and
-  // idle waits for them.
-  logic        done_q;
-  logic [15:0] done_tag_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done_q <= 1'b0;
-    end else begin
-      done_q <= eqz_done;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    done_tag_q <= unit_entry_q[UNIT_EQUALIZE][0][ARGUMENT_LSB+:16];
-  end
-
+  // Count completed EQUALIZE operations as they retire, so that the count, the
+  // tag and the idle flag change together
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eq_completed_q <= 16'd0;
       eq_tag_q <= 16'd0;
-    end else if (done_q) begin
+    end else if (equalize_done_q) begin
       eq_completed_q <= eq_completed_q + 16'd1;
-      eq_tag_q <= done_tag_q;
+      eq_tag_q <= unit_entry_q[UNIT_EQUALIZE][0][ARGUMENT_LSB+:16];
     end
   end
 
   assign eq_completed = eq_completed_q;
   assign eq_tag = eq_tag_q;
+
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit_empty
     assign unit_empty[unit] = ~unit_valid_q[unit][0];
   end
 
-  assign idle = (occupancy_q == 4'd0) & (&unit_empty) & !done_q;
+  assign idle = (occupancy_q == 4'd0) & (&unit_empty);
 
 endmodule

@@ -82,7 +82,7 @@ reason = "the register bank is always ready and always answers OKAY"
 [[allow]]
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
-         "op_data[16]", "op_data[17]", "op_data[18]", "op_data[19]", "op_data[20]", "op_data[21]",
+         "op_data[20]", "op_data[21]",
          "op_data[22]", "op_data[23]", "op_data[24]", "op_data[25]", "op_data[26]", "op_data[27]",
          "op_data[28]", "op_data[29]", "op_data[30]", "op_data[31]", "op_data[32]", "op_data[33]",
          "op_data[34]", "op_data[35]", "op_data[36]", "op_data[37]", "op_data[38]", "op_data[39]",
@@ -93,10 +93,10 @@ reason = "AHB-Lite byte address bits and the sequential flag are ignored, and so
 
 # Core reset
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous to clk and is released through the two-stage reset synchronizer"
+reason = "rst_n is asynchronous to clk and enters only the data input of the reset synchronizer's first stage, so the core reset asserts and releases on the second clk edge"
 
 # Request and acknowledge toggles, and the core's copy flag
 [[crossing]]

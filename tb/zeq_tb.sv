@@ -54,8 +54,8 @@ module zeq_tb;
   real hclk_sample;
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b1;
-  logic hresetn = 1'b1;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [16:0] scan_in = '0;
@@ -129,6 +129,7 @@ module zeq_tb;
   // Case data
   string case_root = "tests/cases";
   string case_name = "";
+  string case_names [$];
   logic [31:0] counts_mem [0:5];
   logic [59:0] config_mem [0:MAX_CONFIG-1];
   logic [63:0] ops_mem [0:MAX_OPS-1];
@@ -142,15 +143,26 @@ module zeq_tb;
   int expect_count = 0;
   logic [31:0] case_sticky;
 
-  // Link order and symbol bookkeeping
+  // Link order, with the chunk that each operation belongs to
   logic [63:0] link_ops [$];
   int link_source [$];
+  int link_chunk [$];
   int extra_position [$];
   logic [63:0] extra_op [$];
-  logic [15:0] eq_tags [$];
-  int eq_chunk [$];
+
+  // Chunks, counted by PILOT operations
+  int chunk_link_first [$];
+  int chunk_pilot_first [$];
+  int chunk_first_eq [$];
   bit chunk_steady [$];
   longint chunk_end_cycle [$];
+
+  // EQUALIZE operations in link order
+  logic [15:0] eq_tags [$];
+  int eq_symbols [$];
+  int eq_size [$];
+  int eq_chunk [$];
+  int eq_sample_first [$];
 
   // Stream state
   logic [63:0] op_queue [$];
@@ -166,34 +178,49 @@ module zeq_tb;
   bit pil_at_boundary = 1'b1;
   bit smp_at_boundary = 1'b1;
   int pil_session_beats = 0;
+  int smp_session_beats = 0;
+  int pil_taken = -1;
+  int smp_taken = -1;
   bit sink_always_ready = 1'b1;
   bit eq_waiting = 1'b0;
   logic [128:0] eq_waiting_beat;
 
+  // Output bookkeeping of the current pass
+  int out_op = 0;
+  int out_symbol = 0;
+  int session_beats = 0;
+  int session_symbols = 0;
+  int session_ops = 0;
+
   // Progress and results
   longint cycle = 0;
   longint progress_cycle = 0;
+  longint stream_cycle = 0;
   longint watchdog_limit = 20000;
   real time_limit_ns = 400000.0;
   int mismatches = 0;
   int beats_checked = 0;
-  int session_beats = 0;
-  int session_symbols = 0;
   int eq_count_core = 0;
   logic [15:0] completed_tags [$];
   int generation = 0;
   bit sequencer_busy = 1'b0;
   bit monitors_armed = 1'b0;
+  bit x_armed = 1'b0;
   bit ahb_locked = 1'b0;
   bit poller_on = 1'b0;
   real fabric_reset_ns = -1.0e9;
   longint release_cycle = 0;
   bit watch_first_op = 1'b0;
   int core_resets = 0;
+  int restart_chunk = 0;
   bit failed = 1'b0;
   logic [31:0] expected_sticky = '0;
   bit pilot_was_cut = 1'b0;
   bit sample_was_cut = 1'b0;
+
+  // Core reset as the slice's synchronizer sees it
+  bit [1:0] reset_stage = 2'b00;
+  bit core_off = 1'b1;
 
   // Random gaps
   int unsigned rng_state [5];
@@ -229,9 +256,10 @@ module zeq_tb;
     return 1'b0;
   endfunction
 
-  task automatic set_gaps(bit enable);
+  // Draw the gap profile from the seed and a profile number
+  task automatic set_gaps(bit enable, int profile = 0);
     for (int stream = 0; stream < 5; stream++) begin
-      rng_state[stream] = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ (stream * 32'h7F4A_7C15);
+      rng_state[stream] = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ (stream * 32'h7F4A_7C15) ^ (profile * 32'h2545_F491);
       if (rng_state[stream] == 0)
         rng_state[stream] = 1;
       void'(next_random(stream));
@@ -302,12 +330,22 @@ module zeq_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  // Stop a run that makes no progress
+  // Follow rst_n through two stages, because the slice synchronizes both of its edges
+  always @(posedge clk) begin
+    reset_stage = {reset_stage[0], rst_n === 1'b1};
+    core_off = !reset_stage[1];
+  end
+
+  // Stop a run that makes no progress, and a pass whose streams stand still while register polls go on
   initial begin
     forever begin
       #(clk_period * 1000.0);
       if (cycle - progress_cycle > watchdog_limit)
         fail($sformatf("watchdog: no stream or register progress for %0d cycles (case %s)", cycle - progress_cycle, case_name));
+      if (cycle - stream_cycle > watchdog_limit && (op_queue.size() != 0 || pilot_order.size() != 0 || sample_order.size() != 0
+                                                   || expect_order.size() != 0))
+        fail($sformatf("watchdog: %0d cycles without a beat on any stream, with %0d operations, %0d pilot, %0d sample and %0d output beats to go (case %s)",
+                       cycle - stream_cycle, op_queue.size(), pilot_order.size(), sample_order.size(), expect_order.size(), case_name));
       if ($realtime > time_limit_ns)
         fail($sformatf("watchdog: run exceeded %0.0f ns", time_limit_ns));
     end
@@ -321,6 +359,7 @@ module zeq_tb;
       if (op_fire) begin
         void'(op_queue.pop_front());
         progress_cycle = cycle;
+        stream_cycle = cycle;
       end
       op_fire = 1'b0;
       if (op_queue.size() == 0) begin
@@ -348,9 +387,10 @@ module zeq_tb;
       #(clk_drive);
       if (pil_fire) begin
         pil_at_boundary = pil_last;
-        void'(pilot_order.pop_front());
+        pil_taken = pilot_order.pop_front();
         pil_session_beats++;
         progress_cycle = cycle;
+        stream_cycle = cycle;
       end
       pil_fire = 1'b0;
       if (pilot_order.size() == 0) begin
@@ -372,8 +412,10 @@ module zeq_tb;
       #(clk_drive);
       if (smp_fire) begin
         smp_at_boundary = smp_last;
-        void'(sample_order.pop_front());
+        smp_taken = sample_order.pop_front();
+        smp_session_beats++;
         progress_cycle = cycle;
+        stream_cycle = cycle;
       end
       smp_fire = 1'b0;
       if (sample_order.size() == 0) begin
@@ -395,17 +437,18 @@ module zeq_tb;
       #(clk_drive);
       eq_ready = sink_always_ready ? 1'b1 : !hold_back(S_OUTPUT);
       #(clk_sample - clk_drive);
-      if (monitors_armed && rst_n && eq_waiting) begin
+      if (monitors_armed && !core_off && eq_waiting) begin
         if (!eq_valid)
           fail($sformatf("case %s: eq_valid fell before the beat was transferred", case_name));
         else if ({eq_last, eq_data} !== eq_waiting_beat)
           fail($sformatf("case %s: eq_data or eq_last changed before the beat was transferred", case_name));
       end
-      if (monitors_armed && rst_n && eq_valid && eq_ready) begin
+      if (monitors_armed && !core_off && eq_valid && eq_ready) begin
         progress_cycle = cycle;
+        stream_cycle = cycle;
         check_beat({eq_last, eq_data});
       end
-      eq_waiting = monitors_armed && rst_n && eq_valid && !eq_ready;
+      eq_waiting = monitors_armed && !core_off && eq_valid && !eq_ready;
       eq_waiting_beat = {eq_last, eq_data};
     end
   end
@@ -439,29 +482,67 @@ module zeq_tb;
       fail($sformatf("case %s: %0d mismatches, run stopped", case_name, mismatches));
   endtask
 
+  // Count a finished output symbol, and the EQUALIZE that it completes
   task automatic finish_symbol();
-    int symbol;
-    symbol = session_symbols % eq_tags.size();
+    int chunk;
     session_symbols++;
-    eq_count_core++;
-    completed_tags.push_back(eq_tags[symbol]);
-    if (symbol == eq_tags.size() - 1 || eq_chunk[symbol + 1] != eq_chunk[symbol]) begin
-      chunk_end_cycle[eq_chunk[symbol]] = cycle + 1;
-      note($sformatf("case %s: chunk %0d ends at cycle %0d", case_name, eq_chunk[symbol], cycle + 1));
+    if (out_op >= eq_tags.size()) begin
+      report_mismatch($sformatf("case %s: an output symbol after the last EQUALIZE", case_name));
+      return;
     end
-    if (eq_tags.size() <= 16 || symbol % 7 == 6 || symbol == eq_tags.size() - 1)
-      note($sformatf("case %s: symbol %0d (tag 0x%04h) checked, %0d beats in this pass", case_name, symbol, eq_tags[symbol],
-                     session_beats));
+    out_symbol++;
+    if (out_symbol < eq_symbols[out_op]) begin
+      if (eq_symbols[out_op] <= 4 || out_symbol % 7 == 0)
+        note($sformatf("case %s: symbol %0d of %0d of EQUALIZE %0d checked", case_name, out_symbol, eq_symbols[out_op], out_op));
+      return;
+    end
+    out_symbol = 0;
+    eq_count_core++;
+    session_ops++;
+    completed_tags.push_back(eq_tags[out_op]);
+    note($sformatf("case %s: EQUALIZE %0d (tag 0x%04h, %0d symbols) checked, %0d beats in this pass", case_name, out_op,
+                   eq_tags[out_op], eq_symbols[out_op], session_beats));
+    chunk = eq_chunk[out_op];
+    if (chunk >= 0 && (out_op == eq_tags.size() - 1 || eq_chunk[out_op + 1] != chunk)) begin
+      chunk_end_cycle[chunk] = cycle + 1;
+      note($sformatf("case %s: chunk %0d ends at cycle %0d", case_name, chunk, cycle + 1));
+    end
+    out_op++;
   endtask
 
-  // Check the ready outputs in a core reset
+  // Check the handshake outputs in a core reset
   initial begin
     forever begin
       @(posedge clk);
       #(clk_sample);
-      if (monitors_armed && !rst_n && (op_ready || pil_ready || smp_ready || eq_valid))
-        fail($sformatf("rst_n is asserted but op_ready=%0d pil_ready=%0d smp_ready=%0d eq_valid=%0d", op_ready, pil_ready,
+      if (monitors_armed && core_off && (op_ready || pil_ready || smp_ready || eq_valid))
+        fail($sformatf("the core reset is in effect but op_ready=%0d pil_ready=%0d smp_ready=%0d eq_valid=%0d", op_ready, pil_ready,
                        smp_ready, eq_valid));
+    end
+  end
+
+  // Fail a handshake output that changes between two rising edges of clk
+  real last_rise = 0.0;
+
+  always @(posedge clk)
+    last_rise = $realtime;
+
+  always @(op_ready or pil_ready or smp_ready or eq_valid)
+    if (monitors_armed && $realtime != last_rise)
+      fail($sformatf("op_ready=%0d pil_ready=%0d smp_ready=%0d eq_valid=%0d changed %0.3f ns after a clk edge (rst_n=%0d)", op_ready,
+                     pil_ready, smp_ready, eq_valid, $realtime - last_rise, rst_n));
+
+  // Fail an unknown control output once the core reset has acted
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(clk_sample);
+      // Test by reduction, because Icarus misreads $isunknown of a concatenation
+      if (x_armed && (^{op_ready, pil_ready, smp_ready, eq_valid, eq_last}) === 1'bx)
+        fail($sformatf("unknown control output: op_ready=%b pil_ready=%b smp_ready=%b eq_valid=%b eq_last=%b", op_ready, pil_ready,
+                       smp_ready, eq_valid, eq_last));
+      if (x_armed && eq_valid === 1'b1 && (^eq_data) === 1'bx)
+        fail($sformatf("eq_data %032h is unknown in a valid beat", eq_data));
     end
   end
 
@@ -472,6 +553,8 @@ module zeq_tb;
       #(hclk_sample);
       if (monitors_armed && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         fail($sformatf("ahb_hreadyout=%0d ahb_hresp=%0d, expected 1 and 0", ahb_hreadyout, ahb_hresp));
+      if (monitors_armed && (^scan_out) === 1'bx)
+        fail($sformatf("scan_out %05h is unknown", scan_out));
     end
   end
 
@@ -517,6 +600,8 @@ module zeq_tb;
       ahb_hwdata = wdata;
     #(hclk_sample - hclk_drive);
     rdata = ahb_hrdata;
+    if (!write && monitors_armed && (^rdata) === 1'bx)
+      fail($sformatf("ahb_hrdata %08h is unknown in the data phase of a read of 0x%03h", rdata, address));
     ahb_next();
     progress_cycle = cycle;
   endtask
@@ -630,8 +715,6 @@ module zeq_tb;
       fail($sformatf("case %s: samples.hex does not hold %0d entries", name, sample_count));
     if (expect_count > 0 && (expect_mem[expect_count-1] === '1 || (expect_count < MAX_EXPECT && expect_mem[expect_count] !== '1)))
       fail($sformatf("case %s: expect.hex does not hold %0d entries", name, expect_count));
-    if (pilot_mem[0] !== {1'b1, 128'd0} || sample_mem[0] !== {1'b1, 128'd0})
-      fail($sformatf("case %s: pilots.hex and samples.hex must begin with one flush beat (last = 1, data 0)", name));
     for (int i = 1; i < config_count; i++)
       if (config_mem[i][59:44] < config_mem[i-1][59:44])
         fail($sformatf("case %s: config.hex entry %0d is out of operation order", name, i));
@@ -643,52 +726,120 @@ module zeq_tb;
                    name, config_count, op_count, pilot_count, sample_count, expect_count, case_sticky));
   endtask
 
-  // Build the link order
+  // Find the value that a register held when an operation was sent
+  function automatic logic [31:0] config_at(input int op_index, input logic [11:0] address, input logic [31:0] reset_value);
+    logic [31:0] value;
+    value = reset_value;
+    for (int entry = 0; entry < config_count; entry++)
+      if (int'(config_mem[entry][59:44]) <= op_index && config_mem[entry][43:32] == address)
+        value = config_mem[entry][31:0];
+    return value;
+  endfunction
+
+  // Build the link order and follow each bank from PILOT to EQUALIZE, so that every operation knows its chunk
   task automatic build_link();
-    int previous_bank;
+    int pilot_chunk [2];
+    int channel_chunk [2];
+    int weight_chunk [2];
+    int previous_chunk;
     bit weights_seen;
+    int pilot_beats;
+    int sample_beats;
     int chunk;
+    int size;
+    int spacing;
+    logic [63:0] operation;
     link_ops.delete();
     link_source.delete();
-    eq_tags.delete();
-    eq_chunk.delete();
+    link_chunk.delete();
+    chunk_link_first.delete();
+    chunk_pilot_first.delete();
+    chunk_first_eq.delete();
     chunk_steady.delete();
     chunk_end_cycle.delete();
-    chunk = -1;
-    previous_bank = -1;
+    eq_tags.delete();
+    eq_symbols.delete();
+    eq_size.delete();
+    eq_chunk.delete();
+    eq_sample_first.delete();
+    for (int bank = 0; bank < 2; bank++) begin
+      pilot_chunk[bank] = -1;
+      channel_chunk[bank] = -1;
+      weight_chunk[bank] = -1;
+    end
+    previous_chunk = -1;
     weights_seen = 1'b0;
+    pilot_beats = 0;
+    sample_beats = 0;
     for (int i = 0; i <= op_count; i++) begin
       for (int j = 0; j < extra_position.size(); j++)
         if (extra_position[j] == i) begin
           link_ops.push_back(extra_op[j]);
           link_source.push_back(-1);
+          link_chunk.push_back(chunk_link_first.size() - 1);
         end
       if (i == op_count)
         break;
-      link_ops.push_back(ops_mem[i]);
-      link_source.push_back(i);
-      if (ops_mem[i][63:60] == OP_WEIGHTS)
-        weights_seen = 1'b1;
-      if (ops_mem[i][63:60] == OP_EQUALIZE) begin
-        if (int'(ops_mem[i][50]) != previous_bank) begin
-          chunk++;
-          chunk_steady.push_back(weights_seen);
+      operation = ops_mem[i];
+      size = int'(config_at(i, ADDR_CHUNK_SIZE, 32'd64));
+      spacing = operation[52] ? 4 : 2;
+      chunk = chunk_link_first.size() - 1;
+      case (operation[63:60])
+        OP_PILOT: begin
+          chunk = chunk_link_first.size();
+          chunk_link_first.push_back(link_ops.size());
+          chunk_pilot_first.push_back(pilot_beats);
+          chunk_first_eq.push_back(-1);
+          chunk_steady.push_back(1'b0);
           chunk_end_cycle.push_back(0);
-          weights_seen = 1'b0;
-          previous_bank = int'(ops_mem[i][50]);
+          pilot_chunk[operation[48]] = chunk;
+          pilot_beats += 4 * ((size + spacing - 1) / spacing + 1);
         end
-        eq_tags.push_back(ops_mem[i][15:0]);
-        eq_chunk.push_back(chunk);
-      end
+        OP_INTERP: begin
+          chunk = pilot_chunk[operation[48]];
+          channel_chunk[operation[49]] = chunk;
+        end
+        OP_WEIGHTS: begin
+          chunk = channel_chunk[operation[49]];
+          weight_chunk[operation[50]] = chunk;
+          weights_seen = 1'b1;
+        end
+        OP_EQUALIZE: begin
+          chunk = weight_chunk[operation[50]];
+          if (chunk < 0)
+            fail($sformatf("case %s: EQUALIZE %0d reads a weight bank that no WEIGHTS of the case wrote", case_name, i));
+          if (chunk != previous_chunk) begin
+            chunk_first_eq[chunk] = eq_tags.size();
+            chunk_steady[chunk] = weights_seen;
+            weights_seen = 1'b0;
+            previous_chunk = chunk;
+          end
+          eq_tags.push_back(operation[15:0]);
+          eq_symbols.push_back(int'(operation[19:16]) + 1);
+          eq_size.push_back(size);
+          eq_chunk.push_back(chunk);
+          eq_sample_first.push_back(sample_beats);
+          sample_beats += (int'(operation[19:16]) + 1) * size;
+        end
+        default: ;
+      endcase
+      link_ops.push_back(operation);
+      link_source.push_back(i);
+      link_chunk.push_back(chunk);
     end
     if (eq_tags.size() == 0)
       fail($sformatf("case %s has no EQUALIZE operation", case_name));
+
+    // Check the beat counts that the operations imply against the case files
+    if (pilot_beats != pilot_count || sample_beats != sample_count || sample_beats != expect_count)
+      fail($sformatf("case %s: the operations take %0d pilot and %0d sample beats, the files hold %0d, %0d and %0d expected",
+                     case_name, pilot_beats, sample_beats, pilot_count, sample_count, expect_count));
   endtask
 
-  // Send configuration and operations
-  task automatic sequencer(input int gen, input bit with_config, input bit first_written);
+  // Send configuration and operations from a link position on, leaving out the operations of earlier chunks
+  task automatic sequencer(input int gen, input bit with_config, input bit first_written, input int start, input int first_chunk);
     sequencer_busy = 1'b1;
-    for (int i = 0; i <= link_ops.size(); i++) begin
+    for (int i = start; i <= link_ops.size(); i++) begin
       int source;
       bit wrote;
       if (gen != generation) begin
@@ -726,7 +877,7 @@ module zeq_tb;
         end
         note($sformatf("case %s: configuration for operation %0d written and held by the core", case_name, source));
       end
-      if (i < link_ops.size())
+      if (i < link_ops.size() && (first_chunk == 0 || link_chunk[i] >= first_chunk))
         op_queue.push_back(link_ops[i]);
     end
     sequencer_busy = 1'b0;
@@ -756,7 +907,7 @@ module zeq_tb;
         break;
       ahb_read(ADDR_EQ_COUNT, value);
       check_eq_count(value, eq_count_core - 8, eq_count_core,
-                     eq_count_core <= 4 || !rst_n || $realtime - fabric_reset_ns < 150.0 * hclk_period, "during traffic");
+                     eq_count_core <= 4 || core_off || $realtime - fabric_reset_ns < 150.0 * hclk_period, "during traffic");
       ahb_read(ADDR_STATUS, value);
       if ((value & STICKY_MASK & ~expected_sticky) != 0)
         fail($sformatf("case %s: STATUS 0x%08h shows a sticky bit that the case does not expect (0x%03h)", case_name, value,
@@ -764,77 +915,73 @@ module zeq_tb;
     end
   endtask
 
-  // Queue a whole case
-  task automatic fresh_orders(input bit with_flush);
+  // Queue the streams of a case from the first beat of a chunk on
+  task automatic orders_from(input int chunk);
+    int first_eq;
+    int first_sample;
+    first_eq = chunk_first_eq[chunk];
+    if (first_eq < 0)
+      fail($sformatf("case %s: chunk %0d has no EQUALIZE", case_name, chunk));
+    first_sample = eq_sample_first[first_eq];
     pilot_order.delete();
     sample_order.delete();
     expect_order.delete();
-    for (int i = with_flush ? 0 : 1; i < pilot_count; i++)
+    for (int i = chunk_pilot_first[chunk]; i < pilot_count; i++)
       pilot_order.push_back(i);
-    for (int i = with_flush ? 0 : 1; i < sample_count; i++)
+    for (int i = first_sample; i < sample_count; i++)
       sample_order.push_back(i);
-    for (int i = 0; i < expect_count; i++)
+    for (int i = first_sample; i < expect_count; i++)
       expect_order.push_back(i);
+    pil_at_boundary = 1'b1;
+    smp_at_boundary = 1'b1;
   endtask
 
-  // Finish a cut stream or flush it, then repeat the case
+  task automatic fresh_orders();
+    orders_from(0);
+  endtask
+
+  // Restart both sources at the chunk that the host resends, dropping every beat that was not accepted
   task automatic restart_orders();
-    int head;
-    if (pilot_count == 0)
+    if (chunk_first_eq.size() <= restart_chunk) begin
+      pilot_order.delete();
+      sample_order.delete();
+      expect_order.delete();
       return;
-    head = pilot_order.size() > 0 ? pilot_order[0] : -1;
-    pilot_order.delete();
-    pilot_was_cut = !pil_at_boundary && head > 0;
-    if (pilot_was_cut) begin
-      for (int i = head; i < pilot_count; i++) begin
-        pilot_order.push_back(i);
-        if (pilot_mem[i][128])
-          break;
-      end
-      note($sformatf("pilot stream cut at beat %0d, %0d beats up to its last follow", head, pilot_order.size()));
-    end else begin
-      pilot_order.push_back(0);
     end
-    for (int i = 1; i < pilot_count; i++)
-      pilot_order.push_back(i);
-
-    head = sample_order.size() > 0 ? sample_order[0] : -1;
-    sample_order.delete();
-    sample_was_cut = !smp_at_boundary && head > 0;
-    if (sample_was_cut) begin
-      for (int i = head; i < sample_count; i++) begin
-        sample_order.push_back(i);
-        if (sample_mem[i][128])
-          break;
-      end
-      note($sformatf("sample stream cut at beat %0d, %0d beats up to its last follow", head, sample_order.size()));
-    end else begin
-      sample_order.push_back(0);
-    end
-    for (int i = 1; i < sample_count; i++)
-      sample_order.push_back(i);
-
-    expect_order.delete();
-    for (int i = 0; i < expect_count; i++)
-      expect_order.push_back(i);
+    pilot_was_cut = !pil_at_boundary && pil_session_beats > 0;
+    sample_was_cut = !smp_at_boundary && smp_session_beats > 0;
+    if (pilot_was_cut)
+      note($sformatf("pilot stream cut after beat %0d", pil_taken));
+    if (sample_was_cut)
+      note($sformatf("sample stream cut after beat %0d", smp_taken));
+    orders_from(restart_chunk);
+    note($sformatf("sources restart at chunk %0d: pilot beat %0d, sample beat %0d", restart_chunk, chunk_pilot_first[restart_chunk],
+                   sample_order.size() > 0 ? sample_order[0] : -1));
   endtask
 
-  task automatic start_pass(input bit with_config, input bit first_written);
+  // Start a pass at the first operation of a chunk
+  task automatic start_pass(input bit with_config, input bit first_written, input int chunk = 0);
     session_beats = 0;
     session_symbols = 0;
+    session_ops = 0;
     pil_session_beats = 0;
+    smp_session_beats = 0;
+    out_op = chunk_first_eq[chunk];
+    out_symbol = 0;
     progress_cycle = cycle;
+    stream_cycle = cycle;
     while (sequencer_busy)
       @(posedge clk);
     fork
-      sequencer(generation, with_config, first_written);
+      sequencer(generation, with_config, first_written, chunk_link_first[chunk], chunk);
     join_none
     #0;
   endtask
 
   task automatic wait_pass_done();
-    wait (expect_order.size() == 0 && !sequencer_busy && op_queue.size() == 0 && pilot_order.size() == 0 &&
-          sample_order.size() == 0 && !op_valid && !pil_valid && !smp_valid);
+    while (!(expect_order.size() == 0 && !sequencer_busy && op_queue.size() == 0 && pilot_order.size() == 0 &&
+             sample_order.size() == 0 && !op_valid && !pil_valid && !smp_valid))
+      @(posedge clk);
     note($sformatf("case %s: pass complete, %0d beats checked in this pass, %0d mismatches so far", case_name, session_beats,
                    mismatches));
   endtask
@@ -865,39 +1012,56 @@ module zeq_tb;
     note($sformatf("case %s passed, %0d beats checked in all", case_name, beats_checked));
   endtask
 
+  // Wait for the edge on which the core reset takes effect, and a tenth of a period more
+  task automatic wait_core_off();
+    do begin
+      @(posedge clk);
+      #(clk_period * 0.1);
+    end while (!core_off);
+  endtask
+
   // Apply resets
   task automatic core_reset_assert();
     @(posedge clk);
     #(clk_period * 0.37);
     rst_n = 1'b0;
-    drop_traffic();
     note($sformatf("core reset asserted (%0d EQUALIZE completed before it)", eq_count_core));
+    wait_core_off();
+    drop_traffic();
   endtask
 
+  // Drop what the core had not taken, once its reset is in effect
   task automatic drop_traffic();
     generation++;
+    stream_cycle = cycle;
     core_resets++;
     op_queue.delete();
+    op_fire = 1'b0;
+    pil_fire = 1'b0;
+    smp_fire = 1'b0;
     eq_waiting = 1'b0;
     restart_orders();
     session_beats = 0;
     session_symbols = 0;
+    session_ops = 0;
     pil_session_beats = 0;
+    smp_session_beats = 0;
+    out_op = chunk_first_eq.size() > restart_chunk ? chunk_first_eq[restart_chunk] : 0;
+    out_symbol = 0;
   endtask
 
-  // Pulse rst_n low between two rising edges of clk, so that only an asynchronous assertion can see it
-  task automatic core_reset_pulse();
+  // Hold rst_n low across exactly the two clk edges that the synchronizer needs
+  task automatic core_reset_shortest();
     @(posedge clk);
     #(clk_period * 0.3);
     rst_n = 1'b0;
+    note($sformatf("shortest core reset: rst_n low across two clk edges (%0d EQUALIZE completed before it)", eq_count_core));
+    wait_core_off();
     drop_traffic();
-    note($sformatf("core reset pulse of %0.3f ns between two clk edges (%0d EQUALIZE completed before it)", clk_period * 0.4,
-                   eq_count_core));
     #(clk_period * 0.2);
     if (op_ready || pil_ready || smp_ready || eq_valid)
-      fail($sformatf("in a core reset pulse op_ready=%0d pil_ready=%0d smp_ready=%0d eq_valid=%0d", op_ready, pil_ready,
+      fail($sformatf("in the shortest core reset op_ready=%0d pil_ready=%0d smp_ready=%0d eq_valid=%0d", op_ready, pil_ready,
                      smp_ready, eq_valid));
-    #(clk_period * 0.2);
     rst_n = 1'b1;
     eq_count_core = 0;
     completed_tags.delete();
@@ -932,23 +1096,35 @@ module zeq_tb;
     note("fabric reset released");
   endtask
 
-  task automatic power_up();
+  // Power up, optionally with both sources offering the first beats of the loaded case throughout the reset
+  task automatic power_up(input bit live = 1'b0);
     monitors_armed = 1'b0;
+    x_armed = 1'b0;
     generation++;
     op_queue.delete();
     pilot_order.delete();
     sample_order.delete();
     expect_order.delete();
+    restart_chunk = 0;
     while (sequencer_busy)
       @(posedge clk);
-    #(0.05);
+    @(posedge clk);
+    #(clk_period * 0.37);
     rst_n = 1'b0;
     fabric_reset_assert();
-    repeat (6)
+    wait_core_off();
+    x_armed = 1'b1;
+    repeat (4)
       @(posedge clk);
     monitors_armed = 1'b1;
     fabric_reset_release(4);
     ahb_release();
+    if (live) begin
+      fresh_orders();
+      pil_force = 1'b1;
+      smp_force = 1'b1;
+      note("pilot and sample sources offer their first beats during the reset");
+    end
     repeat (3)
       @(posedge clk);
     #(clk_period * 0.52);
@@ -967,7 +1143,7 @@ module zeq_tb;
   task automatic run_case(input string name, input bit poll);
     load_case(name);
     expected_sticky = case_sticky;
-    fresh_orders(1'b1);
+    fresh_orders();
     start_pass(1'b1, 1'b0);
     if (poll) begin
       poller_on = 1'b1;
@@ -981,13 +1157,13 @@ module zeq_tb;
   endtask
 
   // Split the case list
-  function automatic void split_cases(input string text, ref string names [$]);
+  function automatic void split_cases(input string text);
     int start;
     start = 0;
     for (int i = 0; i <= text.len(); i++)
       if (i == text.len() || text[i] == ",") begin
         if (i > start)
-          names.push_back(text.substr(start, i - 1));
+          case_names.push_back(text.substr(start, i - 1));
         start = i + 1;
       end
   endfunction
@@ -1017,15 +1193,15 @@ module zeq_tb;
     $display("FIGURE chunk_cycles %0d", chunk_end_cycle[last_steady] - chunk_end_cycle[last_steady - 1]);
   endtask
 
-  // Run cases with random gaps
-  task automatic test_stress(input string names [$]);
-    set_gaps(1'b1);
-    foreach (names[i]) begin
+  // Run cases with random gaps, each case with its own gap profile
+  task automatic test_stress();
+    foreach (case_names[i]) begin
+      set_gaps(1'b1, i);
       if (chain_cases && i > 0) begin
-        run_chained(names[i]);
+        run_chained(case_names[i]);
       end else begin
         power_up();
-        run_case(names[i], 1'b1);
+        run_case(case_names[i], 1'b1);
       end
       if (lone_operations)
         test_lone_operations();
@@ -1043,8 +1219,7 @@ module zeq_tb;
     ahb_write(ADDR_CHUNK_SIZE, 32'd64);
     wait_status(32'h1 << CFG_PENDING, 32'h0, 4000, "CFG_PENDING = 0 after restoring the reset values");
 
-    // Leave out the flush beats, because no reset asks for them
-    fresh_orders(1'b0);
+    fresh_orders();
     start_pass(1'b1, 1'b0);
     poller_on = 1'b1;
     fork
@@ -1054,16 +1229,6 @@ module zeq_tb;
     poller_on = 1'b0;
     check_case_end();
   endtask
-
-  // Find the value that a register held when an operation was sent
-  function automatic logic [31:0] config_at(input int op_index, input logic [11:0] address, input logic [31:0] reset_value);
-    logic [31:0] value;
-    value = reset_value;
-    for (int entry = 0; entry < config_count; entry++)
-      if (int'(config_mem[entry][59:44]) <= op_index && config_mem[entry][43:32] == address)
-        value = config_mem[entry][31:0];
-    return value;
-  endfunction
 
   // Send one operation with nothing else on the link and return the time of its transfer
   task automatic send_alone(input logic [63:0] operation, output real accepted);
@@ -1111,9 +1276,10 @@ module zeq_tb;
     int interp_op;
     int weights_op;
     int equalize_op;
+    int last_eq;
     int first_pilot;
     int first_sample;
-    int first_expect;
+    int symbols;
     int chunk_size;
     int spacing;
     int estimates;
@@ -1141,25 +1307,18 @@ module zeq_tb;
       if (int'(config_mem[entry][59:44]) > pilot_op)
         fail($sformatf("case %s changes the configuration after its last PILOT", case_name));
 
-    // Find the beats of the last pilot set and the last symbol
-    first_pilot = pilot_count - 1;
-    while (first_pilot > 0 && !pilot_mem[first_pilot - 1][128])
-      first_pilot--;
-    first_sample = sample_count - 1;
-    while (first_sample > 0 && !sample_mem[first_sample - 1][128])
-      first_sample--;
-    first_expect = expect_count - 1;
-    while (first_expect > 0 && !expect_mem[first_expect - 1][128])
-      first_expect--;
+    // Find the beats of the last pilot set and of the last EQUALIZE
+    last_eq = eq_tags.size() - 1;
+    first_pilot = chunk_pilot_first[chunk_pilot_first.size() - 1];
+    first_sample = eq_sample_first[last_eq];
+    symbols = eq_symbols[last_eq];
     chunk_size = int'(config_at(pilot_op, ADDR_CHUNK_SIZE, 32'd64));
     spacing = ops_mem[pilot_op][52] ? 4 : 2;
     estimates = (chunk_size + spacing - 1) / spacing + 1;
-    if (pilot_count - first_pilot != 4 * estimates || sample_count - first_sample != chunk_size
-        || expect_count - first_expect != chunk_size)
-      fail($sformatf("case %s: the last pilot set, symbol or output symbol has the wrong number of beats for N = %0d", case_name,
-                     chunk_size));
-    if (session_symbols != eq_tags.size())
-      fail($sformatf("case %s: %0d of %0d symbols were checked before the lone operations", case_name, session_symbols,
+    if (pilot_count - first_pilot != 4 * estimates || sample_count - first_sample != symbols * chunk_size)
+      fail($sformatf("case %s: the last pilot set or EQUALIZE has the wrong number of beats for N = %0d", case_name, chunk_size));
+    if (session_ops != eq_tags.size())
+      fail($sformatf("case %s: %0d of %0d EQUALIZE operations were checked before the lone operations", case_name, session_ops,
                      eq_tags.size()));
 
     // Writing H_k takes four channel words at one word a cycle, so INTERP runs for at least 4N cycles
@@ -1186,42 +1345,46 @@ module zeq_tb;
     wait_idle(20000, "WEIGHTS");
 
     // Hold back the samples of an EQUALIZE
-    eq_tags.push_back(ops_mem[equalize_op][15:0]);
-    eq_chunk.push_back(eq_chunk[eq_chunk.size() - 1]);
-    for (int i = first_expect; i < expect_count; i++)
+    eq_tags.push_back(eq_tags[last_eq]);
+    eq_symbols.push_back(symbols);
+    eq_size.push_back(chunk_size);
+    eq_chunk.push_back(eq_chunk[last_eq]);
+    eq_sample_first.push_back(first_sample);
+    for (int i = first_sample; i < expect_count; i++)
       expect_order.push_back(i);
     send_alone(ops_mem[equalize_op], accepted);
     expect_busy(accepted, accepted + 140.0 * hclk_period, "EQUALIZE waiting for its samples");
     for (int i = first_sample; i < sample_count; i++)
       sample_order.push_back(i);
-    wait (expect_order.size() == 0);
+    while (expect_order.size() != 0)
+      @(posedge clk);
     check_case_end();
     note($sformatf("case %s: lone PILOT, INTERP, WEIGHTS and EQUALIZE done", case_name));
   endtask
 
   // Run cases without gaps
-  task automatic test_reconfig(input string names [$]);
+  task automatic test_reconfig();
     set_gaps(1'b0);
-    foreach (names[i]) begin
+    foreach (case_names[i]) begin
       power_up();
-      run_case(names[i], 1'b0);
+      run_case(case_names[i], 1'b0);
     end
   endtask
 
   // Provoke every sticky error
-  task automatic test_errors(input string names [$]);
+  task automatic test_errors();
     logic [31:0] value;
     int chunk_sizes [4];
     int lasts;
     set_gaps(1'b1);
-    if (names.size() != 2)
+    if (case_names.size() != 2)
       fail("errors test needs two cases: an unknown-opcode case and a plain case");
 
     // Run the unknown opcode case
     power_up();
-    run_case(names[0], 1'b1);
+    run_case(case_names[0], 1'b1);
     if (!case_sticky[OPCODE_ERR])
-      fail($sformatf("case %s does not expect OPCODE_ERR", names[0]));
+      fail($sformatf("case %s does not expect OPCODE_ERR", case_names[0]));
     ahb_write(ADDR_STATUS, 32'h0);
     expect_register(ADDR_STATUS, case_sticky, "sticky bits kept by a write of 0", STICKY_MASK);
     ahb_write(ADDR_STATUS, case_sticky);
@@ -1230,12 +1393,16 @@ module zeq_tb;
 
     // Add unknown opcodes and sample framing errors
     power_up();
-    load_case(names[1]);
-    extra_position = '{1, op_count - 1, op_count};
-    extra_op = '{{4'h0, 60'h0_1234_5678_9ABC}, {4'h5, 12'h007, 48'h0}, {4'hF, 60'hFFF_FFFF_FFFF_FFFF}};
+    load_case(case_names[1]);
+    extra_position.push_back(1);
+    extra_op.push_back({4'h0, 60'h0_1234_5678_9ABC});
+    extra_position.push_back(op_count - 1);
+    extra_op.push_back({4'h5, 12'h007, 48'h0});
+    extra_position.push_back(op_count);
+    extra_op.push_back({4'hF, 60'hFFF_FFFF_FFFF_FFFF});
     build_link();
     if (sample_count < 20 || pilot_count < 8)
-      fail($sformatf("case %s is too short for the framing test", names[1]));
+      fail($sformatf("case %s is too short for the framing test", case_names[1]));
     sample_mem[3][128] = 1'b1;
     lasts = 0;
     for (int i = 4; i < sample_count; i++)
@@ -1248,7 +1415,7 @@ module zeq_tb;
         end
       end
     expected_sticky = case_sticky | (32'h1 << OPCODE_ERR) | (32'h1 << FRAME_ERR);
-    fresh_orders(1'b1);
+    fresh_orders();
     start_pass(1'b1, 1'b0);
     poller_on = 1'b1;
     fork
@@ -1262,9 +1429,12 @@ module zeq_tb;
     expect_register(ADDR_STATUS, expected_sticky, "sticky bits after W1C of FRAME_ERR", STICKY_MASK);
 
     // Write out-of-range chunk sizes
-    load_case(names[1]);
+    load_case(case_names[1]);
     ahb_read(ADDR_CHUNK_SIZE, value);
-    chunk_sizes = '{0, 65, 100, 127};
+    chunk_sizes[0] = 0;
+    chunk_sizes[1] = 65;
+    chunk_sizes[2] = 100;
+    chunk_sizes[3] = 127;
     foreach (chunk_sizes[i]) begin
       ahb_write(ADDR_CHUNK_SIZE, chunk_sizes[i]);
       expect_register(ADDR_CHUNK_SIZE, value, $sformatf("CHUNK_SIZE after writing %0d", chunk_sizes[i]));
@@ -1278,7 +1448,7 @@ module zeq_tb;
     pilot_mem[3][128] = 1'b1;
     expected_sticky |= 32'h1 << FRAME_ERR;
     note("framing: last added on pilot beat 3");
-    fresh_orders(1'b0);
+    fresh_orders();
     start_pass(1'b0, 1'b0);
     wait_pass_done();
     check_case_end();
@@ -1441,8 +1611,13 @@ module zeq_tb;
     note("fabric reset alone: reset values, first-cycle write read back");
   endtask
 
-  // Reset the core in mid-traffic
-  task automatic test_core_reset(input string name);
+  // Reset the core in mid-traffic, once for each case
+  task automatic test_core_reset();
+    foreach (case_names[i])
+      core_reset_case(case_names[i], i);
+  endtask
+
+  task automatic core_reset_case(input string name, input int profile);
     int symbol_beats;
     int target;
     int previous_count;
@@ -1452,7 +1627,7 @@ module zeq_tb;
     logic [31:0] value;
     logic [31:0] noise_var;
     logic [31:0] chunk_size;
-    set_gaps(1'b1);
+    set_gaps(1'b1, profile);
     power_up();
     load_case(name);
     expected_sticky = case_sticky;
@@ -1460,12 +1635,13 @@ module zeq_tb;
       fail($sformatf("case %s needs at least two EQUALIZE operations", name));
 
     // Cut the second symbol
-    fresh_orders(1'b1);
+    fresh_orders();
     start_pass(1'b1, 1'b0);
-    symbol_beats = expect_count / eq_tags.size();
+    symbol_beats = eq_size[0];
     target = symbol_beats + 2 + int'(next_random(S_HOST) % (symbol_beats / 2 - 1));
     note($sformatf("phase mid-EQUALIZE: core reset after %0d output beats", target));
-    wait (session_beats >= target && !smp_at_boundary);
+    while (!(session_beats >= target && !smp_at_boundary))
+      @(posedge clk);
     core_reset_assert();
     if (!sample_was_cut)
       fail("the sample stream was not cut by the mid-EQUALIZE reset");
@@ -1477,7 +1653,8 @@ module zeq_tb;
     // Cut the pilot set
     target = 2 + int'(next_random(S_HOST) % 6);
     note($sformatf("phase mid-PILOT: core reset after %0d pilot beats", target));
-    wait (pil_session_beats >= target && !pil_at_boundary);
+    while (!(pil_session_beats >= target && !pil_at_boundary))
+      @(posedge clk);
     core_reset_assert();
     if (!pilot_was_cut)
       fail("the pilot stream was not cut by the mid-PILOT reset");
@@ -1486,31 +1663,34 @@ module zeq_tb;
     core_reset_release();
     start_pass(1'b1, 1'b0);
 
-    // Pulse the core reset after a completed symbol
-    wait (session_symbols >= 1);
+    // Apply the shortest core reset after a completed EQUALIZE
+    while (session_ops < 1)
+      @(posedge clk);
     repeat (1 + int'(next_random(S_HOST) % 8))
       @(posedge clk);
     previous_count = eq_count_core;
     kept_newer = eq_count_value(previous_count);
     kept_older = eq_count_value(previous_count - 1);
-    note($sformatf("phase reset pulse: %0d EQUALIZE completed before it", previous_count));
-    core_reset_pulse();
+    note($sformatf("phase shortest reset: %0d EQUALIZE completed before it", previous_count));
+    core_reset_shortest();
     limit = $realtime + 400.0 * hclk_period;
     do begin
       ahb_read(ADDR_EQ_COUNT, value);
       if (value != 0 && value != kept_newer && value != kept_older)
-        fail($sformatf("EQ_COUNT 0x%08h after a core reset pulse, expected 0x%08h, 0x%08h or 0", value, kept_older, kept_newer));
+        fail($sformatf("EQ_COUNT 0x%08h after the shortest core reset, expected 0x%08h, 0x%08h or 0", value, kept_older,
+                       kept_newer));
     end while (value != 0 && $realtime < limit);
     if (value != 0)
-      fail($sformatf("EQ_COUNT 0x%08h 400 hclk cycles after a core reset pulse, expected 0", value));
-    wait_status(32'h1 << CORE_READY, 32'h1 << CORE_READY, 200, "CORE_READY after a core reset pulse");
-    if (session_symbols != 0)
-      fail("an EQUALIZE completed after a core reset pulse, before any operation was sent again");
-    note("EQ_COUNT returned to 0 after the pulse, the case restarts behind a flush beat");
+      fail($sformatf("EQ_COUNT 0x%08h 400 hclk cycles after the shortest core reset, expected 0", value));
+    wait_status(32'h1 << CORE_READY, 32'h1 << CORE_READY, 200, "CORE_READY after the shortest core reset");
+    if (session_ops != 0)
+      fail("an EQUALIZE completed after the shortest core reset, before any operation was sent again");
+    note("EQ_COUNT returned to 0 after the shortest reset, the case restarts at its first beats");
     start_pass(1'b1, 1'b0);
 
     // Cut a status transfer
-    wait (session_symbols >= 1);
+    while (session_ops < 1)
+      @(posedge clk);
     repeat (1 + int'(next_random(S_HOST) % 4))
       @(posedge clk);
     previous_count = eq_count_core;
@@ -1518,7 +1698,7 @@ module zeq_tb;
     core_reset_assert();
     for (int poll = 0; poll < 40; poll++) begin
       ahb_read(ADDR_EQ_COUNT, value);
-      check_eq_count(value, previous_count - 1, previous_count, 1'b0, "during a core reset");
+      check_eq_count(value, previous_count - 1, eq_count_core, 1'b0, "during a core reset");
     end
     expect_register(ADDR_STATUS, expected_sticky, "STATUS during a core reset",
                     STICKY_MASK | (32'h1 << CORE_READY) | (32'h1 << CORE_IDLE));
@@ -1526,7 +1706,7 @@ module zeq_tb;
     wait_status(32'h1 << CORE_READY, 32'h1 << CORE_READY, 200, "CORE_READY after a core reset");
     repeat (70)
       @(posedge hclk);
-    if (session_symbols != 0)
+    if (session_ops != 0)
       fail("an EQUALIZE completed before EQ_COUNT could be checked after the reset");
     expect_register(ADDR_EQ_COUNT, 32'h0, "EQ_COUNT after a core reset");
     note("EQ_COUNT kept a consistent value during the reset and returned to 0 after it");
@@ -1563,6 +1743,246 @@ module zeq_tb;
     check_case_end();
     if (watch_first_op)
       fail("op_ready never rose after the core reset");
+  endtask
+
+  // Power up with live sources, then cut a later chunk and resend it from its PILOT
+  task automatic test_resend(input string name);
+    int chunk;
+    int first_eq;
+    longint limit;
+    logic [31:0] status;
+    set_gaps(1'b1);
+    load_case(name);
+    chunk = 1;
+    first_eq = chunk_first_eq.size() > 2 ? chunk_first_eq[chunk] : -1;
+    if (first_eq < 0 || eq_symbols[first_eq] < 4)
+      fail($sformatf("case %s needs three chunks, the second with an EQUALIZE of at least four symbols", name));
+
+    // Start from power-up with no flush beat, the sources offering chunk 0 throughout the reset
+    note("phase power-up: pilot and sample sources start at chunk 0 with no flush beat");
+    power_up(1'b1);
+    expected_sticky = case_sticky;
+    start_pass(1'b1, 1'b0);
+    poller_on = 1'b1;
+    fork
+      poller();
+    join_none
+    while (out_op < first_eq)
+      @(posedge clk);
+    ahb_read(ADDR_STATUS, status);
+    if (status[FRAME_ERR])
+      fail($sformatf("STATUS 0x%08h shows FRAME_ERR after chunk 0", status));
+    note($sformatf("chunk 0 checked bit-exact after power-up, STATUS 0x%08h", status));
+
+    // Cut the chunk in mid-symbol once the pilot stream has moved on to the next chunk
+    restart_chunk = chunk;
+    limit = cycle + 100000;
+    while (!(out_op == first_eq && out_symbol >= 2 && !smp_at_boundary && pil_taken >= chunk_pilot_first[chunk + 1])) begin
+      if (out_op > first_eq || cycle > limit)
+        fail($sformatf("chunk %0d was not cut: EQUALIZE %0d symbol %0d, last pilot beat %0d (chunk %0d starts at %0d)", chunk,
+                       out_op, out_symbol, pil_taken, chunk + 1, chunk_pilot_first[chunk + 1]));
+      @(posedge clk);
+    end
+    note($sformatf("phase cut: chunk %0d after %0d of its %0d symbols, sample beat %0d, pilot beat %0d (chunk %0d starts at %0d)",
+                   chunk, out_symbol, eq_symbols[first_eq], smp_taken, pil_taken, chunk + 1, chunk_pilot_first[chunk + 1]));
+    core_reset_assert();
+    if (!sample_was_cut)
+      fail("the sample stream was not cut in mid-symbol");
+    repeat (10 + int'(next_random(S_HOST) % 20))
+      @(posedge clk);
+    core_reset_release();
+
+    // Resend the chunk from its PILOT once the core is ready
+    wait_status(32'h1 << CORE_READY, 32'h1 << CORE_READY, 200, "CORE_READY after the core reset");
+    note($sformatf("phase resend: host sends chunk %0d again from its PILOT, link operation %0d", chunk, chunk_link_first[chunk]));
+    start_pass(1'b1, 1'b0, chunk);
+    wait_pass_done();
+    poller_on = 1'b0;
+    check_case_end();
+    if (eq_count_core != eq_tags.size() - first_eq)
+      fail($sformatf("%0d EQUALIZE operations completed after the resend, expected %0d", eq_count_core, eq_tags.size() - first_eq));
+    restart_chunk = 0;
+    note($sformatf("chunks %0d to %0d checked bit-exact after the resend, no FRAME_ERR", chunk, chunk_link_first.size() - 1));
+  endtask
+
+  // Handshake outputs, op_ready in bit 0 to eq_valid in bit 3
+  function automatic logic [3:0] handshake();
+    return {eq_valid, smp_ready, pil_ready, op_ready};
+  endfunction
+
+  function automatic string handshake_name(input int index);
+    if (index == 0)
+      return "op_ready";
+    if (index == 1)
+      return "pil_ready";
+    if (index == 2)
+      return "smp_ready";
+    return "eq_valid";
+  endfunction
+
+  bit sampler_on = 1'b0;
+  int sampler_cycles = 0;
+
+  // Sample the handshake outputs after each clk edge, in mid-cycle and before the next edge
+  task automatic handshake_sampler();
+    logic [3:0] after_edge;
+    logic [3:0] middle;
+    logic [3:0] before_edge;
+    while (sampler_on) begin
+      @(posedge clk);
+      #(0.02);
+      after_edge = handshake();
+      #(clk_period * 0.5 - 0.02);
+      middle = handshake();
+      #(clk_period * 0.5 - 0.04);
+      before_edge = handshake();
+      if ((^{after_edge, middle, before_edge}) === 1'bx)
+        fail($sformatf("unknown handshake output: %b after the edge, %b in mid-cycle, %b before the next edge", after_edge, middle,
+                       before_edge));
+      if (middle !== after_edge || before_edge !== after_edge)
+        fail($sformatf("handshake outputs changed between clk edges: %b after the edge, %b in mid-cycle, %b before the next edge",
+                       after_edge, middle, before_edge));
+      if (core_off && after_edge != 0)
+        fail($sformatf("handshake outputs %b while the core reset is in effect", after_edge));
+      sampler_cycles++;
+    end
+  endtask
+
+  // Assert rst_n at random points inside a clk period while every source offers a beat
+  task automatic test_reset_timing(input string name);
+    logic [3:0] at_fall;
+    logic [3:0] seen;
+    logic [3:0] current;
+    real offset;
+    int target;
+    int hold;
+    longint limit;
+    set_gaps(1'b0);
+    power_up();
+    load_case(name);
+    expected_sticky = case_sticky;
+    fresh_orders();
+    start_pass(1'b1, 1'b0);
+    sampler_on = 1'b1;
+    fork
+      handshake_sampler();
+    join_none
+    seen = '0;
+    for (int round = 0; round < 8; round++) begin
+      target = round % 4;
+
+      // Find a cycle in which the target output is 1 and its beat is offered
+      limit = cycle + 5000;
+      do begin
+        @(posedge clk);
+        #(0.02);
+        current = handshake();
+        if (cycle > limit)
+          fail($sformatf("round %0d: %s never rose with its beat offered", round, handshake_name(target)));
+      end while (!(current[target] && (target == 0 ? op_valid : target == 1 ? pil_valid : target == 2 ? smp_valid : eq_ready)));
+
+      // Fall between two edges, away from both
+      offset = 0.05 + 0.9 * real'(next_random(S_HOST) % 1000) / 1000.0;
+      #(clk_period * offset - 0.02);
+      at_fall = handshake();
+      rst_n = 1'b0;
+      seen |= at_fall;
+      #(0.001);
+      if (handshake() !== at_fall)
+        fail($sformatf("round %0d: handshake outputs went from %b to %b when rst_n fell", round, at_fall, handshake()));
+      note($sformatf("round %0d: rst_n falls %0.3f of a period after the edge, handshake outputs %b, op_valid=%0d pil_valid=%0d smp_valid=%0d",
+                     round, offset, at_fall, op_valid, pil_valid, smp_valid));
+      wait_core_off();
+      drop_traffic();
+      fork
+        start_pass(1'b0, 1'b0);
+      join_none
+
+      // Hold rst_n across two to five edges while the sources keep offering
+      hold = 2 + int'(next_random(S_HOST) % 4);
+      #(clk_period * 0.3);
+      if (!(op_valid && pil_valid && smp_valid && eq_ready))
+        fail($sformatf("round %0d: a source stopped offering in the reset: op_valid=%0d pil_valid=%0d smp_valid=%0d eq_ready=%0d", round,
+                       op_valid, pil_valid, smp_valid, eq_ready));
+      repeat (hold - 2)
+        @(posedge clk);
+      if (hold > 2)
+        #(clk_period * 0.4);
+      offset = 0.05 + 0.5 * real'(next_random(S_HOST) % 1000) / 1000.0;
+      #(clk_period * offset);
+      rst_n = 1'b1;
+      eq_count_core = 0;
+      completed_tags.delete();
+      release_cycle = cycle;
+      progress_cycle = cycle;
+      note($sformatf("round %0d: rst_n released after %0d edges low, %0d cycles sampled so far", round, hold, sampler_cycles));
+    end
+    if (seen != 4'b1111)
+      fail($sformatf("the handshake outputs %b were never 1 when rst_n fell", ~seen));
+    note("every handshake output fell only on the second clk edge of a core reset");
+
+    // Finish the case after the last reset
+    wait_pass_done();
+    sampler_on = 1'b0;
+    check_case_end();
+  endtask
+
+  // Let the pilots of four chunks in ahead of chunk 0's samples
+  task automatic test_lookahead(input string name);
+    int ahead;
+    longint limit;
+    set_gaps(1'b0);
+    power_up();
+    load_case(name);
+    expected_sticky = case_sticky;
+    if (chunk_link_first.size() < 5)
+      fail($sformatf("case %s needs five chunks", name));
+    foreach (chunk_link_first[chunk])
+      if (chunk_link_first[chunk] != 4 * chunk || chunk_first_eq[chunk] != chunk || eq_symbols[chunk] != 14)
+        fail($sformatf("case %s: chunk %0d is not PILOT, INTERP, WEIGHTS and one EQUALIZE of 14 symbols", name, chunk));
+
+    // Send every operation, and only the pilots of chunks 0 to 3
+    ahead = chunk_pilot_first[4];
+    fresh_orders();
+    sample_order.delete();
+    while (pilot_order.size() > ahead)
+      void'(pilot_order.pop_back());
+    start_pass(1'b1, 1'b0);
+    note($sformatf("phase pilots ahead: %0d operations on the link, %0d pilot beats of chunks 0 to 3, no sample yet", link_ops.size(),
+                   ahead));
+    limit = cycle + 8000;
+    while (pil_taken < ahead - 1) begin
+      if (cycle > limit)
+        fail($sformatf("deadlock: %0d of the %0d pilot beats of chunks 0 to 3 taken while chunk 0 waited, %0d operations not taken",
+                       pil_taken + 1, ahead, op_queue.size()));
+      @(posedge clk);
+    end
+    if (session_beats != 0 || smp_session_beats != 0)
+      fail("a sample or output beat moved before the samples were sent");
+    note($sformatf("pilots of chunks 0 to 3 taken at cycle %0d, %0d operations still waiting on the link", cycle, op_queue.size()));
+
+    // Send the samples, then the pilots of chunk 4
+    for (int i = 0; i < sample_count; i++)
+      sample_order.push_back(i);
+    limit = cycle + 8000;
+    while (smp_session_beats == 0) begin
+      if (cycle > limit)
+        fail("deadlock: no sample of chunk 0 taken");
+      @(posedge clk);
+    end
+    for (int i = ahead; i < pilot_count; i++)
+      pilot_order.push_back(i);
+    note("phase samples: chunk 0 samples flow, pilots of chunk 4 follow");
+    limit = cycle + 40000;
+    while (!(expect_order.size() == 0 && op_queue.size() == 0 && pilot_order.size() == 0 && sample_order.size() == 0)) begin
+      if (cycle > limit)
+        fail($sformatf("deadlock: %0d of %0d output beats after %0d cycles, %0d operations, %0d pilot and %0d sample beats left",
+                       session_beats, expect_count, cycle - (limit - 40000), op_queue.size(), pilot_order.size(),
+                       sample_order.size()));
+      @(posedge clk);
+    end
+    wait_pass_done();
+    check_case_end();
   endtask
 
   // Reset the fabric in mid-traffic
@@ -1615,7 +2035,7 @@ module zeq_tb;
     expect_register(ADDR_STATUS, 32'h0, "STATUS after a fabric reset", STICKY_MASK | (32'h1 << CFG_PENDING));
 
     // Run on the kept copy
-    fresh_orders(1'b1);
+    fresh_orders();
     start_pass(1'b0, 1'b0);
     poller_on = 1'b1;
     fork
@@ -1646,7 +2066,7 @@ module zeq_tb;
     ahb_transfer(1'b1, ADDR_CHUNK_SIZE, 3'd2, chunk_size, value);
     ahb_release();
     wait_status(32'h1 << CFG_PENDING, 32'h0, 4000, "CFG_PENDING = 0 after the rewrite");
-    fresh_orders(1'b0);
+    fresh_orders();
     start_pass(1'b0, 1'b0);
     wait_pass_done();
     check_case_end();
@@ -1656,7 +2076,6 @@ module zeq_tb;
   initial begin
     string case_list;
     string options;
-    string names [$];
     int value;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", value))
@@ -1669,7 +2088,7 @@ module zeq_tb;
     lone_operations = $test$plusargs("lone");
     case_list = "";
     if ($value$plusargs("case=%s", case_list))
-      split_cases(case_list, names);
+      split_cases(case_list);
     #(0.01);
     options = "";
     if (chain_cases)
@@ -1680,18 +2099,32 @@ module zeq_tb;
                    hclk_period, options));
     if ((chain_cases || lone_operations) && test_name != "stress")
       fail("+chain and +lone apply to the stress test only");
-    if (test_name != "registers" && names.size() == 0)
+    if (test_name != "registers" && case_names.size() == 0)
       fail("no case given (+case=NAME[,NAME])");
-    case (test_name)
-      "workload": test_workload(names[0]);
-      "stress": test_stress(names);
-      "reconfig": test_reconfig(names);
-      "errors": test_errors(names);
-      "registers": test_registers();
-      "core_reset": test_core_reset(names[0]);
-      "fabric_reset": test_fabric_reset(names[0]);
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Compare strings with if, because Icarus does not match a case statement on a string
+    if (test_name == "workload")
+      test_workload(case_names[0]);
+    else if (test_name == "stress")
+      test_stress();
+    else if (test_name == "reconfig")
+      test_reconfig();
+    else if (test_name == "errors")
+      test_errors();
+    else if (test_name == "registers")
+      test_registers();
+    else if (test_name == "core_reset")
+      test_core_reset();
+    else if (test_name == "fabric_reset")
+      test_fabric_reset(case_names[0]);
+    else if (test_name == "resend")
+      test_resend(case_names[0]);
+    else if (test_name == "reset_timing")
+      test_reset_timing(case_names[0]);
+    else if (test_name == "lookahead")
+      test_lookahead(case_names[0]);
+    else
+      fail($sformatf("unknown test %s", test_name));
     if (mismatches != 0)
       fail($sformatf("%0d mismatches", mismatches));
     note($sformatf("test %s done: %0d output beats checked, %0d core resets, %0d cycles", test_name, beats_checked,
