@@ -84,9 +84,9 @@ stage then makes the only carry-propagate add of the lane, in two 20-bit
 halves. The carry out of the low half is registered and joins the high half
 in the next cycle, so an accumulator holds its value as a 40-bit word plus a
 pending carry of weight 2^20. The shift stage settles that carry before it
-shifts, and the reduction tree takes every lane's rows and pending carry
-directly, compresses them in the accumulate cycle and adds the two
-remaining rows in its own cycle.
+shifts. The reduction tree takes every lane's settled accumulator from a
+register, because the lanes lie far apart, and adds the four in its own
+cycle with two carry-save levels and one carry-propagate add.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -215,9 +215,9 @@ fixed.
      - 1
    * - Booth rows, then post-add in carry-save form
      - 2
-   * - further row of the pair, accumulate
+   * - further row of the pair, accumulate with the carry settled
      - 2
-   * - reduction tree
+   * - reduction tree on the registered accumulators
      - 1
    * - rsqrt: normalize, seed, three Newton products, round
      - 5

@@ -26,6 +26,10 @@ read_slang --top zeq -G LANES=$lanes --ignore-assertions {*}$sources
 setattr -unset init
 hierarchy -check -top zeq
 
+# Keep registers marked keep in the RTL, because opt_merge would merge the
+# lanes' duplicated control flops into one flop with the whole fanout
+setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
+
 # Elaborate and flatten
 synth -top zeq -flatten -noabc -extra-map $lcu_map -run :fine
 synth -top zeq -flatten -noabc -extra-map $lcu_map -run fine:

@@ -64,15 +64,17 @@ module zeq_cmul (
     return compress3(level3[0], level3[1], level3[2]);
   endfunction
 
-  // Register 17-bit pre-adds and the signs of the three products
+  // Register 17-bit pre-adds and the signs of the three products. Every lane
+  // keeps its own sign flops, which would otherwise merge across the lanes.
   logic signed [16:0] sum_x_q;
   logic signed [16:0] diff_y_q;
   logic signed [16:0] sum_y_q;
   logic [15:0]        x_re_q;
   logic [15:0]        x_im_q;
   logic [15:0]        y_re_q;
-  logic               flip_k1_q;
-  logic               flip_k3_q;
+  (* keep *) logic    flip_k1_q;
+  (* keep *) logic    flip_k2_q;
+  (* keep *) logic    flip_k3_q;
 
   always_ff @(posedge clk) begin
     sum_x_q <= conj_x ? (17'(x_re) - 17'(x_im)) : (17'(x_re) + 17'(x_im));
@@ -82,6 +84,7 @@ module zeq_cmul (
     x_im_q <= x_im;
     y_re_q <= y_re;
     flip_k1_q <= negate;
+    flip_k2_q <= negate;
     flip_k3_q <= negate ^ !conj_x;
   end
 
@@ -95,7 +98,7 @@ module zeq_cmul (
 
   always_ff @(posedge clk) begin
     {k1_carry_q, k1_sum_q} <= booth_product(sum_x_q, y_re_q, flip_k1_q);
-    {k2_carry_q, k2_sum_q} <= booth_product(diff_y_q, x_re_q, flip_k1_q);
+    {k2_carry_q, k2_sum_q} <= booth_product(diff_y_q, x_re_q, flip_k2_q);
     {k3_carry_q, k3_sum_q} <= booth_product(sum_y_q, x_im_q, flip_k3_q);
   end
 

@@ -293,6 +293,7 @@ module zeq_column_seq #(
   logic [5:0]  tile_sub_q [4];
   logic [5:0]  tile_step_q [4];
   logic [4:0]  tile_wait_q [4];
+  logic        tile_idle_q [4];
   logic [1:0]  head_q;
   logic [1:0]  next_tile_q;
 
@@ -314,6 +315,38 @@ module zeq_column_seq #(
   localparam logic [BOOK_BITS-1:0] EQ_SPAN = span(EQ_START, EQ_CYCLES);
   localparam logic [BOOK_BITS-1:0] REFLECT_SPAN = span(REFLECT_START, ROWS);
 
+  // Decode each tile's next step into registers, so that the grant starts
+  // from flops and not from the step program
+  localparam int DONE_BITS = 5;
+
+  function automatic logic [3:0] kind_of(logic [5:0] step);
+    if (step == 6'd0) begin
+      return K_LOAD;
+    end
+    if (step == 6'(LAST_STEP + 1)) begin
+      return K_END;
+    end
+    return step_kind(step[4:0]);
+  endfunction
+
+  function automatic logic [BOOK_BITS-1:0] span_of(logic [5:0] step);
+    logic [BOOK_BITS-1:0] bits;
+    bits = span(2, step_length(kind_of(step), step_col(step[4:0])));
+    if (kind_of(step) == K_NORM && step_col(step[4:0]) != 2'd3) begin
+      bits = bits | REFLECT_SPAN;
+    end
+    return bits;
+  endfunction
+
+  logic [3:0]           tile_kind_q [4];
+  logic [1:0]           tile_col_q [4];
+  logic [1:0]           tile_target_q [4];
+  logic [BOOK_BITS-1:0] tile_span_q [4];
+  logic [DONE_BITS-1:0] tile_done_q [4];
+  logic                 tile_waits_q [4];
+  logic                 tile_issuable_q [4];
+  logic                 tile_reflects_q [4];
+
   // Find ready tile steps
   logic [3:0]           tile_kind [4];
   logic [1:0]           tile_col [4];
@@ -322,18 +355,13 @@ module zeq_column_seq #(
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      tile_kind[t] = (tile_step_q[t] == 6'd0) ? K_LOAD
-                   : (tile_step_q[t] == 6'(LAST_STEP + 1)) ? K_END : step_kind(tile_step_q[t][4:0]);
-      tile_col[t] = step_col(tile_step_q[t][4:0]);
-      tile_span[t] = span(2, step_length(tile_kind[t], tile_col[t]));
-      if (tile_kind[t] == K_NORM && tile_col[t] != 2'd3) begin
-        tile_span[t] = tile_span[t] | REFLECT_SPAN;
-      end
-      tile_ready[t] = tile_busy_q[t] && tile_kind[t] != K_LOAD && tile_kind[t] != K_RELOAD
-                      && tile_kind[t] != K_END
-                      && (!step_waits(tile_step_q[t][4:0]) || tile_wait_q[t] == 5'd0)
-                      && (tile_span[t] & booked_q) == '0
-                      && (tile_kind[t] != K_NORM || (norm_history_q & NORM_FORBID) == '0);
+      tile_kind[t] = tile_kind_q[t];
+      tile_col[t] = tile_col_q[t];
+      tile_span[t] = tile_span_q[t];
+      tile_ready[t] = tile_busy_q[t] && tile_issuable_q[t]
+                      && (!tile_waits_q[t] || tile_idle_q[t])
+                      && (tile_span_q[t] & booked_q) == '0
+                      && (tile_kind_q[t] != K_NORM || (norm_history_q & NORM_FORBID) == '0);
     end
   end
 
@@ -366,7 +394,7 @@ module zeq_column_seq #(
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      reload_ready[t] = tile_busy_q[t] && tile_kind[t] == K_RELOAD && tile_wait_q[t] == 5'd0;
+      reload_ready[t] = tile_busy_q[t] && tile_kind[t] == K_RELOAD && tile_idle_q[t];
     end
   end
 
@@ -396,7 +424,7 @@ module zeq_column_seq #(
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      tile_finish[t] = tile_busy_q[t] && tile_kind[t] == K_END && tile_wait_q[t] == 5'd0;
+      tile_finish[t] = tile_busy_q[t] && tile_kind[t] == K_END && tile_idle_q[t];
     end
   end
 
@@ -406,24 +434,95 @@ module zeq_column_seq #(
     return (left > 5'(done - 1)) ? left : 5'(done - 1);
   endfunction
 
+  // Take the wait after a granted step from the decoded done count
+  function automatic logic [4:0] wait_after_done(logic [4:0] current, logic [DONE_BITS-1:0] done);
+    logic [4:0] left;
+    left = (current == 5'd0) ? 5'd0 : current - 5'd1;
+    return (left > 5'(done - 1'b1)) ? left : 5'(done - 1'b1);
+  endfunction
+
+  // Decode the incremented step in parallel with the grant, and pick the
+  // decoded step once the grant is known
+  localparam int DECODE_BITS = 4 + 2 + 2 + BOOK_BITS + DONE_BITS + 3;
+
+  function automatic logic [DECODE_BITS-1:0] decode_step(logic [5:0] step);
+    logic [3:0] kind;
+    logic [1:0] col;
+    kind = kind_of(step);
+    col = step_col(step[4:0]);
+    return {kind, col, step_target(step[4:0]), span_of(step),
+            DONE_BITS'(step_done(kind, col)), step_waits(step[4:0]),
+            kind != K_LOAD && kind != K_RELOAD && kind != K_END,
+            kind == K_NORM && col != 2'd3};
+  endfunction
+
+  localparam logic [DECODE_BITS-1:0] DECODE_IDLE = decode_step(6'd0);
+  localparam logic [DECODE_BITS-1:0] DECODE_FIRST = decode_step(6'd1);
+
+  logic [5:0]             tile_next_step [4];
+  logic [DECODE_BITS-1:0] tile_next_decode [4];
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      tile_next_step[t] = tile_step_q[t] + 6'd1;
+      tile_next_decode[t] = decode_step(tile_next_step[t]);
+    end
+  end
+
+  // Keep a flag for a wait of zero, computed for each candidate wait in
+  // parallel with the grant
+  logic [4:0] tile_grant_wait [4];
+  logic [4:0] tile_load_wait [4];
+  logic [4:0] tile_count_wait [4];
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      tile_grant_wait[t] = wait_after_done(tile_wait_q[t], tile_done_q[t]);
+      tile_load_wait[t] = wait_after(tile_wait_q[t], DONE_LOAD);
+      tile_count_wait[t] = (tile_wait_q[t] == 5'd0) ? 5'd0 : tile_wait_q[t] - 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       if (!rst_n) begin
         tile_busy_q[t] <= 1'b0;
         tile_step_q[t] <= 6'd0;
         tile_wait_q[t] <= 5'd0;
+        tile_idle_q[t] <= 1'b1;
       end else if (tile_grant && grant_tile == 2'(t)) begin
-        tile_step_q[t] <= tile_step_q[t] + 6'd1;
-        tile_wait_q[t] <= wait_after(tile_wait_q[t], step_done(tile_kind[t], tile_col[t]));
+        tile_step_q[t] <= tile_next_step[t];
+        tile_wait_q[t] <= tile_grant_wait[t];
+        tile_idle_q[t] <= tile_grant_wait[t] == 5'd0;
       end else if (loader_grant && loader_tile == 2'(t)) begin
         tile_busy_q[t] <= 1'b1;
-        tile_step_q[t] <= loader_reload ? tile_step_q[t] + 6'd1 : 6'd1;
-        tile_wait_q[t] <= wait_after(tile_wait_q[t], DONE_LOAD);
+        tile_step_q[t] <= loader_reload ? tile_next_step[t] : 6'd1;
+        tile_wait_q[t] <= tile_load_wait[t];
+        tile_idle_q[t] <= tile_load_wait[t] == 5'd0;
       end else if (tile_finish[t]) begin
         tile_busy_q[t] <= 1'b0;
         tile_step_q[t] <= 6'd0;
-      end else if (tile_wait_q[t] != 5'd0) begin
-        tile_wait_q[t] <= tile_wait_q[t] - 5'd1;
+      end else if (!tile_idle_q[t]) begin
+        tile_wait_q[t] <= tile_count_wait[t];
+        tile_idle_q[t] <= tile_count_wait[t] == 5'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      if (!rst_n) begin
+        {tile_kind_q[t], tile_col_q[t], tile_target_q[t], tile_span_q[t], tile_done_q[t], tile_waits_q[t],
+         tile_issuable_q[t], tile_reflects_q[t]} <= DECODE_IDLE;
+      end else if ((tile_grant && grant_tile == 2'(t)) || (loader_grant && loader_tile == 2'(t) && loader_reload)) begin
+        {tile_kind_q[t], tile_col_q[t], tile_target_q[t], tile_span_q[t], tile_done_q[t], tile_waits_q[t],
+         tile_issuable_q[t], tile_reflects_q[t]} <= tile_next_decode[t];
+      end else if (loader_grant && loader_tile == 2'(t)) begin
+        {tile_kind_q[t], tile_col_q[t], tile_target_q[t], tile_span_q[t], tile_done_q[t], tile_waits_q[t],
+         tile_issuable_q[t], tile_reflects_q[t]} <= DECODE_FIRST;
+      end else if (tile_finish[t]) begin
+        {tile_kind_q[t], tile_col_q[t], tile_target_q[t], tile_span_q[t], tile_done_q[t], tile_waits_q[t],
+         tile_issuable_q[t], tile_reflects_q[t]} <= DECODE_IDLE;
       end
     end
   end
@@ -504,10 +603,10 @@ module zeq_column_seq #(
   logic [5:0] loader_sub_q;
   logic [1:0] loader_col_q;
   logic       loader_reading_q;
-  logic [3:0] load_valid_q;
-  logic       load_reload_q [4];
-  logic [1:0] load_tile_q [4];
-  logic [1:0] load_col_q [4];
+  logic [2:0] load_valid_q;
+  logic       load_reload_q [3];
+  logic [1:0] load_tile_q [3];
+  logic [1:0] load_col_q [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -536,9 +635,9 @@ module zeq_column_seq #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load_valid_q <= 4'd0;
+      load_valid_q <= 3'd0;
     end else begin
-      load_valid_q <= {load_valid_q[2:0], loader_reading_q};
+      load_valid_q <= {load_valid_q[1:0], loader_reading_q};
     end
   end
 
@@ -546,7 +645,7 @@ module zeq_column_seq #(
     load_reload_q[0] <= loader_reload_q;
     load_tile_q[0] <= loader_tile_q;
     load_col_q[0] <= loader_col_q;
-    for (int step = 1; step < 4; step++) begin
+    for (int step = 1; step < 3; step++) begin
       load_reload_q[step] <= load_reload_q[step-1];
       load_tile_q[step] <= load_tile_q[step-1];
       load_col_q[step] <= load_col_q[step-1];
@@ -554,11 +653,12 @@ module zeq_column_seq #(
   end
 
   // Write the tiles a cycle after the channel word arrives, because the lanes
-  // register the word first
-  assign load_en = load_valid_q[3];
-  assign load_reload = load_reload_q[3];
-  assign load_tile = load_tile_q[3];
-  assign load_col = load_col_q[3];
+  // register the word first. The controls leave a cycle earlier still, because
+  // the lanes register their own decoded copies.
+  assign load_en = load_valid_q[2];
+  assign load_reload = load_reload_q[2];
+  assign load_tile = load_tile_q[2];
+  assign load_col = load_col_q[2];
   assign load_sigma = sigma_q;
 
   // Issue granted steps
@@ -596,7 +696,7 @@ module zeq_column_seq #(
       issue_kind_q <= tile_kind[grant_tile];
       issue_tile_q <= grant_tile;
       issue_col_q <= tile_col[grant_tile];
-      issue_target_q <= step_target(tile_step_q[grant_tile][4:0]);
+      issue_target_q <= tile_target_q[grant_tile];
       issue_sub_q <= tile_sub_q[grant_tile];
       issue_product_q <= 2'd0;
       if (tile_kind[grant_tile] == K_NORM || tile_kind[grant_tile] == K_DOT
@@ -625,7 +725,7 @@ module zeq_column_seq #(
   logic [1:0]               reflect_col_q [REFLECT_DEPTH];
   logic                     reflect_start;
 
-  assign reflect_start = tile_grant && tile_kind[grant_tile] == K_NORM && tile_col[grant_tile] != 2'd3;
+  assign reflect_start = tile_grant && tile_reflects_q[grant_tile];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -845,8 +945,6 @@ module zeq_column_seq #(
   logic                  s1_e_src_q;
   logic [3:0]            s1_min_row_q;
   logic [3:0]            s1_lead_q;
-  logic [SLOT_WIDTH-1:0] s1_slot_r_q;
-  logic [1:0]            s1_col_r_q;
   logic [1:0]            s1_bus_lane_q;
   logic [1:0]            s1_y_src_q;
   logic                  s1_conj_x_q;
@@ -880,8 +978,6 @@ module zeq_column_seq #(
     s1_e_src_q <= next_e_src;
     s1_min_row_q <= next_min_row;
     s1_lead_q <= next_lead;
-    s1_slot_r_q <= next_slot_r;
-    s1_col_r_q <= next_col_r;
     s1_bus_lane_q <= next_bus_lane;
     s1_y_src_q <= next_y_src;
     s1_conj_x_q <= next_conj_x;
@@ -898,17 +994,19 @@ module zeq_column_seq #(
     s1_sub_q <= next_sub;
   end
 
-  assign s1_valid = s1_valid_q;
-  assign s1_tile = s1_tile_q;
-  assign s1_slot = s1_slot_q;
-  assign s1_col_a = s1_col_a_q;
-  assign s1_col_b = s1_col_b_q;
-  assign s1_x_src = s1_x_src_q;
-  assign s1_e_src = s1_e_src_q;
-  assign s1_min_row = s1_min_row_q;
-  assign s1_lead = s1_lead_q;
-  assign s1_slot_r = s1_slot_r_q;
-  assign s1_col_r = s1_col_r_q;
+  // Drive the read stage a cycle ahead, because every lane registers its own
+  // decoded copy
+  assign s1_valid = rst_n && next_valid;
+  assign s1_tile = next_tile;
+  assign s1_slot = next_slot;
+  assign s1_col_a = next_col_a;
+  assign s1_col_b = next_col_b;
+  assign s1_x_src = next_x_src;
+  assign s1_e_src = next_e_src;
+  assign s1_min_row = next_min_row;
+  assign s1_lead = next_lead;
+  assign s1_slot_r = next_slot_r;
+  assign s1_col_r = next_col_r;
 
   // Strobe the scalar unit
   assign norm_start = s1_valid_q && s1_kind_q == K_NORM && s1_last_q;
@@ -966,18 +1064,14 @@ module zeq_column_seq #(
   end
 
   // Pipeline the control
-  logic [SLOT_WIDTH-1:0] s2_slot_q;
-  logic [1:0]            s2_y_src_q;
-  logic                  s2_conj_x_q;
   logic [31:0]           bus_q;
-  logic [3:0]            stage_first_q;
-  logic [3:0]            stage_init_q;
-  logic [3:0]            stage_init_shift_q [4];
-  logic [3:0]            stage_conj_e_q;
-  logic [3:0]            stage_negate_q;
-  logic [5:0]            stage_write_q;
-  logic [1:0]            stage_tile_q [6];
-  logic [SLOT_WIDTH-1:0] stage_slot_q [6];
+  logic [1:0]            stage_first_q;
+  logic [1:0]            stage_init_q;
+  logic [3:0]            stage_init_shift_q [2];
+  logic [1:0]            stage_conj_e_q;
+  logic [4:0]            stage_write_q;
+  logic [1:0]            stage_tile_q [5];
+  logic [SLOT_WIDTH-1:0] stage_slot_q [5];
   logic [1:0]            stage_col_q [7];
   logic [4:0]            stage_shift_q [6];
   logic [4:0]            stage_lead_shift_q [6];
@@ -991,35 +1085,31 @@ module zeq_column_seq #(
       stage_write_q <= '0;
       stage_weight_q <= '0;
     end else begin
-      stage_write_q <= {stage_write_q[4:0], s1_valid_q && s1_write_q};
+      stage_write_q <= {stage_write_q[3:0], s1_valid_q && s1_write_q};
       stage_weight_q <= {stage_weight_q[5:0], s1_valid_q && s1_weight_word_q};
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_slot_q <= s1_slot_q;
-    s2_y_src_q <= s1_y_src_q;
-    s2_conj_x_q <= s1_conj_x_q;
     bus_q <= bus_value;
-    stage_first_q <= {stage_first_q[2:0], s1_first_q};
-    stage_init_q <= {stage_init_q[2:0], s1_init_q};
-    stage_conj_e_q <= {stage_conj_e_q[2:0], s1_conj_e_q};
-    stage_negate_q <= {stage_negate_q[2:0], s1_negate_q};
+    stage_first_q <= {stage_first_q[0], s1_first_q};
+    stage_init_q <= {stage_init_q[0], s1_init_q};
+    stage_conj_e_q <= {stage_conj_e_q[0], s1_conj_e_q};
     stage_force_q <= {stage_force_q[3:0], force_value};
     stage_add_e_q <= {stage_add_e_q[3:0], s1_add_e_q};
     stage_init_shift_q[0] <= s1_init_shift_q;
-    for (int step = 1; step < 4; step++) begin
-      stage_init_shift_q[step] <= stage_init_shift_q[step-1];
-    end
+    stage_init_shift_q[1] <= stage_init_shift_q[0];
     stage_tile_q[0] <= s1_tile_q;
     stage_slot_q[0] <= s1_slot_q;
     stage_col_q[0] <= s1_write_col_q;
     stage_shift_q[0] <= shift_value;
     stage_lead_shift_q[0] <= lead_shift_value;
     stage_sub_q[0] <= s1_sub_q;
-    for (int step = 1; step < 6; step++) begin
+    for (int step = 1; step < 5; step++) begin
       stage_tile_q[step] <= stage_tile_q[step-1];
       stage_slot_q[step] <= stage_slot_q[step-1];
+    end
+    for (int step = 1; step < 6; step++) begin
       stage_col_q[step] <= stage_col_q[step-1];
       stage_shift_q[step] <= stage_shift_q[step-1];
       stage_lead_shift_q[step] <= stage_lead_shift_q[step-1];
@@ -1029,25 +1119,25 @@ module zeq_column_seq #(
     stage_sub_q[6] <= stage_sub_q[5];
   end
 
-  assign s2_slot = s2_slot_q;
-  assign s2_y_src = s2_y_src_q;
-  assign s2_conj_x = s2_conj_x_q;
   assign bus = bus_q;
 
   // Tap each stage one cycle ahead, because the lanes register their own copies
-  assign s2_negate = stage_negate_q[0];
-  assign s4_first = stage_first_q[2];
-  assign s4_init = stage_init_q[2];
-  assign s4_init_shift = stage_init_shift_q[2];
-  assign s4_conj_e = stage_conj_e_q[2];
+  assign s2_slot = s1_slot_q;
+  assign s2_y_src = s1_y_src_q;
+  assign s2_conj_x = s1_conj_x_q;
+  assign s2_negate = s1_negate_q;
+  assign s4_first = stage_first_q[1];
+  assign s4_init = stage_init_q[1];
+  assign s4_init_shift = stage_init_shift_q[1];
+  assign s4_conj_e = stage_conj_e_q[1];
   assign s5_shift = stage_shift_q[3];
   assign s5_lead_shift = stage_lead_shift_q[3];
   assign s5_force_one = stage_force_q[3];
   assign s5_add_e = stage_add_e_q[3];
-  assign s7_write = stage_write_q[5];
-  assign s7_tile = stage_tile_q[5];
-  assign s7_slot = stage_slot_q[5];
-  assign s7_col = stage_col_q[5];
+  assign s7_write = stage_write_q[4];
+  assign s7_tile = stage_tile_q[4];
+  assign s7_slot = stage_slot_q[4];
+  assign s7_col = stage_col_q[4];
 
   // Write weight words, entry a from lane a, from the lanes' registered results
   logic [127:0] weight_word;

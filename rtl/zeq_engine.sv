@@ -97,10 +97,8 @@ module zeq_engine #(
   // Lanes to sequencer, scalar unit and tree
   logic [LANES*32-1:0]   lane_r_data;
   logic [LANES*32-1:0]   lane_result_delayed;
-  logic [LANES*84-1:0]   lane_tree_re;
-  logic [LANES*84-1:0]   lane_tree_im;
-  logic [LANES-1:0]      lane_carry_re;
-  logic [LANES-1:0]      lane_carry_im;
+  logic [LANES*42-1:0]   lane_tree_re;
+  logic [LANES*42-1:0]   lane_tree_im;
   logic [LANES*34-1:0]   lane_product_re;
   logic [LANES*32-1:0]   lane_operand_x;
 
@@ -213,10 +211,8 @@ module zeq_engine #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [31:0]        r_data;
     logic [31:0]        result_delayed;
-    logic [83:0]        tree_rows_re;
-    logic [83:0]        tree_rows_im;
-    logic               tree_carry_re;
-    logic               tree_carry_im;
+    logic [41:0]        tree_rows_re;
+    logic [41:0]        tree_rows_im;
     logic signed [33:0] product_re;
     logic [31:0]        operand_x;
 
@@ -269,18 +265,14 @@ module zeq_engine #(
       .sample_word(sample_word),
       .tree_re(tree_rows_re),
       .tree_im(tree_rows_im),
-      .tree_carry_re(tree_carry_re),
-      .tree_carry_im(tree_carry_im),
       .product_re(product_re),
       .operand_x(operand_x)
     );
 
     assign lane_r_data[32*lane +: 32] = r_data;
     assign lane_result_delayed[32*lane +: 32] = result_delayed;
-    assign lane_tree_re[84*lane +: 84] = tree_rows_re;
-    assign lane_tree_im[84*lane +: 84] = tree_rows_im;
-    assign lane_carry_re[lane] = tree_carry_re;
-    assign lane_carry_im[lane] = tree_carry_im;
+    assign lane_tree_re[42*lane +: 42] = tree_rows_re;
+    assign lane_tree_im[42*lane +: 42] = tree_rows_im;
     assign lane_product_re[34*lane +: 34] = product_re;
     assign lane_operand_x[32*lane +: 32] = operand_x;
   end
@@ -291,8 +283,6 @@ module zeq_engine #(
     .clk(clk),
     .rows_re(lane_tree_re),
     .rows_im(lane_tree_im),
-    .carries_re(lane_carry_re),
-    .carries_im(lane_carry_im),
     .sum_re(tree_re),
     .sum_im(tree_im)
   );

@@ -114,6 +114,21 @@ module zeq_scalar #(
     end
   end
 
+  // Decode the lead lane and the rsqrt input a cycle early
+  logic [LANES-1:0] lead_x_pick_q;
+  logic [LANES-1:0] square_pick_q;
+  logic             tree_pick_q;
+  logic             ratio_pick_q;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lead_x_pick_q[lane] <= int'(norm_col) % LANES == lane;
+      square_pick_q[lane] <= norm_valid_q[3] && int'(norm_col_q[3]) % LANES == lane;
+    end
+    tree_pick_q <= norm_valid_q[4] && !norm_valid_q[3];
+    ratio_pick_q <= !norm_valid_q[4] && !norm_valid_q[3];
+  end
+
   // Select the lead lane taps
   logic [31:0]        lead_x;
   logic [39:0]        lead_square;
@@ -122,12 +137,8 @@ module zeq_scalar #(
     lead_x = 32'd0;
     lead_square = 40'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (int'(norm_col_q[0]) % LANES == lane) begin
-        lead_x = lane_operand_x[32*lane +: 32];
-      end
-      if (int'(norm_col_q[4]) % LANES == lane) begin
-        lead_square = 40'(lane_product_re[34*lane +: 34]);
-      end
+      lead_x = lead_x | (lane_operand_x[32*lane +: 32] & {32{lead_x_pick_q[lane]}});
+      lead_square = lead_square | (40'(lane_product_re[34*lane +: 34]) & {40{square_pick_q[lane]}});
     end
   end
 
@@ -150,15 +161,8 @@ module zeq_scalar #(
   logic        rsqrt_zero;
   logic [16:0] ratio_input_q;
 
-  always_comb begin
-    if (norm_valid_q[4]) begin
-      rsqrt_in = lead_square;
-    end else if (norm_valid_q[5]) begin
-      rsqrt_in = 40'(tree_re);
-    end else begin
-      rsqrt_in = {22'd0, ratio_input_q, 1'b0};
-    end
-  end
+  assign rsqrt_in = lead_square | (40'(tree_re) & {40{tree_pick_q}})
+                  | ({22'd0, ratio_input_q, 1'b0} & {40{ratio_pick_q}});
 
   zeq_rsqrt u_rsqrt (
     .clk(clk),
