@@ -1,8 +1,9 @@
 # Floorplan settings
 
-# Outline, frozen at RTL freeze. While empty, the size follows the netlist.
-set die_width {}
-set die_height {}
+# Outline, frozen at RTL freeze from the netlist of commit f989eeb. Empty values
+# size it from the netlist again.
+set die_width 290.304
+set die_height 254.880
 set target_utilization 0.48
 set aspect_ratio [expr {205.0 / 180.0}]
 set min_width 198.0

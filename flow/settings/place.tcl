@@ -1,8 +1,8 @@
 # Placement settings
 
-# Spread the cells close to the utilization target, because at 0.60 the lane
-# quadrant packed and the trial route overflowed 359 times against 135 at 0.50
-set place_density 0.50
+# Spread the cells below the utilization target, because at 0.50 the lane quadrant
+# packed to 57% and every overflowed edge of the trial route lay in it
+set place_density 0.45
 
 # Reweight timing-critical nets once, at 30% overflow, because each reweight is a full
 # virtual repair of the netlist
@@ -11,10 +11,10 @@ set timing_reweight_overflow {30}
 # Lane register columns in the south-west quadrant
 set lane_prefix {u_engine.g_lane[%d].u_lane.}
 set slice_bits 32
-set slice_height_fraction 0.70
+set slice_height_fraction 0.85
 
-# Leave space between the fixed flops for the tile read multiplexers
-set slice_flop_density 0.55
+# Leave space between the fixed flops for the lane logic that they feed
+set slice_flop_density 0.40
 
 # Setup repair before legalization: the worst 5% of the violating endpoints,
 # bounded in passes to keep the stage near half an hour
