@@ -367,6 +367,43 @@ south-west quadrant, flush with the south edge, and the south-east arm keeps
 only the pilot pair. The area table below gives the region areas for both
 arrangements.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen at commit f989eeb, and the outline with it. The floorplan
+stage summed that commit's synthesized netlist and its growth to placement
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - synthesized cells (134,572)
+     - 16,917.8
+   * - scan twins of the plain flops
+     - 1,363.9
+   * - 5,000 hold buffers
+     - 364.5
+   * - 500 clock tree cells
+     - 175.0
+   * - timing repair, 10% of the synthesized area
+     - 1,691.8
+   * - placed cell area A
+     - 20,512.9
+   * - free core area needed at 48%
+     - 42,735.3
+
+Keeping the ratio of the first estimate, the smallest L whose core leaves
+42,735.3 um2 after the six macros with halos (10,940.2 um2) and the core
+margins is W = 290.304 um by H = 254.880 um. Its vertices are (0, 0),
+(290.304, 0), (290.304, 127.440), (145.152, 127.440), (145.152, 254.880)
+and (0, 254.880), its bounding box covers 73,992.7 um2, and the L itself
+55,494.5 um2. The free core area is 42,852.8 um2, so A fills 47.9% of it.
+``flow/settings/floorplan.tcl`` holds W and H, and the stage no longer sizes
+the die. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test.
+
 Data flow and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
