@@ -100,8 +100,10 @@ if {$test_pins_free} {
 }
 
 # Bound the core reset
-# rst_n is asynchronous to clk and enters through the reset synchronizer, so its
-# paths are bounded to one clk period and take no hold check.
+# rst_n is asynchronous to clk and enters only the first stage of the reset
+# synchronizer. The input delay gives its path a start, and the path is bounded
+# to one clk period with no hold check.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

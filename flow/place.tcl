@@ -11,9 +11,10 @@ load_stage $build/2_floorplan.odb slow
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Read the constraints
+# Read the constraints, and stop at once on an unconstrained endpoint
 puts "place: reading $::env(SDC)"
 read_constraints
+check_endpoints
 
 # Recover the outline from the die
 set die [$block getDieArea]
