@@ -148,13 +148,28 @@ proc check_sdc_matches {} {
 }
 
 # Fail on unconstrained or unclocked endpoints
-proc check_endpoints {} {
+proc check_endpoints {{skip {}}} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   set report [sta::redirect_string_end]
-  puts $report
-  if {[string trim $report] ne ""} {
+
+  # Drop the endpoints that match the skip pattern, and the count line that lists only them
+  set problems {}
+  set skipped 0
+  foreach line [split $report "\n"] {
+    set text [string trim $line]
+    if {$text eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $text]} {
+      continue
+    }
+    if {$skip ne "" && [string match "  *" $line] && [string match $skip $text]} {
+      incr skipped
+      continue
+    }
+    lappend problems $line
+  }
+  if {[llength $problems]} {
+    puts [join $problems "\n"]
     error "check_endpoints: check_setup reported the problems above"
   }
-  puts "check_endpoints: every endpoint constrained and clocked"
+  puts "check_endpoints: every endpoint constrained and clocked ($skipped skipped by '$skip')"
 }

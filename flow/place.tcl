@@ -11,10 +11,11 @@ load_stage $build/2_floorplan.odb slow
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Read the constraints, and stop at once on an unconstrained endpoint
+# Read the constraints, and stop at once on an unconstrained endpoint. Scan inputs
+# are left out until the chains are stitched.
 puts "place: reading $::env(SDC)"
 read_constraints
-check_endpoints
+check_endpoints */SI
 
 # Recover the outline from the die
 set die [$block getDieArea]
