@@ -62,7 +62,7 @@
       "+test=workload +case=workload",
       "+test=stress +case=small,chunk12,permuted,zerocol,fullscale,small +seed=1",
       "+test=stress +case=spacing2,chunk12,chunks +seed=2 +chain",
-      "+test=reconfig +case=reconfig",
+      "+test=reconfig +case=reconfig,rsqrt",
       "+test=errors +case=opcode,small +seed=4",
       "+test=registers",
       "+test=core_reset +case=small,chunk12 +seed=5",

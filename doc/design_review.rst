@@ -28,7 +28,7 @@ run that covers the row.
      - Both values are copied into the queue entry when the operation is
        accepted on the link. ``CFG_PENDING`` shows when the last write has
        reached the core, and the host waits for it.
-     - bench run ``test=reconfig,case=reconfig``
+     - bench run ``test=reconfig,case=reconfig,rsqrt``
    * - R2
      - With ``LANES`` = 3 and the row mapping, a weight set takes 100 cycles
        and a subcarrier 8. A chunk then takes 13,568 cycles and a slot
@@ -50,7 +50,7 @@ run that covers the row.
      - PILOT carries the spacing and takes ceil(N/S) + 1 estimates.
        ``pil_last`` marks the last beat of the set.
      - ``test=workload,case=workload`` (spacing 4) and
-       ``test=stress,case=spacing2,chunk12,seed=2,chain``
+       ``test=stress,case=spacing2,chunk12,chunks,seed=2,chain``
    * - R4
      - A zero leading entry breaks the reflector. With H[0][1], H[1][0],
        H[2][2] and H[3][3] at 0.5 and sigma at 0.1, column 0 has x_0 = 0.
@@ -61,7 +61,7 @@ run that covers the row.
      - When abs(x_j)^2 is 0 the phase is 1 and no status bit is set. Only a
        squared column norm of 0 sets ``NORM_ERR``. The rsqrt output spans
        1/3 to 2^15.
-     - bench run ``test=stress,case=permuted,zerocol,fullscale,seed=3``
+     - bench run ``test=stress,case=small,chunk12,permuted,zerocol,fullscale,small,seed=1``
    * - R5
      - No weight word layout gives one entry per lane at both write and read
        while the sample is broadcast. After the solve, lane a holds column a
@@ -91,7 +91,7 @@ run that covers the row.
        have no reset, so the receiver gets the old copy or the complete new
        one.
      - bench runs ``test=fabric_reset,case=small,seed=6`` and
-       ``test=core_reset,case=small,seed=5``
+       ``test=core_reset,case=small,chunk12,seed=5``
    * - R8
      - An operation in the first cycle after a core reset uses a stale
        configuration. ``op_ready`` rises at release, but the fresh copy
@@ -99,8 +99,7 @@ run that covers the row.
      - serious
      - ``op_ready``, ``pil_ready`` and ``smp_ready`` stay low after a core
        reset until the core holds its first copy.
-     - bench runs ``test=core_reset,case=small,seed=5`` and
-       ``test=core_reset,case=chunk12,seed=8``
+     - bench run ``test=core_reset,case=small,chunk12,seed=5``
    * - R9
      - A core reset in mid-stream shifts the streams. After 20 of 64 sample
        beats the FFT side still holds beat 21, which the next EQUALIZE takes
@@ -111,8 +110,8 @@ run that covers the row.
        and restart at the first beat of the chunk that the host resends (S1
        below replaced an earlier discard rule). The integration notes tell
        the demapper to drop a symbol cut off by the reset.
-     - bench runs ``test=core_reset,case=small,seed=5``,
-       ``test=core_reset,case=chunk12,seed=8`` and
+     - bench runs ``test=core_reset,case=small,chunk12,seed=5``,
+       ``test=resend,case=chunks,seed=10`` and
        ``test=errors,case=opcode,small,seed=4``
    * - R10
      - The headroom bound was too low. With I and Q at full scale an entry
@@ -120,7 +119,7 @@ run that covers the row.
        at sigma = full scale, and the reflector's leading entry reaches 2.
      - moderate
      - The Q formats are sized for 3 times full scale and for 2.
-     - bench run ``test=stress,case=permuted,zerocol,fullscale,seed=3``
+     - bench run ``test=stress,case=small,chunk12,permuted,zerocol,fullscale,small,seed=1``
    * - R11
      - The south-east arm cannot hold two SRAM pairs side by side and the
        interpolator between them, 2 x 47.44 + 15 = 109.9 um against 103 um

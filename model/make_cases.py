@@ -216,6 +216,55 @@ def case_opcode(rng):
     return case
 
 
+def newton_mantissa(seed, square_high):
+    return min((seed * (3 * (1 << 16) - square_high) + 2048) >> 12, 32767)
+
+
+def carry_mantissas(window=512):
+    # Find the normalized rsqrt inputs u whose product u y0^2 ends just below a
+    # carry into bit 18, where that carry changes the rounded result
+    found = []
+    for mantissa in range(1 << 14, 1 << 16):
+        seed = model.SEED[mantissa >> 8]
+        product = mantissa * seed * seed
+        if product % (1 << 18) < (1 << 18) - window:
+            continue
+        if newton_mantissa(seed, product >> 18) != newton_mantissa(seed, (product >> 18) + 1):
+            found.append(mantissa)
+    return found
+
+
+def lead_entry(rng, mantissa, shift=6):
+    # Pick a Q3.13 tile entry whose squared magnitude normalizes to the
+    # mantissa. A shift of 6 gives entries near 0.25, like the other channel entries.
+    low = mantissa << shift
+    high = (mantissa + 1) << shift
+    pairs = []
+    for re in range(1, model.isqrt(high) + 1):
+        for im in range(model.isqrt(max(low - re * re, 0)), model.isqrt(high - re * re) + 1):
+            if im > 0 and low <= re * re + im * im < high:
+                pairs.append((re, im))
+    re, im = pairs[rng.integers(len(pairs))]
+    signs = rng.choice([-1, 1], size=2)
+
+    # Undo the tile's rnd(h, 2)
+    return complex(4 * re * signs[0], 4 * im * signs[1]) / 32768
+
+
+def case_rsqrt(rng):
+    # Lead the first norm step of every pilot position with one carry input
+    mantissas = carry_mantissas()
+    size = 2 * len(mantissas)
+    channel = smooth_channel(rng, size)
+    for index, mantissa in enumerate(mantissas):
+        channel[2 * index][0][0] = lead_entry(rng, mantissa)
+    case = Case("rsqrt")
+    noise_var, data = chunk(case, rng, channel, 2, 2, 0, estimate_noise=0.0)
+    case.config = [(0, model.REG_NOISE_VAR, noise_var), (0, model.REG_CHUNK_SIZE, size)]
+    send_equalize(case, data, 0, 0x900)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -232,6 +281,7 @@ def main():
         ("small", lambda rng: simple_case("small", rng, 16, 4, 3, [2, 1])),
         ("chunks", lambda rng: case_sequence("chunks", rng, 16, [4, 2, 4, 4], [3, 6, 16, 1], 0x700)),
         ("lookahead", lambda rng: case_sequence("lookahead", rng, 8, [4] * 5, [14] * 5, 0x800)),
+        ("rsqrt", case_rsqrt),
     ]
     for seed, (name, builder) in enumerate(builders):
         rng = np.random.default_rng(1000 + seed)
