@@ -19,5 +19,5 @@ small-cell modem, one flat ASAP7 block per component carrier.
      - Clocking, reset order, start-up, pins, power and hand-off views for
        the chip integrator.
    * - `Zenith-EQ design review <design_review.rst>`_
-     - Faults found in the plan before design work, their fixes and the
-       tests that cover them.
+     - Faults found in the plan, before design work and in a second
+       reading, with their fixes and the tests that cover them.

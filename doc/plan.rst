@@ -653,8 +653,10 @@ chain crosses a clock domain, so no lockup latch is needed. In the RTL
 scan twins after the floorplan and stitches the chains by location after global
 placement, so each chain stays short.
 
-ASAP7 scan flops have no asynchronous reset. The core reset synchronizer is
-the only flop with one, and it stays out of the chains. Because the ``SDFH``
+ASAP7 scan flops have no asynchronous reset, and no flop of the slice needs
+one, because the core reset synchronizer samples ``rst_n`` on ``clk``. Its
+second stage joins a chain like any other flop, since the reset bypass of
+test mode hands ``rst_n`` to the core while the chains shift. Because the ``SDFH``
 flops have only an inverted output, a chain can invert the data that it shifts, and
 the scan shift test must allow for this on each chain. The first stage of
 each synchronizer stays a plain flop outside the chains, so that no chain

@@ -470,7 +470,7 @@ if {!$stitched} {
         break
       }
       dict set scan_flops $name $chain
-      if {[regexp {(_sync\.stage_q\[0\]|u_reset_sync\.)} [string map {\\ {}} $name]]} {
+      if {[regexp {_sync\.stage_q\[0\]} [string map {\\ {}} $name]]} {
         fault "chain $chain holds the synchronizer first stage $name"
       }
       if {[clock_source [$object findITerm CLK]] ne $clock} {
@@ -490,7 +490,7 @@ if {!$stitched} {
     if {$ended ne "scan_out\[$chain\]"} {
       fault "chain $chain ends on $ended"
     }
-    if {$last ne "" && [regexp {(_sync\.stage_q\[0\]|u_reset_sync\.)} [string map {\\ {}} [$last getName]]]} {
+    if {$last ne "" && [regexp {_sync\.stage_q\[0\]} [string map {\\ {}} [$last getName]]]} {
       fault "chain $chain ends on the synchronizer first stage [$last getName]"
     }
     incr chains
