@@ -6,43 +6,51 @@ estimates to every subcarrier, reduces each augmented channel matrix by
 complex Householder QR on four multiply-accumulate lanes, solves for the MMSE
 weights and applies them to the antenna samples. It is one flat ASAP7 block,
 `zeq`, with six 256x128 SRAMs inside an L-shaped outline, clocked at
-1.125 GHz (889 ps).
+1.125 GHz (889 ps). The level is flat, so the block's own timing is the only
+timing, and no timing across a hierarchy needs checking.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of run r04 (drawn by `flow/picture.py` in the placement stage):
-the weight pair in the north-west arm, the channel and pilot pairs in the
-south-east arm, the four lane register columns (red) in the south-west
-quadrant, and the notch where the FFT's SRAM bank sits.
+The picture shows the placed design of run r08 on the frozen RTL (drawn by
+`flow/picture.py` in the placement stage): the weight pair in the north-west
+arm, the channel and pilot pairs in the south-east arm, the four lane
+register columns (red) in the south-west quadrant, and the notch where the
+FFT's SRAM bank sits. No routed layout exists yet.
 
-**Status: not signed off.** The design is through placement. Setup timing at
-889 ps is not met, and clock tree, routing, GDS and the full sign-off run
-have not been done yet (see Open items).
+**Status: not signed off.** The RTL is frozen (commit f989eeb) and the
+outline with it. The frozen design is through placement and clock tree
+synthesis with setup 65 ps short of 889 ps. No run has reached a routed
+database or a `signoff` verdict yet (see Open items).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | placed clk WNS -497 ps, TNS -825 ns (not met) | r04, d5702e8 |
-| fabric clock | 2.0 ns, 60 ps uncertainty | placed hclk WNS +213 ps | r04, d5702e8 |
-| port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | `signoff --early` on the placed database: lock, placement, sdc, constrained and exceptions pass in both modes | r04, d5702e8 |
-| slot time | at most 500 us | 383.9 us (`chunk_cycles` 8,436) | bench workload, 8cad071 |
-| column step | at most 20 cycles from tile read to tile write | 20 cycles | `model/schedule.py`, 8cad071 |
-| weight set (plan) | 64 cycles with 4 lanes | 73.2 cycles (not met) | `model/schedule.py`, 8cad071 |
-| utilization | 48% of the area left by macros, halos and the notch | 43.4% placed | r04, d5702e8 |
-| outline | L, fixed at RTL freeze | 276.2 x 242.5 um bounding box, sized from the netlist; not frozen yet | r04, d5702e8 |
-| SLVT share | at most 25% of cells | 11.2% | r04, d5702e8 |
-| slice sites | every tile and lane pipeline register at its scripted site | 8,104 registers at their sites (placed, not routed) | r04, d5702e8 |
-| scan | full scan, 16 core chains and one fabric chain | 17 chains stitched; shift simulation passed on r02's placement | r02, 4e8076b |
-| cells (estimate) | about 52,000 as placed | 119,387 placed | r04, d5702e8 |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | clk WNS -65.1 ps, TNS -4.78 ns after the clock tree, parasitics from placement (not met) | r08, 3fe8962 |
+| hold | no negative slack at either corner | -1.7 ps after the clock tree (not met) | r08, 3fe8962 |
+| fabric clock | 2.0 ns, 60 ps uncertainty | met at placement with over 700 ps of slack on the crossing paths | r08, 3fe8962 |
+| port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | `signoff --early` on the placed database: placement, sdc, constrained and exceptions pass in both modes (lock is compared in CI, not in the run folder) | r08, 3fe8962 |
+| skew at port registers | under 30 ps | clk 85.6 ps (slow) and 78.9 ps (fast), hclk 3.7 ps (not met) | r08, 3fe8962 |
+| clock insertion | reported | clk 483.8 ps mean at the port registers (slow), 322.5 ps (fast); hclk 167.9 ps | r08, 3fe8962 |
+| slot time | at most 500 us | 378.6 us (`chunk_cycles` 8,321) | bench workload, d1ff922 |
+| column step | at most 20 cycles from tile read to tile write | 20 cycles | `model/schedule.py`, f989eeb |
+| weight set (plan) | 64 cycles with 4 lanes | 73.2 cycles (not met) | `model/schedule.py`, f989eeb |
+| utilization | at most 48% of the area left by macros, halos and the notch | 43.8% placed, 46.82% after the clock tree | r08, 3fe8962 |
+| outline | L, frozen at RTL freeze | 290.304 x 254.880 um, 73,992.7 um2 bounding box (doc/plan.rst, Frozen outline) | f989eeb |
+| SLVT share | at most 25% of cells | 20.1% placed, 19.6% after the clock tree | r08, 3fe8962 |
+| slice sites | every tile and lane pipeline register at its scripted site | 8,916 registers at their sites after the clock tree (not routed) | r08, 3fe8962 |
+| scan | full scan, 16 core chains and one fabric chain, shift at 100 MHz | 17 chains traced by the floorplan check; shift simulation: see Open items | r08, 3fe8962 |
+| cells (estimate) | about 52,000 as placed | 139,019 placed, 151,713 after the clock tree | r08, 3fe8962 |
 | lanes | 3 or 4 | 4: the 3-lane schedule misses the slot time (515 us) | r01, 4e8076b |
-| bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items; 99.4% and 98.3%; 28 of 30 and 18 of 20 | `signoff --only lock,design,bench,coverage,mutants`, b8402a8 |
-| routing, IR drop, DRC, LVS | M1 to M7 signals, M8 and M9 power; 3% per rail | not run yet | |
+| bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items; 99.4% and 98.5%; 29 of 30 and 19 of 20 | `signoff --only bench,coverage,mutants`, d1ff922 |
+| four-state reset check | no unknown control output after reset (Icarus) | 729 cycles, none unknown | `scripts/check_reset_x.py`, f989eeb |
+| weak-channel weights | float MMSE with sigma^2 = `NOISE_VAR` | worst channel -39.0 dB or better against a -20 dB limit | `model/evm.py`, 0c1ab86 |
+| routing, antennas, IR drop, power, DRC, LVS | M1 to M7 signals, M8 and M9 power; 3% per rail | not reached (see Open items) | |
 
 Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
-27 ps setup uncertainty, on the placed database with parasitics estimated
-from placement, before the clock tree. SRAM timing rests on the macro's one
-typical view and is an estimate.
+27 ps setup uncertainty, with parasitics estimated from placement. SRAM
+timing rests on the macro's one typical view, and power and IR drop, once
+measured, rest on its abstract (4 mW for each SRAM): both are estimates.
 
 ## Running it
 
@@ -53,15 +61,16 @@ from `signoff run signoff/zeq.toml` is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about an hour): sign-off's lock, design, bench, coverage and mutant checks, the schedule and reset checks, the flow through global placement, `signoff run --early` on the placed database and the floorplan and cell checks |
-| `make place` | synthesis, floorplan with grid and scan, slice placement and global and detailed placement into `build/zeq` |
-| `make signoff` | every stage to GDS and the views, then `signoff run signoff/zeq.toml` |
+| `make ci` | the test command (about 70 minutes): sign-off's lock, design, bench, coverage and mutant checks, the schedule, model, weak-channel and reset checks, the flow through placement, `signoff run --early` on the placed database and the floorplan and cell checks |
+| `make place` | synthesis, floorplan with grid and scan, slice placement, placement and a trial global route into `build/zeq` |
+| `make signoff` | every stage to GDS and the views, then `signoff run signoff/zeq.toml --record` and the own checks on the routed database (`mk/signoff_steps.sh`) |
 | `make synth LANES=3` | the 3-lane trial synthesis into `build/zeq-lanes3` |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 
 `.ci/run` installs what a fresh machine lacks and runs `make ci`. A stage is
 rebuilt when the content of its inputs changes. `build/` is a scratch folder
-and is never committed.
+and is never committed. The own checks are `scripts/check_*` and
+`model/schedule.py`; each prints its progress and ends on PASS or FAIL.
 
 ## Layout of the repository
 
@@ -75,6 +84,7 @@ and is never committed.
 | `tb/` | the self-checking testbench |
 | `constraints/` | one SDC per mode |
 | `flow/` | one Tcl script per stage, with settings by stage |
+| `mk/` | the CI and sign-off step lists |
 | `signoff/` | the locked limits, the sign-off configuration and the open items |
 | `scripts/` | the project's own checks for targets that `signoff` does not measure |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -83,36 +93,49 @@ and is never committed.
 
 Each miss with a figure also stands in `signoff/pending`.
 
-- **Setup timing at 889 ps is not met.** Placed clk WNS is -497 ps (run r04).
-  The worst stages are listed in `runs/r04_placement.rst`. The trial bar of
-  -45 ps was missed by four placements (r02, two intermediate snapshots, r04),
-  each after a different fix: re-pipelining, the ABC mapping and setup repair
-  in placement.
+- **No routed database and no `signoff` verdict yet.** Run r09, `make
+  signoff` from a clean checkout (commit fb03a87, with the route settings of
+  a59fb0c pulled in before its route stage), is on the RTL before the freeze.
+  Its synthesis, floorplan, placement and clock tree ended as in runs r05 and
+  r06 (setup -456 ps after the tree), and its global route was still running
+  when this state was committed. The global route of run r08 on the frozen
+  RTL was started as well. Antenna, fill, GDS, views, power, IR drop, DRC,
+  LVS, gate-level simulation of a final netlist and the routed scan shift
+  simulation have not run on either.
+- **Setup timing at 889 ps is not met.** After the clock tree the frozen
+  design misses by 65.1 ps (TNS -4.78 ns). The worst path is the operation
+  link into the sequencer's room flag, whose register is clocked 56 ps before
+  the mean arrival that the port budgets count from; the next is a lane
+  accumulator's carry buffered three times into the shift stage
+  (`runs/r08_frozen_placement.rst`). Hold misses by 1.7 ps.
+- **Skew at the port registers is 85.6 ps**, against the plan's 30 ps. The
+  tree builder balances all 18,700 flops together, and the equalizer's output
+  FIFO and the pilot writer's beat register land at its ends. The check uses
+  the mean-arrival procedure that the constraints source for the port budgets.
+- **The placement does not route cleanly yet.** The trial global route (10
+  iterations) of r08 overflows 5,146 edges, all in the lane quadrant, half of
+  r06's 10,902; spreading further (r08b) gave 4,094 and 17 ps more setup miss.
+  The full global route of r09's placement (r06's settings) had run for over
+  two and a half hours without ending.
 - **The weight set takes 73.2 cycles** against the plan's 64. The slot time is
-  still met (383.9 us of 500). The 3-lane packed schedule takes 93 cycles
-  against 87 and a 21-cycle column step, and the 3-lane RTL is synthesized for
-  its cell count only, with its function not simulated.
-- **The design is about 2.2 times the requirements' estimate of 52,000 placed
-  cells.** It holds 17,676 flops (the tiles' 4,096, the lane pipelines, the
-  interpolator's two cached estimates and the SRAM interface registers), and the
-  scalar unit has more multipliers than the plan's three. The synthesized
-  count is within the sign-off size limit of 156,000.
-- **The placed design does not route yet.** A trial global route of the
-  r04 netlist family overflowed on 10,897 edges (7,661 on M2, 2,310 on M4) and
-  put 4 route guides into the notch (run r05 in `runs/runs.csv`). A clock tree
-  on it gave setup WNS -456 ps and hold WNS +7.5 ps with 8,349 hold buffers
-  and about 428 ps of clk insertion. A notch blockage on M1 to M9 and a lower
-  placement density are written but have not been run through placement.
-- **Clock tree, routing, GDS, views, power, IR drop, DRC, LVS and the full
-  `signoff run` have not been done.** The clock tree, route, final and view
-  scripts exist but have not run end to end on this RTL. The outline is not
-  frozen, and RTL freeze has not been declared.
-- **Four mutants survive** (the bars pass with 28 of 30 and 18 of 20). For the
-  pilot writer's final index, lane 1's idle valid and the sigma reload, the
-  bench's reasoning is that no port can see them. The rsqrt square-row bit
-  (`zeq_rsqrt.sv` line 183) is new with the re-pipelined RTL and has not been
-  analysed.
-- **CI takes about an hour**, against an aim of 20 minutes, because synthesis
-  and placement of the full design take about 45 minutes.
-- **Gate-level simulation** passed all runs on the synthesized netlist of run
-  r02 only. It has not run on a final netlist, which does not exist yet.
+  still met (378.6 us of 500). The 3-lane packed schedule takes 93 cycles
+  against 87 and a 21-cycle column step, and the 3-lane RTL has been neither
+  simulated nor synthesized since the datapath timing changes of f989eeb.
+- **The design is about 2.7 times the requirements' estimate of 52,000 placed
+  cells** (139,019 placed). The lanes' own control copies and the one-hot
+  read selects of f989eeb added 19,000 synthesized cells for 340 ps of
+  timing. The synthesized count (134,572) is within the sign-off size limit
+  of 156,000.
+- **Two mutants survive** (the bars pass with 29 of 30 and 19 of 20). The
+  pilot writer's final index (survivor 15) and the sigma reload (survivor
+  102) each reload a register with the value that it already holds. A bounded
+  and inductive check with yosys-abc, run in a scratch folder and not kept in
+  the repository, found no input that shows either; `signoff` gives up on
+  the proof and keeps them as survivors.
+- **Power-up order of the resets.** The status crossing keeps its
+  synchronizers free of reset, so `hresetn` must be released at least 16
+  `clk` cycles after both clocks run with `rst_n` low; an earlier release can
+  show undefined sticky bits (doc/integration.rst). A four-state simulation
+  showed this, and the design was not changed for it.
+- **CI takes about 70 minutes**, because synthesis and placement of the full
+  design take about 50.
