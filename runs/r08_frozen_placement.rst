@@ -86,16 +86,25 @@ The worst setup path is the operation link into the sequencer's room flag::
      399.63 1288.63   clock network delay (propagated)
              -65.09   slack (VIOLATED)
 
-The port budget counts from the mean arrival (455 ps), while the room flag is
-clocked 56 ps before it, so most of the miss is the skew at the port
-registers that ``check_port_clocks`` also reports. The next path is a lane
+The input delay counts from the reference register's late arrival (455 ps),
+while the room flag's register is taken at its early arrival (400 ps), so
+most of the miss is the 5% derate on each side of about 430 ps of insertion. The next path is a lane
 accumulator's pending carry, buffered three times (275 ps) into the shift
 stage of the same lane.
+
+Run r10 tried to balance the port registers in the clock-tree stage by
+buffering the leaf nets of those that arrive more than 15 ps before the mean
+of all clk registers. It found none: at the slow corner the mean over all
+registers is 427.4 ps, while the 995 port registers arrive between 445.8 and
+531.5 ps (median 480.7 ps), because they sit at the die's edges, farthest
+from the tree's root. The trial was stopped and not kept. The room flag's
+miss comes instead from the 5% derates on about 430 ps of insertion (the
+reference pin late, the capturing register early).
 
 Next
 ----
 
-Balance the clock arrival at the port registers after the tree, so that the
-input paths get the budget that the constraints give them, and duplicate the
-accumulator carry's fan-out. Global and detailed routing of r08 were started
+Shorten the clock insertion (about 430 ps) and pull the port registers
+towards the mean, which needs the tree itself to be built differently rather
+than buffers added after it, and duplicate the accumulator carry's fan-out. Global and detailed routing of r08 were started
 and are recorded separately.

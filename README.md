@@ -104,14 +104,15 @@ Each miss with a figure also stands in `signoff/pending`.
   simulation have not run on either.
 - **Setup timing at 889 ps is not met.** After the clock tree the frozen
   design misses by 65.1 ps (TNS -4.78 ns). The worst path is the operation
-  link into the sequencer's room flag, whose register is clocked 56 ps before
-  the mean arrival that the port budgets count from; the next is a lane
+  link into the sequencer's room flag, where the 5% derates on about 430 ps of
+  clock insertion take 55 ps; the next is a lane
   accumulator's carry buffered three times into the shift stage
   (`runs/r08_frozen_placement.rst`). Hold misses by 1.7 ps.
 - **Skew at the port registers is 85.6 ps**, against the plan's 30 ps. The
-  tree builder balances all 18,700 flops together, and the equalizer's output
-  FIFO and the pilot writer's beat register land at its ends. The check uses
-  the mean-arrival procedure that the constraints source for the port budgets.
+  port registers sit at the die's edges and arrive between 445.8 and 531.5 ps,
+  all later than the 427.4 ps mean of the 18,700 clk registers (run r10 in
+  `runs/r08_frozen_placement.rst`). The check uses the mean-arrival procedure
+  that the constraints source for the port budgets.
 - **The placement does not route cleanly yet.** The trial global route (10
   iterations) of r08 overflows 5,146 edges, all in the lane quadrant, half of
   r06's 10,902; spreading further (r08b) gave 4,094 and 17 ps more setup miss.
