@@ -94,10 +94,10 @@ module zeq_lane #(
 
   // Register one-hot read selects in every lane, because the sequencer's
   // controls reach all lanes and each select drives one 32-bit entry
-  (* keep *) logic [31:0] select_a_q;
-  (* keep *) logic [31:0] select_b_q;
-  (* keep *) logic [31:0] select_r_q;
-  (* keep *) logic [31:0] select_e_q;
+  (* keep *) logic [16*ROWS-1:0] select_a_q;
+  (* keep *) logic [16*ROWS-1:0] select_b_q;
+  (* keep *) logic [16*ROWS-1:0] select_r_q;
+  (* keep *) logic [16*ROWS-1:0] select_e_q;
   logic        x_from_a_q;
   logic        x_from_b_q;
   logic [ROWS-1:0] x_from_weight_q;

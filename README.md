@@ -27,8 +27,8 @@ database or a `signoff` verdict yet (see Open items).
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | clk WNS -65.1 ps, TNS -4.78 ns after the clock tree, parasitics from placement (not met) | r08, 3fe8962 |
-| hold | no negative slack at either corner | -1.7 ps after the clock tree (not met) | r08, 3fe8962 |
-| fabric clock | 2.0 ns, 60 ps uncertainty | met at placement with over 700 ps of slack on the crossing paths | r08, 3fe8962 |
+| hold | no negative slack at either corner | -1.75 ps after the clock tree, on a lane flop's scan input with `scan_en` free as the flow times it (not met) | r08, 3fe8962 |
+| fabric clock | 2.0 ns, 60 ps uncertainty | hclk setup WNS +316.2 ps, hold +11.0 ps after the clock tree | r08, 3fe8962 |
 | port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | `signoff --early` on the placed database: placement, sdc, constrained and exceptions pass in both modes (lock is compared in CI, not in the run folder) | r08, 3fe8962 |
 | skew at port registers | under 30 ps | clk 85.6 ps (slow) and 78.9 ps (fast), hclk 3.7 ps (not met) | r08, 3fe8962 |
 | clock insertion | reported | clk 483.8 ps mean at the port registers (slow), 322.5 ps (fast); hclk 167.9 ps | r08, 3fe8962 |
