@@ -120,8 +120,10 @@ Each miss with a figure also stands in `signoff/pending`.
   two and a half hours without ending.
 - **The weight set takes 73.2 cycles** against the plan's 64. The slot time is
   still met (378.6 us of 500). The 3-lane packed schedule takes 93 cycles
-  against 87 and a 21-cycle column step, and the 3-lane RTL has been neither
-  simulated nor synthesized since the datapath timing changes of f989eeb.
+  against 87 and a 21-cycle column step. The 3-lane RTL was synthesized once
+  after the datapath timing changes (117,348 cells), a reading of it found
+  the lane read selects too narrow for three row slots (fixed in a1a0c4e),
+  and it has never been simulated.
 - **The design is about 2.7 times the requirements' estimate of 52,000 placed
   cells** (139,019 placed). The lanes' own control copies and the one-hot
   read selects of f989eeb added 19,000 synthesized cells for 340 ps of
