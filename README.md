@@ -39,7 +39,7 @@ database or a `signoff` verdict yet (see Open items).
 | outline | L, frozen at RTL freeze | 290.304 x 254.880 um, 73,992.7 um2 bounding box (doc/plan.rst, Frozen outline) | f989eeb |
 | SLVT share | at most 25% of cells | 20.1% placed, 19.6% after the clock tree | r08, 3fe8962 |
 | slice sites | every tile and lane pipeline register at its scripted site | 8,916 registers at their sites after the clock tree (not routed) | r08, 3fe8962 |
-| scan | full scan, 16 core chains and one fabric chain, shift at 100 MHz | 17 chains traced by the floorplan check; shift simulation: see Open items | r08, 3fe8962 |
+| scan | full scan, 16 core chains and one fabric chain, shift at 100 MHz | 17 chains of 1,160 and 142 flops; the shift simulation (zero-delay Icarus) passes all 18,702 scan flops on the clock-tree netlist, not yet on a routed one | r08, 3fe8962 |
 | cells (estimate) | about 52,000 as placed | 139,019 placed, 151,713 after the clock tree | r08, 3fe8962 |
 | lanes | 3 or 4 | 4: the 3-lane schedule misses the slot time (515 us) | r01, 4e8076b |
 | bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items; 99.4% and 98.5%; 29 of 30 and 19 of 20 | `signoff --only bench,coverage,mutants`, d1ff922 |
