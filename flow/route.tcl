@@ -20,7 +20,8 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 utl::redirectStringBegin
-global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose \
+  -critical_nets_percentage $critical_nets_percentage
 set groute [utl::redirectStringEnd]
 puts $groute
 if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $groute -> overflow]} {
