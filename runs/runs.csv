@@ -14,5 +14,5 @@ r08-trial-route,3fe8962,4,trial global route,,,,5146,,,,M2 3200 M4 1368 M6 550; 
 r08b-place,3fe8962,4,place,-93.8,-0.81,,,,18926,138989,as r08 with density 0.40 and 35% lane flop density set in the run folder
 r08b-trial-route,3fe8962,4,trial global route,,,,4094,,,,M2 2912 M4 849 M6 325
 r08-cts,3fe8962,4,cts,-65.1,-4.78,-1.7,,,,151713,8115 hold buffers; port register skew 85.6 ps slow and 78.9 ps fast; utilization 46.82%; SLVT 19.6%
-r09-full,a59fb0c,4,make signoff,,,,,,,,clean checkout of fb03a87 with a59fb0c pulled before its route stage; synthesis to clock tree equal to r06 and r05 (CTS WNS -455.8 ps); global route still running after 2.5 hours
+r09-full,a59fb0c,4,make signoff,,,,,,,,clean checkout of fb03a87 with a59fb0c pulled before its route stage; synthesis to clock tree equal to r06 and r05 (CTS WNS -455.8 ps); global route stopped by hand after 11973 s because every maze pass re-estimated the parasitics of the whole design for its critical nets
 r10-cts-balance,2c912af,4,cts,,,,,,,,port register balance trial on r08's placement: no port register arrives before the 427.4 ps mean; stopped and not kept

@@ -97,11 +97,13 @@ Each miss with a figure also stands in `signoff/pending`.
   signoff` from a clean checkout (commit fb03a87, with the route settings of
   a59fb0c pulled in before its route stage), is on the RTL before the freeze.
   Its synthesis, floorplan, placement and clock tree ended as in runs r05 and
-  r06 (setup -456 ps after the tree), and its global route was still running
-  when this state was committed. The global route of run r08 on the frozen
-  RTL was started as well. Antenna, fill, GDS, views, power, IR drop, DRC,
-  LVS, gate-level simulation of a final netlist and the routed scan shift
-  simulation have not run on either.
+  r06 (setup -456 ps after the tree). Its global route was stopped by hand
+  after 3 h 20 min: a stack showed FastRoute estimating the parasitics of the
+  whole design in every maze pass for its timing-critical nets, which commit
+  6ef6722 turns off. The global route of run r08 on the frozen RTL was
+  restarted with that setting. Antenna, fill, GDS, views, power, IR drop,
+  DRC, LVS, gate-level simulation of a final netlist and the routed scan
+  shift simulation have not run on either.
 - **Setup timing at 889 ps is not met.** After the clock tree the frozen
   design misses by 65.1 ps (TNS -4.78 ns). The worst path is the operation
   link into the sequencer's room flag, where the 5% derates on about 430 ps of
@@ -116,8 +118,8 @@ Each miss with a figure also stands in `signoff/pending`.
 - **The placement does not route cleanly yet.** The trial global route (10
   iterations) of r08 overflows 5,146 edges, all in the lane quadrant, half of
   r06's 10,902; spreading further (r08b) gave 4,094 and 17 ps more setup miss.
-  The full global route of r09's placement (r06's settings) had run for over
-  two and a half hours without ending.
+  The full global route of r09's placement (r06's settings) did not end in
+  3 h 20 min with critical nets on.
 - **The weight set takes 73.2 cycles** against the plan's 64. The slot time is
   still met (378.6 us of 500). The 3-lane packed schedule takes 93 cycles
   against 87 and a 21-cycle column step. The 3-lane RTL was synthesized once
