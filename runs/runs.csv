@@ -16,3 +16,4 @@ r08b-trial-route,3fe8962,4,trial global route,,,,4094,,,,M2 2912 M4 849 M6 325
 r08-cts,3fe8962,4,cts,-65.1,-4.78,-1.7,,,,151713,8115 hold buffers; port register skew 85.6 ps slow and 78.9 ps fast; utilization 46.82%; SLVT 19.6%
 r09-full,a59fb0c,4,make signoff,,,,,,,,clean checkout of fb03a87 with a59fb0c pulled before its route stage; synthesis to clock tree equal to r06 and r05 (CTS WNS -455.8 ps); global route stopped by hand after 11973 s because every maze pass re-estimated the parasitics of the whole design for its critical nets
 r10-cts-balance,2c912af,4,cts,,,,,,,,port register balance trial on r08's placement: no port register arrives before the 427.4 ps mean; stopped and not kept
+ci-local,879dd61,4,make ci,-70.4,-1.23,,,,18936,139014,.ci/run from a clean clone with an empty HOME: 9 passed 0 failed 1 open (schedule) in about 63 minutes; placement differs from r08's on the same inputs (-76.5 ps) because synthesized net names vary between runs

@@ -61,7 +61,7 @@ from `signoff run signoff/zeq.toml` is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 70 minutes): sign-off's lock, design, bench, coverage and mutant checks, the schedule, model, weak-channel and reset checks, the flow through placement, `signoff run --early` on the placed database and the floorplan and cell checks |
+| `make ci` | the test command (about 63 minutes): sign-off's lock, design, bench, coverage and mutant checks, the schedule, model, weak-channel and reset checks, the flow through placement, `signoff run --early` on the placed database and the floorplan and cell checks |
 | `make place` | synthesis, floorplan with grid and scan, slice placement, placement and a trial global route into `build/zeq` |
 | `make signoff` | every stage to GDS and the views, then `signoff run signoff/zeq.toml --record` and the own checks on the routed database (`mk/signoff_steps.sh`) |
 | `make synth LANES=3` | the 3-lane trial synthesis into `build/zeq-lanes3` |
@@ -142,5 +142,11 @@ Each miss with a figure also stands in `signoff/pending`.
   `clk` cycles after both clocks run with `rst_n` low; an earlier release can
   show undefined sticky bits (doc/integration.rst). A four-state simulation
   showed this, and the design was not changed for it.
-- **CI takes about 70 minutes**, because synthesis and placement of the full
-  design take about 50.
+- **CI takes about 63 minutes** (`.ci/run` from a clean clone of 879dd61
+  with an empty HOME: 9 steps passed, none failed, the schedule open),
+  because synthesis and placement of the full design take 52 of them.
+- **Placement does not repeat exactly from a clean build.** That CI run
+  placed at -70.4 ps (TNS -1.23 ns, 139,014 cells) against r08's -76.5 ps
+  from the same inputs. Two syntheses of the same inputs (f989eeb and
+  879dd61) gave netlists that differ in 66 lines of net names, which moves
+  the placement.
