@@ -52,7 +52,7 @@ groute: cts
 	  $(OPENROAD) flow/groute.tcl
 
 route: groute
-	$(STAGE) 5_route $(BUILD)/5_route.odb flow/route.tcl flow/checks.tcl flow/settings/route.tcl \
+	$(STAGE) 5_route $(BUILD)/5_route.odb flow/route.tcl flow/markers.py flow/picture.py flow/checks.tcl flow/settings/route.tcl \
 	  $(KIT) $(BUILD)/5_1_global_route.odb -- \
 	  $(OPENROAD) flow/route.tcl
 

@@ -95,8 +95,10 @@ global_route -end_incremental
 check_placement -verbose
 
 progress "detailed route"
+set_thread_count [expr {min($threads, $detail_route_threads)}]
 detailed_route -output_drc $reports/eco_drc.rpt \
   -droute_end_iter $detail_route_iterations -verbose 1
+set_thread_count $threads
 set antenna_violations [check_antennas -report_file $reports/eco_antenna.rpt]
 puts "eco: $antenna_violations antenna violations"
 filler_placement $filler_cells

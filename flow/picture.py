@@ -35,16 +35,20 @@ def write_png(path, image):
         handle.write(chunk(b"IEND", b""))
 
 
-def main(boxes_path, png_path, width):
+def read_boxes(path):
     shapes = []
     outline = []
-    with open(boxes_path) as handle:
+    with open(path) as handle:
         for line in handle:
             fields = line.split()
             if fields[0] == "die":
                 outline = [float(value) for value in fields[1:]]
             else:
                 shapes.append((fields[0], *(float(value) for value in fields[1:5])))
+    return outline, shapes
+
+
+def render(outline, shapes, width):
     die_width = max(outline[0::2])
     die_height = max(outline[1::2])
     scale = (width - 20) / die_width
@@ -68,8 +72,13 @@ def main(boxes_path, png_path, width):
         for shape in shapes:
             if shape[0] == kind:
                 draw(image, scale, height, shape[1:], COLORS[kind])
+    return image, scale
+
+
+def main(boxes_path, png_path, width):
+    image, _ = render(*read_boxes(boxes_path), width)
     write_png(png_path, image)
-    print(f"picture: wrote {png_path} ({width} x {height})")
+    print(f"picture: wrote {png_path} ({width} x {image.shape[0]})")
 
 
 def draw(image, scale, height, box, color):

@@ -38,6 +38,7 @@ log="$BUILD/logs/$name.log"
 rm -f "$record"
 echo "$name: running, log in $log"
 start=$(date +%s)
+export STAGE_HASH=$hash
 if ! "$@" > "$log" 2>&1; then
   tail -n 30 "$log" >&2
   echo "$name: failed after $(( $(date +%s) - start )) s" >&2

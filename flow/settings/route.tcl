@@ -29,3 +29,7 @@ foreach vt $vt_list {
 # Stop detailed routing after this many search-and-repair passes, so that a congested
 # run ends with its markers listed rather than running for hours
 set detail_route_iterations 20
+
+# Route in detail on fewer threads than the other stages, because the router's memory grows
+# with its thread count: at 12 threads runs r16 and r17 peaked at 46 to 48 GB and went into swap
+set detail_route_threads 10
