@@ -42,7 +42,7 @@ place: place-db
 	  $(OPENROAD) flow/trial_route.tcl
 
 cts: place-db
-	$(STAGE) 4_cts $(BUILD)/4_cts.odb flow/cts.tcl flow/checks.tcl flow/settings/cts.tcl $(KIT) $(SDC) \
+	$(STAGE) 4_cts $(BUILD)/4_cts.odb flow/cts.tcl flow/restitch.tcl flow/checks.tcl flow/settings/cts.tcl flow/settings/scan.tcl $(KIT) $(SDC) \
 	  $(BUILD)/3_place.odb -- \
 	  $(OPENROAD) flow/cts.tcl
 

@@ -307,6 +307,9 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 }
 detailed_placement
 
+# Reorder the scan chains along the leaves
+source flow/restitch.tcl
+
 # Read the constraints again with the tree built, so port budgets count from the mean arrival
 set ::clock_tree_built 1
 read_constraints
