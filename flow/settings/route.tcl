@@ -3,9 +3,11 @@
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# Keep a quarter of M2 and M3 for pin access, and less above, where few pins are reached.
-# On run r11c's placement this moved the trial route's overflow from 3,018 to 442 edges.
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# Keep part of M2 and M3 for pin access, and less above, where few pins are reached. The
+# router's markers lie mostly on M2 (runs r16 and r17), so M2 and M3 keep more than a quarter.
+# On run r18's placement the trial route then put 16% less wire on M2 and 7% less on M3, and
+# still overflowed no edge (M2 0.5 and M3 0.4 overflowed one).
+set layer_adjustments {M2 0.4 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
 # Route no net ahead of the others for its slack. With critical nets, every maze
 # pass estimated the parasitics of the whole design again, and run r09's global
