@@ -4,10 +4,14 @@ include = "signoff/zeq.limits.toml"
 design = "design.json"
 patience = 3
 
+# Build folder, which signoff run -D build=FOLDER points at another run's results
+[vars]
+build = "build/zeq"
+
 [files]
-synth = "build/zeq/1_synth.v"
-odb = "build/zeq/6_final.odb"
-gds = "build/zeq/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
