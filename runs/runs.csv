@@ -63,3 +63,9 @@ r17-groute,e1ec010,4,global route and repair,-14.4,-0.11,5.0,0,,,,"global route 
 r17-route,e1ec010,4,detailed route,,,,0,11775,,,"12 threads from the saved global route: pass 0 56626 markers (40.8 min, peak 46.3 GB), pass 1 11775 (56.6 min, peak 47.8 GB); pass 2 at 11188 markers at 40% (20:15), still running when the work landed",5800,12
 r17-power,e1ec010,4,workload power,,,,,,,,"flow/power.tcl on r17's clock-tree database, placement parasitics, TT: 90.5 mW (SRAM 24.0 estimate, clock 12.8, registers 24.7, logic 29.0); 100% of pins annotated",4257,1
 r17-ir,e1ec010,4,static IR drop,,,,,,,,"flow/ir.tcl on the same database and activity: VDD 9.77 mV, VSS 6.95 mV worst; the stage printed 1395.71% and 992.86% (mV divided by V), fixed: 1.40% and 0.99%",477,2
+r18-synth,ff4dc15,4,synth,,,,,,16978.5,135175,"empty build folder in the main checkout; same netlist as r15 to r17",137,12
+r18-floorplan,ff4dc15,4,floorplan,,,,,,,,"grid E",105,12
+r18-place,ff4dc15,4,place,-45.0,-0.36,,,,19136.7,140516,"staggered stripes; the same figures as r17 placed at 3 threads",1458,12
+r18-cts,e3d3e1d,4,cts,-54.3,-2.69,-3.0,,,,,"scan chains reordered along the clock leaves (leaf changes 11243 -> 1281); 3940 hold buffers (r17 7869)",374,12
+r18-groute,d382e1f,4,global route and repair,-14.3,,,0,,,,"M2 0.4 and M3 0.3 adjustment; 0 overflow; 2 setup endpoints left after repair (u_engine.u_seq.bus_q[3]); 832 hold buffers",817,12
+r18-route,d382e1f,4,detailed route,,,,0,0,,,"10 threads: markers by pass 50183 9841 8274 277 19 16 16 0 in 80.6 min, peak 47.8 GB, up to 8 GB swap; 0 antenna violations; 251342 fill cells",5074,10

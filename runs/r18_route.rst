@@ -1,0 +1,100 @@
+Run r18: chains along the clock leaves and a lighter M2
+=======================================================
+
+Run r18 rebuilt the design from an empty build folder in the main checkout,
+at 12 threads (detailed routing at 10), with each stage started on committed
+files: synthesis, floorplan and placement at ff4dc15, the clock tree at
+e3d3e1d, global and detailed routing at d382e1f. It is not a clean run in the
+sense of the release, because it ran outside a new clone, and make kept the
+placement with ``-o place-db`` after the picture script (an input of
+placement whose drawing did not change) was refactored.
+
+Two changes were made before the clock tree, both from runs r16 and r17:
+
+* The scan chains are reordered after the tree so that neighbours share a clock
+  leaf (``flow/restitch.tcl``). Along the 17 chains the clock leaf changed
+  11,243 times before and 1,281 times after; 11,230 scan inputs moved and 69
+  scan-path buffers were removed.
+* The global route keeps 40% of M2 and 30% of M3 (0.25 before). The trial route
+  on this placement then carried 16% less wire on M2 and 7% less on M3, for
+  0.3% more wirelength, without overflow. With 0.5 and 0.4 one edge overflowed.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - figures
+   * - synthesis
+     - 137 s
+     - 135,175 cells, 18,786 flops, SLVT 23.8%
+   * - floorplan
+     - 105 s
+     - grid E, utilization estimate 0.480
+   * - placement
+     - 1,458 s
+     - 140,516 cells, 44.3%, WNS -45.0 ps, TNS -0.36 ns (the same figures as
+       r17, placed at 3 threads, so placement repeats across thread counts here)
+   * - clock tree
+     - 374 s
+     - WNS -54.3 ps, TNS -2.69 ns, hold -3.0 ps (pilot pair SRAM write data),
+       **3,940 hold buffers** on 1,419 endpoints (r17: 755 s, 7,869)
+   * - global route and repair
+     - 817 s
+     - 0 overflowed edges; after repair 2 setup endpoints left, worst
+       ``u_engine.u_seq.bus_q[3]`` at -14.3 ps; 832 hold buffers (r17: 881)
+
+The hold buffers after the tree end on these pins (the first buffer of each
+chain followed through buffers and inverters)::
+
+  SDFHx1 D (functional)   541     SRAM wd_in   512     SDFHx1 SI   198
+  AO21x1 A1               181     SRAM addr_in  59     other       ~300
+
+Scan inputs now take about 200 chains where r16's tree had 4,532 scan
+inputs behind hold buffers. The SRAM write data inputs need the model's 50 ps
+of hold and keep about five buffers each.
+
+Setup after the tree is worse than r17's (-54.3 against -38.1 ps). The worst
+path runs from lane 0's ``acc_re_q`` into the reduction tree, which the reorder
+does not touch; the moved scan inputs add wire to the flops' outputs, and that
+was not measured apart. After repair on global routes both runs end near
+-14 ps.
+
+Detailed route
+--------------
+
+The router ran on 10 threads from the saved global route and saved the
+database and the marker report after every pass. It ended with no marker in
+80.6 minutes, the first detailed route of this design to end::
+
+  pass   markers   minutes   peak GB
+  0       50,183     20.1      47.5
+  1        9,841     27.9      47.8
+  2        8,274     18.0      47.8
+  3          277      9.4      47.8
+  4           19      1.5
+  5           16      0.3
+  6           16      0.1
+  7            0      2.6
+
+Run r17 (12 threads, 0.25 on M2 and M3, 7,869 + 881 hold buffers) needed 40.8
+and 56.6 minutes for passes 0 and 1 and stood at 56,626 and 11,775 markers.
+Ten threads did not lower the peak: both runs reached 47.5 to 47.8 GB, and up
+to 8 GB went to swap, so the memory follows the design rather than the thread
+count on this machine. The antenna check found no violation, and 251,342
+fill cells were placed after routing. The route stage took 5,074 s in all.
+
+Pass 0's markers lie in the lane quadrant (80% of them below y = 120 um), in
+one column inside each lane's slice block (x = 10-20, 50-60, 90-100 and
+130-140 um), mostly M2 end-of-line keep-outs. Across 10 um bins the markers
+rise with the cell area: 46 a bin below 30% cell area, 80 to 90 at 40 to 50%,
+115 to 153 at 50 to 60%. Pass 1's markers (the ones that took the later
+passes) cluster along the top of the lane quadrant (y = 100-120 um, 21% of
+them) and at its east edge under the elbow (x = 150-160 um, y = 90-110 um),
+where the lanes' wires turn towards the reduction tree, on M2 to M4. The maps
+beside this record (``r18_markers_pass0.png``, ``r18_markers_pass1.png``) were
+drawn by ``flow/markers.py`` from the pass reports; the report of a pass keeps at most 10,000 markers of one
+type, which cut pass 0's M2 end-of-line keep-outs short.
