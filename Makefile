@@ -19,7 +19,7 @@ OPENROAD = openroad -no_init -no_splash -exit
 RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
 KIT = flow/load.tcl flow/settings/kit.tcl
 
-.PHONY: synth floorplan place-db place cts groute route eco final views signoff units clean
+.PHONY: synth floorplan place-db place cts groute route eco eco-route final views signoff units clean
 
 synth:
 	$(STAGE) 1_synth $(BUILD)/1_synth.v flow/synth.tcl flow/abc.script flow/settings/kit.tcl flow/settings/synth.tcl $(RTL) -- \
@@ -57,12 +57,17 @@ route: groute
 	  $(OPENROAD) flow/route.tcl
 
 eco: route
-	$(STAGE) 5_2_eco $(BUILD)/5_2_eco.odb flow/eco.tcl flow/eco_port_clocks.tcl scripts/port_registers.tcl flow/checks.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+	$(STAGE) 5_2_eco $(BUILD)/5_2_eco_placed.odb flow/eco.tcl flow/extract.tcl flow/eco_port_clocks.tcl scripts/port_registers.tcl flow/checks.tcl flow/settings/cts.tcl flow/settings/route.tcl \
 	  flow/settings/eco.tcl $(KIT) $(SDC) $(BUILD)/5_route.odb -- \
 	  $(OPENROAD) flow/eco.tcl
 
-final: eco
-	$(STAGE) 6_final $(BUILD)/6_final.gds flow/final.tcl flow/gds.py flow/picture.py flow/checks.tcl \
+eco-route: eco
+	$(STAGE) 5_3_eco_route $(BUILD)/5_2_eco.odb flow/eco_route.tcl flow/checks.tcl flow/settings/route.tcl \
+	  $(KIT) $(BUILD)/5_2_eco_placed.odb -- \
+	  $(OPENROAD) flow/eco_route.tcl
+
+final: eco-route
+	$(STAGE) 6_final $(BUILD)/6_final.gds flow/final.tcl flow/extract.tcl flow/gds.py flow/picture.py flow/checks.tcl \
 	  flow/settings/cts.tcl $(KIT) $(SDC) \
 	  $(BUILD)/5_2_eco.odb -- \
 	  $(OPENROAD) flow/final.tcl

@@ -5,6 +5,7 @@ source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
 source flow/checks.tcl
+source flow/extract.tcl
 source flow/eco_port_clocks.tcl
 suppress_message STA 1212
 
@@ -20,7 +21,7 @@ foreach {layer adjustment} $layer_adjustments {
 
 # Time the routed wires
 progress "extraction"
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted $build/5_2_eco_before.spef {slow fast}
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
@@ -32,7 +33,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
     continue
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
   $inst setPlacementStatus LOCKED
 }
 
@@ -63,6 +64,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized cells"
+
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -70,6 +72,27 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $before $name] 1]
   }
 }
+
+# Legalize once more with every cell free and no padding, and reroute any cell that moves.
+# With its neighbours locked, detailed placement left 41 resized cells overlapping them on
+# run r18, and the padding, which left room for pin access before routing, is not needed
+# now that the router reaches each moved cell alone.
+set masters {}
+foreach inst [$block getInsts] {
+  lappend masters [[$inst getMaster] getName]
+}
+set_placement_padding -masters [lsort -unique $masters] -left 0 -right 0
+detailed_placement
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] ne [$inst getLocation]
+      && [lsearch -exact $changed $inst] < 0} {
+    lappend changed $inst
+    incr moved
+  }
+}
+puts "eco: $moved unchanged cells moved by legalization"
 
 # Reroute the nets of every changed cell
 set nets [dict create]
@@ -94,48 +117,17 @@ puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental
 check_placement -verbose
 
-progress "detailed route"
-set_thread_count [expr {min($threads, $detail_route_threads)}]
-detailed_route -output_drc $reports/eco_drc.rpt \
-  -droute_end_iter $detail_route_iterations -verbose 1
-set_thread_count $threads
-set antenna_violations [check_antennas -report_file $reports/eco_antenna.rpt]
-puts "eco: $antenna_violations antenna violations"
-filler_placement $filler_cells
-global_connect
-check_supplies
+write_db $build/5_2_eco_placed.odb
+progress "wrote $build/5_2_eco_placed.odb"
 
-# Give a net that shares its name with an instance a name of its own, because Verilog
-# allows no net and instance of one name in a module: the clock-tree stage names each
-# trunk tap's output net after its buffer (Verilator: "Found definition of
-# 'clock_tap_eq' as a CELL but expected a variable" on run r16's netlist).
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new ${name}_net
-    while {[$block findNet $new] ne "NULL"} {
-      append new _
-    }
-    $net rename $new
-    incr renamed
-  }
-}
-puts "eco: $renamed nets renamed apart from instances"
-write_db $build/5_2_eco.odb
-progress "wrote $build/5_2_eco.odb"
-
-# Report the result on fresh parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Note the figures, which the ECO route stage completes
 set handle [open $reports/eco_summary.txt w]
 foreach {label value} [list \
   "setup WNS before ps" [format %.1f $setup_before] \
   "hold WNS before ps" [format %.1f $hold_before] \
-  "setup WNS after ps" [format %.1f [sta::worst_slack -max]] \
-  "hold WNS after ps" [format %.1f [sta::worst_slack -min]] \
   "new or resized cells" [llength $changed] \
-  "nets routed again" [dict size $nets] \
-  "antenna violations" $antenna_violations] {
+  "cells moved" $moved \
+  "nets routed again" [dict size $nets]] {
   puts $handle [format "%-22s %s" $label $value]
   puts [format "eco: %-22s %s" $label $value]
 }

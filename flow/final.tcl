@@ -3,6 +3,7 @@
 source flow/load.tcl
 source flow/settings/cts.tcl
 source flow/checks.tcl
+source flow/extract.tcl
 suppress_message STA 1212
 
 load_stage $build/5_2_eco.odb {slow fast}
@@ -20,8 +21,7 @@ write_sdc -no_timestamp $build/6_final.sdc
 
 # Extract and report both corners
 progress "extraction"
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
+read_extracted $build/6_final.spef {slow fast}
 progress "timing reports"
 report_worst_slack -max > $reports/final_wns.txt
 report_worst_slack -min >> $reports/final_wns.txt

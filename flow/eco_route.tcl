@@ -1,0 +1,67 @@
+# ECO route, antennas and fill
+
+source flow/load.tcl
+source flow/settings/route.tcl
+source flow/checks.tcl
+suppress_message STA 1212
+
+# Route in a session of its own, because the timing session's parasitics and the
+# router together took run r18's ECO to 66 GB
+load_stage $build/5_2_eco_placed.odb slow
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route the nets without wires, then repair the markers near them
+progress "detailed route"
+set_thread_count [expr {min($threads, $detail_route_threads)}]
+detailed_route -output_drc $reports/eco_drc.rpt \
+  -droute_end_iter $detail_route_iterations -verbose 1
+
+# Check antennas, and repair any that the rules find
+progress "antenna check"
+set antenna_violations [check_antennas -report_file $reports/eco_antenna.rpt]
+if {$antenna_violations > 0} {
+  repair_antennas
+  detailed_route -output_drc $reports/eco_drc_antenna.rpt -droute_end_iter $detail_route_iterations -verbose 1
+  set antenna_violations [check_antennas -report_file $reports/eco_antenna.rpt]
+}
+set_thread_count $threads
+
+# Fill the rows
+progress "filler cells"
+filler_placement $filler_cells
+global_connect
+check_supplies
+
+# Give a net that shares its name with an instance a name of its own, because Verilog
+# allows no net and instance of one name in a module: the clock-tree stage names each
+# trunk tap's output net after its buffer (Verilator: "Found definition of
+# 'clock_tap_eq' as a CELL but expected a variable" on run r16's netlist).
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+write_db $build/5_2_eco.odb
+progress "wrote $build/5_2_eco.odb"
+
+# Add the route's figures to the ECO summary
+set handle [open $reports/eco_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+set handle [open $reports/eco_summary.txt a]
+foreach {label value} [list \
+  "router markers" $markers \
+  "antenna violations" $antenna_violations \
+  "nets renamed" $renamed] {
+  puts $handle [format "%-22s %s" $label $value]
+  puts [format "eco_route: %-22s %s" $label $value]
+}
+close $handle
