@@ -19,7 +19,7 @@ OPENROAD = openroad -no_init -no_splash -exit
 RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
 KIT = flow/load.tcl flow/settings/kit.tcl
 
-.PHONY: synth floorplan place-db place cts groute route eco eco-route final views signoff units clean
+.PHONY: synth floorplan place-db place cts groute route spef eco eco-route final views signoff units clean
 
 synth:
 	$(STAGE) 1_synth $(BUILD)/1_synth.v flow/synth.tcl flow/abc.script flow/settings/kit.tcl flow/settings/synth.tcl $(RTL) -- \
@@ -56,15 +56,24 @@ route: groute
 	  $(KIT) $(BUILD)/5_1_global_route.odb -- \
 	  $(OPENROAD) flow/route.tcl
 
-eco: route
-	$(STAGE) 5_2_eco $(BUILD)/5_2_eco_placed.odb flow/eco.tcl flow/extract.tcl flow/eco_port_clocks.tcl scripts/port_registers.tcl flow/checks.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+spef: route
+	$(STAGE) 5_spef $(BUILD)/5_route.spef flow/spef.tcl $(KIT) $(BUILD)/5_route.odb -- \
+	  $(OPENROAD) flow/spef.tcl
+
+eco: spef
+	$(STAGE) 5_2_eco $(BUILD)/5_2_eco_placed.odb flow/eco.tcl $(BUILD)/5_route.spef flow/eco_port_clocks.tcl scripts/port_registers.tcl flow/checks.tcl flow/settings/cts.tcl flow/settings/route.tcl \
 	  flow/settings/eco.tcl $(KIT) $(SDC) $(BUILD)/5_route.odb -- \
 	  $(OPENROAD) flow/eco.tcl
+
+# Route the ECO with jemalloc where the machine has it, which hands each batch of router
+# workers' memory back: with the C library's allocator the ECO route of run r18 held 46 GB
+# and put 22 GB in swap, with jemalloc 2 GB went to swap
+JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
 eco-route: eco
 	$(STAGE) 5_3_eco_route $(BUILD)/5_2_eco.odb flow/eco_route.tcl flow/checks.tcl flow/settings/route.tcl \
 	  $(KIT) $(BUILD)/5_2_eco_placed.odb -- \
-	  $(OPENROAD) flow/eco_route.tcl
+	  env LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/eco_route.tcl
 
 final: eco-route
 	$(STAGE) 6_final $(BUILD)/6_final.gds flow/final.tcl flow/extract.tcl flow/gds.py flow/picture.py flow/checks.tcl \

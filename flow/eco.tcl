@@ -5,7 +5,6 @@ source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
 source flow/checks.tcl
-source flow/extract.tcl
 source flow/eco_port_clocks.tcl
 suppress_message STA 1212
 
@@ -20,8 +19,10 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Time the routed wires
-progress "extraction"
-read_extracted $build/5_2_eco_before.spef {slow fast}
+progress "parasitics"
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
@@ -33,7 +34,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
     continue
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
   $inst setPlacementStatus LOCKED
 }
 
@@ -86,13 +87,14 @@ detailed_placement
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] ne [$inst getLocation]
+  if {[dict exists $before $name]
+      && [lrange [dict get $before $name] 2 3] ne [list [$inst getLocation] [$inst getOrient]]
       && [lsearch -exact $changed $inst] < 0} {
     lappend changed $inst
     incr moved
   }
 }
-puts "eco: $moved unchanged cells moved by legalization"
+puts "eco: $moved unchanged cells moved or flipped by legalization"
 
 # Reroute the nets of every changed cell
 set nets [dict create]
