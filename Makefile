@@ -76,7 +76,7 @@ eco-route: eco
 	  env LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/eco_route.tcl
 
 final: eco-route
-	$(STAGE) 6_final $(BUILD)/6_final.gds flow/final.tcl flow/extract.tcl flow/gds.py flow/picture.py flow/checks.tcl \
+	$(STAGE) 6_final $(BUILD)/6_final.gds flow/final.tcl flow/extract.tcl flow/gds.py flow/picture.py flow/routed_picture.py flow/checks.tcl \
 	  flow/settings/cts.tcl $(KIT) $(SDC) \
 	  $(BUILD)/5_2_eco.odb -- \
 	  $(OPENROAD) flow/final.tcl

@@ -37,4 +37,6 @@ progress "GDS"
 exec klayout -zz -r flow/gds.py -rd def_file=$build/6_final.def -rd gds_file=$build/6_final.gds >@ stdout 2>@ stderr
 write_boxes $reports/final_boxes.txt
 exec python3 flow/picture.py $reports/final_boxes.txt $reports/final.png 800
+exec klayout -b -r flow/routed_picture.py -rd gds_file=$build/6_final.gds -rd png_file=$reports/final_routed.png \
+  -rd width=800 >@ stdout 2>@ stderr
 progress "wrote $build/6_final.gds"

@@ -98,3 +98,75 @@ where the lanes' wires turn towards the reduction tree, on M2 to M4. The maps
 beside this record (``r18_markers_pass0.png``, ``r18_markers_pass1.png``) were
 drawn by ``flow/markers.py`` from the pass reports; the report of a pass keeps at most 10,000 markers of one
 type, which cut pass 0's M2 end-of-line keep-outs short.
+
+Sign-off of the routed database before the ECO
+----------------------------------------------
+
+The final stage ran on a copy of the route stage's database (build folder
+``zeq-pre``, not a make stage) and wrote the database, netlist, SPEF and GDS
+in 286 s; ``signoff run signoff/zeq.toml -D build=build/zeq-pre -j 4
+--record`` then judged it. The layout picture of the README is this GDS
+(``flow/routed_picture.py``, M2 to M7). Signoff's figures::
+
+  PASS  size, placement, structure, design, grid, bench, coverage, equiv,
+        macros, crossings, power, lvs, parasitics, corners, ir, gatesim
+  FAIL  electrical  slew over 320 ps on 3,953 pins at SS (worst 590 ps),
+                    33 at TT, 13 at FF; capacitance on 5 to 6 pins
+  FAIL  slack       setup/func/SS -144.74 ps on 2,430 of 38,414 endpoints,
+                    lane 2 select_r_q[15] to u_seq.bus_q[31]; hold -0.1 to
+                    -3.1 ps on 1 to 5 endpoints (scan_in[15] into the pilot
+                    pair's read data, pilot SRAM write data at FF)
+  FAIL  rtl         7,226 of 18,882 registers' next states differ from the
+                    RTL; 588 RTL and 285 netlist registers have no partner
+
+The project's own timing on the same database and SPEF agrees: setup
+-144.7 ps and hold -9.0 ps (the latter with the flow's margins). The worst
+setup path starts at a flop whose QN pin drives 33 fF at a 424 ps slew. The
+slew and setup misses are what the ECO stage repairs.
+
+The ``rtl`` failure is new: no earlier run reached this check. The bench
+passes on the synthesized and final netlists from random starts and from
+all ones (``gatesim``, 24 of 24), and the final netlist is proved equal to
+the synthesized one (``equiv``), so the misses lie between the RTL and the
+synthesized netlist as the check pairs registers. Its unpaired registers
+include the accumulators' top bits (``acc_im_q[36]`` to ``[39]``) and the
+sequencer's ``tile_busy_q``, which synthesis can merge with equal
+registers; the cause has not been shown.
+
+ECO attempts
+------------
+
+Three defects of the ECO stage, never run on a routed database before,
+showed on this run, and each was fixed before the next attempt:
+
+1. Timing read no extracted parasitics. ``extract_parasitics`` leaves them
+   in the database, and OpenSTA sees them only through ``read_spef``: the
+   first attempt timed the routed wires as ideal (setup +191.0 ps, hold
+   -77.2 ps) and delayed 524 port registers against that.
+2. Legalization with the neighbours locked left 41 resized cells overlapping
+   them (``DPL-0033``). The ECO now legalizes again with every cell free and
+   no padding, and reroutes the cells that move (60).
+3. Extraction rewrote the wires in memory. After ``extract_parasitics`` the
+   database wrote a DEF with 599 of its 270,663 patches and a tenth of its
+   path segments, and the ECO's router, given that database, counted 4.6
+   million markers at 70% of its first pass. Extraction now runs in a stage
+   of its own (``spef``, 73 s) that writes only the SPEF.
+
+On the extracted parasitics the ECO repaired 695 slew and 7 capacitance
+violations (999 buffers), took setup from -144.7 to -13.2 ps (873 cells
+resized, 551 of them to a faster threshold) and hold to +8.0 ps (231 hold
+buffers), and delayed the clocks of 329 port registers, which took them
+from -60.6 to +9.6 ps to -27.6 to +9.3 ps of the mean at the slow corner.
+SLVT stood at 24.6% after it (check_cells, limit 25%). 2,691 nets lost their
+wires.
+
+Routing the ECO in the timing session went to 66 GB (21 GB in swap), so the
+route moved to a stage of its own (``eco-route``). The router still holds a
+whole batch of workers in memory until the batch ends, so its memory follows
+the design and not the thread count; with jemalloc preloaded it handed each
+batch's memory back between batches, and swap fell from 22 GB to under
+10 GB beside the sign-off run. On a routed database the router's first three passes route only
+nets without wires, yet they visit every region: the first pass took 29.1
+minutes (peak 39.5 GB) and ended with 40,813 markers, most of them shorts on
+M3 (6,765), M5 (3,882) and M2 (3,005) where the new wires were forced past
+the old ones, and the route was still running when this was written.

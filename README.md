@@ -9,55 +9,59 @@ weights and applies them to the antenna samples. It is one flat ASAP7 block,
 1.125 GHz (889 ps). The level is flat, so the block's own timing is the only
 timing, and no timing across a hierarchy needs checking.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed design of run r17 (drawn by `flow/picture.py`
-in the placement stage): the weight pair in the north-west arm, the channel
-and pilot pairs in the south-east arm, the four lane register columns (red)
-over the full height of the south-west quadrant with their stripes staggered
-row by row, and the notch where the FFT's SRAM bank sits. No routed picture
-exists yet.
+The picture shows the routed design of run r18 before its ECO (M2 to M7,
+drawn by `flow/routed_picture.py` from the final stage's GDS): the weight
+pair in the north-west arm, the channel and pilot pairs in the south-east
+arm, the four lanes in the south-west quadrant, whose vertical M7 wiring
+(cyan) carries their traffic to the reduction tree, and the empty notch
+where the FFT's SRAM bank sits. M8 and M9 (the grid's top straps) are left
+out.
 
 **Status: not signed off.** The RTL is frozen (commit f989eeb, with the two
 timing changes of 9de742c that a clock-tree report gave as their reason) and
-the outline with it. Run r16, a clean `make signoff` on 12 threads, passed
-synthesis, floorplan, placement and the clock tree, and its global route ends
-with 331 overflowed edges, almost all on three lane register stripes. Its
-detailed route was started anyway, to learn whether the router clears that
-congestion, and was stopped in its third pass at 8,879 markers once run r17
-had shown the cause: staggered stripes route globally without overflow and
-place 37 ps faster. Run r17 continues from that placement: its global route
-has no overflow (83 s), and after repair on its parasitics setup misses by
-14.4 ps on 14 endpoints with hold met. Its detailed route was running when
-this was written (record "Run r17: staggered lane register stripes"). No run has reached a routed database or
-a `signoff` verdict yet.
+the outline with it. Run r18 (record "Run r18: chains along the clock leaves
+and a lighter M2") rebuilt the design from an empty build folder and is the
+first run whose detailed route ended: no marker after 8 passes in 80.6
+minutes on 10 threads, no antenna violation. `signoff` judged that routed
+database before the ECO: LVS, the grid and static IR drop, crossings,
+equivalence with the synthesized netlist and the bench on both netlists
+pass; setup misses by 144.7 ps, slew is over its limit on 3,953 pins at the
+slow corner, hold misses by up to 3.1 ps on 5 endpoints, and the check
+against the RTL pairs 7,226 registers' next states as different. The ECO
+stage repaired slew and took setup to -13.2 ps on the extracted parasitics;
+its reroute was still running when this was written. No clean `make
+signoff` has reached a verdict.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | clk WNS -14.4 ps (TNS -0.11 ns, 14 endpoints) on global-route parasitics after repair, -38.1 ps after the tree (not met; r16's unstaggered placement: -51.7 ps after the tree) | r17, e1ec010 |
-| hold | no negative slack at either corner | met with the 5 ps margin after the global-route repair, with `scan_en` free as the flow times it (flow timing, not sign-off's); 7,869 hold buffers after the tree and 881 more on global routes, four in five on scan shift paths (r16's count) | r17, e1ec010; r16, a90f31b |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | not met: `signoff` on the routed database before the ECO, setup/func/SS -144.74 ps on 2,430 of 38,414 endpoints (worst from a lane flop whose output slews 424 ps); the ECO stage's repair on the extracted parasitics reached -13.2 ps before its reroute; -14.3 ps on global-route parasitics | r18, d382e1f (`signoff -D build=build/zeq-pre`) |
+| hold | no negative slack at either corner | not met: `signoff` before the ECO, -0.1 ps (SS) to -3.1 ps (FF) on 1 to 5 endpoints, `scan_in[15]` into the pilot pair's read data and the pilot SRAM write data; 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes | r18, d382e1f |
 | fabric clock | 2.0 ns, 60 ps uncertainty | hclk setup WNS +316.2 ps, hold +11.0 ps after the clock tree | r08, 3fe8962 |
 | port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | `signoff --early` on the placed database: placement, sdc, constrained and exceptions pass in both modes | r08, 3fe8962 |
-| skew at port registers | within 30 ps of the mean at both corners | designed tree on r08's placement: -25.4 to +29.3 ps (slow), -5.6 to +26.2 ps (fast) with clock wires on M5; the own check on the clean run's tree: -27.5 to +39.8 ps (slow), -35.5 to +50.8 ps (fast) with the platform's clock wire resistance (not met); on r16's tree with clock wires estimated on M5, as the tree was built: -15.9 to +11.8 ps (slow), -12.9 to +18.5 ps (fast), read by the ECO stage's port-register step in a trial, not by the own check | r12-cts, 4c0eeda; r15, 3a2585a; r16, 29d99ba |
+| skew at port registers | within 30 ps of the mean at both corners | on r18's routed database with its extracted parasitics the ECO stage read -60.6 to +9.6 ps (slow) and -29.9 to +16.3 ps (fast), and its clock step (329 registers delayed) brought them to -27.6 to +9.3 and -22.1 to +16.1 ps before the reroute; the own check has not run on a routed database (on the clean run r15's tree with the platform's clock wire resistance it read -35.5 to +50.8 ps) | r18, e191b6b; r15, 3a2585a |
 | clock insertion | at most 330 ps mean at the slow corner (specification, Clock tree) | 321.2 ps slow, 209.8 ps fast, before routing | r12-cts, 4c0eeda |
 | slot time | at most 500 us | 378.6 us (`chunk_cycles` 8,321) | bench workload, b30983a |
 | column step | at most 20 cycles from tile read to tile write | 20 cycles | `model/schedule.py`, f989eeb |
 | weight set (plan) | 64 cycles with 4 lanes | 73.2 cycles (not met) | `model/schedule.py`, f989eeb |
-| utilization | at most 48% of the area left by macros, halos and the notch | 44.3% placed | r17, e1ec010 |
+| utilization | at most 48% of the area left by macros, halos and the notch | 44.3% placed | r18, ff4dc15 |
 | outline | L, frozen at RTL freeze | 290.304 x 254.880 um, 73,992.7 um2 bounding box (specification, Frozen outline) | f989eeb |
-| SLVT share | at most 25% of cells | 23.8% synthesized, 23.3% after the clock tree (r15), 24.1% after repair on global routes (r13a) | r15, 3a2585a; r13a, 274d520 |
+| SLVT share | at most 25% of cells | 23.8% synthesized, 24.4% after repair on global routes, 24.6% after the ECO's repair (own check) | r18, d382e1f and e191b6b |
 | slice sites | every tile and lane pipeline register at its scripted site | 8,980 registers placed at their sites; not yet checked on a routed database | r13a, 274d520 |
 | scan | full scan, 16 core chains and one fabric chain, shift at 100 MHz | the shift simulation (zero-delay Icarus) passes all 18,702 scan flops on r08's clock-tree netlist, not yet on a routed one | r08, 3fe8962 |
-| cells (estimate) | about 52,000 as placed | 135,175 synthesized, 140,452 placed, 148,840 after the clock tree; table by unit in the specification (Planned size) | r15, 3a2585a |
-| global route | no overflow | trial route of the staggered placement: 0 overflowed edges (208 for r16's placement in the same trial); r16's route stage: 331 (M2 218, M4 79, M6 33), 796 of 906 in a first attempt on three lane register stripes | r17, e1ec010; r16, 4ace878 |
+| cells (estimate) | about 52,000 as placed | 135,175 synthesized, 140,516 placed, 146,693 after the global-route repair, 148,260 after the ECO; table by unit in the specification (Planned size) | r18 |
+| global route | no overflow | 0 overflowed edges, with 40% of M2 and 30% of M3 kept for pin access | r18, d382e1f |
 | lanes | 3 or 4 | 4: the 3-lane schedule misses the slot time (515 us) | r01, 4e8076b |
 | bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items; 99.44% and 98.47%; 29 of 30 and 19 of 20 | `signoff --only bench,coverage,mutants`, b30983a |
 | four-state reset check | no unknown control output after reset (Icarus) | 729 cycles, none unknown | `scripts/check_reset_x.py`, 9de742c |
 | weak-channel weights | float MMSE with sigma^2 = `NOISE_VAR` | worst channel -39.0 dB or better against a -20 dB limit | `model/evm.py`, 0c1ab86 |
-| static IR drop | 3% per rail with 4 mW a SRAM | on the clock-tree database with the workload's activity (90.5 mW at TT, placement parasitics; estimate): VDD 9.77 mV (1.40%), VSS 6.95 mV (0.99%); not yet on a final database | r17, e1ec010 |
-| routing, antennas, power, DRC, LVS | M1 to M7 signals, M8 and M9 power; no router marker | detailed route of r16 on its overflowed global route: 49,474 markers after its first pass (40 min, 12 threads, peak 47.8 GB); later passes in Open items; nothing after detailed routing reached | r16, 4ace878 |
+| static IR drop | 3% per rail with 4 mW a SRAM | `signoff` on the routed database before the ECO, with the workload's activity (87.0 mW; estimate, since the SRAMs rest on their abstract): VDD 8.57 mV (1.22%), VSS 6.41 mV (0.92%), pass | r18, d382e1f |
+| routing, antennas, power, DRC, LVS | M1 to M7 signals, M8 and M9 power; no router marker | detailed route without markers after 8 passes (80.6 min, 10 threads), no antenna violation; `signoff` before the ECO: LVS, grid, power and placement pass, DRC had not reported when this was written | r18, d382e1f |
+| slew, capacitance | the kit's limits at every corner | not met before the ECO: slew over 320 ps on 3,953 pins at SS (worst 590 ps), 33 at TT, 13 at FF; capacitance on 5 to 6 pins; the ECO stage repairs 695 slew and 7 capacitance violations | r18, d382e1f |
+| netlist against RTL | the final netlist equals the RTL | `equiv` (final against synthesized) and `gatesim` (the bench on both netlists, 24 of 24) pass; `rtl` fails: 7,226 of 18,882 registers' next states differ as it pairs them, with 588 RTL and 285 netlist registers unpaired (cause not shown) | r18, d382e1f |
 
 Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 27 ps setup uncertainty, with parasitics estimated from placement or global
@@ -77,7 +81,7 @@ from `signoff run signoff/zeq.toml` is signed off.
 | `make ci` | the test command (16.5 minutes at 6 threads), in two groups side by side: sign-off's lock, design, bench, coverage and mutant checks with the schedule, model, weak-channel, reset and mutant equivalence checks, and the flow through a global placement for wirelength alone (`make ci-place`) with `signoff run --early` and the floorplan and cell checks on that database. `THREADS` sets OpenROAD's threads and `CI_JOBS` sign-off's jobs (8 each by default) |
 | `make mutant-equivalence` | the proof that the two surviving mutants (the pilot writer's final index and the sigma reload) change no output |
 | `make place` | synthesis, floorplan with grid and scan, slice placement, placement and a trial global route into `build/zeq` |
-| `make signoff` | every stage to GDS (synthesis, floorplan, placement, clock tree, global route with repair, detailed route, ECO, final) and the views, then `signoff run signoff/zeq.toml --record` and the own checks on the routed database (`mk/signoff_steps.sh`) |
+| `make signoff` | every stage to GDS (synthesis, floorplan, placement, clock tree, global route with repair, detailed route, extraction, ECO repair, ECO route, final) and the views, then `signoff run signoff/zeq.toml --record` and the own checks on the routed database (`mk/signoff_steps.sh`) |
 | `make views` | the hand-off views in `build/zeq/views` (GDS, abstract LEF with the L, netlist, SDC per mode, SPEF, Liberty at SS and FF) and their readback with an SRAM in the notch |
 | `make power`, `make ir` | the workload's power on the final netlist and the static drop of each rail (estimates that rest on the SRAM abstract; both scripts have run on run r17's clock-tree database, not yet on a final one) |
 | `make units` | the table of cells and flops by unit, from a synthesis that keeps the hierarchy |
@@ -110,54 +114,46 @@ and is never committed. The own checks are `scripts/check_*` and
 
 Each miss with a figure also stands in `signoff/pending`.
 
-- **No `signoff` verdict yet.** Run r16, a clean `make signoff` on 12
-  threads in a new clone (record "Run r16: clean run to a routed database"),
-  passed synthesis (215 s), floorplan (178 s), placement (2,345 s, 140,452
-  cells, WNS -82.1 ps) and the clock tree (745 s, WNS -51.7 ps, hold
-  -0.8 ps). Its first route attempt ran 50 overflow passes in 55 minutes to
-  906 overflowed edges, then spent 30 minutes in the first pass of
-  `repair_design` on global routes, each new repeater maze-routing its net
-  again, and was stopped. With 10 passes (commit 4ace878) the global route
-  took 10 minutes and ended at 331 edges, and the repair on global routes is
-  now skipped when a route overflows. Its detailed route was started on that
-  route against the rule of routing only without overflow, to learn whether
-  the router clears the congestion in time for this release; its first pass
-  ended with 49,474 markers after 40 minutes at a peak of 47.8 GB, 4.4 GB of
-  it in swap. The ECO, final, view and sign-off stages have not run on any
-  database.
-- **Global route overflowed on three lane register stripes (run r16).** 796 of the
-  first attempt's 906 edges lie in one gcell column at x = 130 um, on lane 3's
-  register stripe at x = 129.87 um, and most of the rest on the stripes at
-  119.07 um and 93.96 um: each stripe is 449 flops stacked row on row over the
-  quadrant's height, next to the east-west traffic to the reduction tree and
-  the elbow. The slice placement now staggers every other row by half a
-  step (commit e1ec010): on r16's floorplan (run r17) its trial global route
-  has no overflow, against 208 edges for r16's placement in the same trial,
-  and placed WNS went from -82.1 to -45.0 ps. A trial
-  route with every other M6 strap removed took the overflow from 331 to 132,
-  at a cost in drop that the grid trials put at half as much again.
-- **Setup timing at 889 ps is not met.** On r17's global routes after
-  repair the worst path misses by 14.4 ps (14 endpoints, worst lane 1's
-  `select_e_q[2]`); on r13a's it missed by 25.1 ps, from the core reset
-  synchronizer beside the clock pins to `eq_last` on the west edge. The operation link and the
-  accumulator carry, the worst paths of r08, now have their port register
-  and carry copies (9de742c). Setup repair now buffers and splits loads
-  (b849c13), which r13a's stages did not yet do.
-- **Static IR drop is known only before routing.** `flow/power.tcl` and
-  `flow/ir.tcl` ran on run r17's clock-tree database with the workload's
-  activity: 90.5 mW at the typical corner (SRAMs 24.0 mW by the 4 mW
-  estimate, clock tree 12.8, registers 24.7, logic 29.0), and a worst drop of
-  9.77 mV (1.40%) on `VDD` and 6.95 mV (0.99%) on `VSS`. Both rest on the SRAM
-  abstract and on placement parasitics and are estimates. The drop stage had
-  printed the drop in mV over the supply in V (1395.71%) and is fixed; run
-  again on the same inputs it read 1.40% and 0.99%. Its failure on a drop
-  over 3% has not been shown since the fix.
-- **Hold buffers.** The designed tree needs 7,307 hold buffers on run r16.
-  Their chains end on 4,532 scan inputs, 1,408 inverter and 593 buffer inputs
-  of the scan path, 989 SRAM input pins and 192 D pins, so about four in five
-  serve scan shift paths: chains are stitched by location, and consecutive
-  flops sit on different leaves. Stitching the chains along the clock leaves
-  is not done.
+- **No clean `signoff` verdict yet.** Run r18 rebuilt the design in the
+  main checkout from an empty build folder (record "Run r18: chains along
+  the clock leaves and a lighter M2"): synthesis 137 s, floorplan 105 s,
+  placement 1,458 s, clock tree 374 s, global route and repair 817 s (no
+  overflow), detailed route 5,074 s (no marker after 8 passes, 80.6 minutes
+  of routing on 10 threads). `signoff` judged its routed database before the
+  ECO and failed on slack, electrical and rtl (table above). The ECO stage,
+  run on a routed database for the first time, needed three fixes (timing
+  without extracted parasitics, overlaps after legalization, wires rewritten
+  by extraction), and its reroute in a stage of its own was running when
+  this was written. The 5-hour clean run has not been tried: r18's stages
+  to a routed database took 2.2 hours.
+- **Detailed routing memory.** The router keeps a whole batch of workers in
+  memory until the batch ends, so it peaked at 47.8 GB on 10 threads as on 12
+  (run r17), with up to 8 GB in swap. On a routed database (the ECO) the peak
+  was higher; with jemalloc preloaded (the ECO route stage does this) the
+  memory went back between batches. The route stage saves the database after
+  every pass and goes on from the last one (`drt_iterN.odb` under
+  `build/zeq/route_snapshots`); going on from a saved pass has not been
+  tried.
+- **Pin access in the lane quadrant.** The markers of the first two
+  detailed-route passes of r18 lie in the lane quadrant (80% below
+  y = 120 um), in one column inside each lane and along the quadrant's top,
+  and they rise with the cell area of each 10 um bin. The route ended
+  without markers, but lower density there is the next step for route time.
+- **Setup timing at 889 ps is not met.** Before the ECO `signoff` read
+  -144.74 ps on 2,430 endpoints of r18's routed database, about 130 ps worse
+  than the global-route estimate (-14.3 ps): flop outputs that drive long
+  wires slew to 400 to 590 ps once extracted. The ECO's repair on the
+  extracted parasitics reached -13.2 ps on 31 endpoints before its reroute.
+- **Static IR drop** passes on r18's routed database before the ECO
+  (`signoff`: 87.0 mW with the workload's activity, VDD 1.22%, VSS 0.92%;
+  estimates that rest on the SRAM abstract). `make power` and `make ir` have
+  not run on a final database.
+- **Hold buffers and scan order.** The clock-tree stage now reorders each
+  scan chain along the clock leaves (the leaf changes along the chains fell
+  from 11,243 to 1,281), and the tree's hold repair needed 3,940 buffers
+  instead of 7,869. The chains keep their flops and ports. The hold buffers
+  left end on functional D pins (541), SRAM write data (512) and scan inputs
+  (198), among others.
 - **The weight set takes 73.2 cycles** against the plan's 64. The slot time is
   still met (378.6 us of 500). The 3-lane packed schedule takes 93 cycles
   against 87 and a 21-cycle column step. The 3-lane RTL was synthesized once
