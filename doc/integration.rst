@@ -9,11 +9,12 @@ the demapper and the AHB-Lite fabric. Its ports, operations and registers are
 specified in the interface guide (Zenith-EQ interface), and these notes cover
 what you need to place, connect, clock, power, start and test it.
 
-The slice is not signed off yet. No routed database exists, so the hand-off
-views have so far been built only from the clock-tree database of run r08
-(commit 3fe8962), and several figures below come from that database. Every
-such figure names its run, and those that only the final run can give are
-marked as still to be filled from it. Open items lists what is missing.
+The slice is not signed off yet. Run r18 is the first run with a routed
+database; its views have not been built, so the hand-off views so far come
+from the clock-tree database of run r08 (commit 3fe8962), and several figures
+below come from that database. Every such figure names its run, and those
+that only the final run can give are marked as still to be filled from it.
+Open items lists what is missing.
 
 Outline, pins and the notch
 ---------------------------
@@ -539,30 +540,27 @@ The block is not signed off, and the following items are open. Each miss
 with a figure also stands in the project's list of open items
 (``signoff/pending``).
 
-- No routed database and no sign-off verdict exist. The clean run r16
-  reached a global route with 331 overflowed edges and a first detailed-route
-  pass with 49,474 markers. Antennas, the GDS, power, IR drop, DRC, LVS,
-  gate-level simulation of a final netlist and the routed scan shift
-  simulation have not run. The views have been built only from run r08's
-  clock-tree database, with estimated parasitics and a GDS streamed from that
-  unrouted database.
-- Setup at 889 ps is not met. After the clock tree run r16 missed by 51.7 ps
-  and hold by 0.8 ps, with parasitics from placement; run r13a missed by
-  25.1 ps on global-route parasitics after repair.
-- The port registers are within 30 ps of the mean clock arrival on run r16's
-  tree with clock wires estimated on M5 (-15.9 to +18.5 ps at the two
-  corners), but the clean run r15's tree read -35.5 to +50.8 ps with the
-  platform's clock wire resistance. Routed figures do not exist. Time the
+- No clean run has reached a sign-off verdict. Run r18 routed without
+  markers, and ``signoff`` on its routed database before the ECO passed LVS,
+  the grid, static IR drop (VDD 1.22%, VSS 0.92% at 87.0 mW with the
+  workload's activity), crossings and the bench on the final netlist, and
+  failed setup, slew and its comparison with the RTL. The ECO's reroute had
+  not ended, and the views, power and IR reports of the hand-off have not
+  been built from a final database.
+- Setup at 889 ps is not met. On r18's routed database before the ECO,
+  ``signoff`` read -144.74 ps on 2,430 endpoints and hold -3.1 ps on 5
+  endpoints at the fast corner; the ECO's repair reached -13.2 ps before its
+  reroute.
+- The port registers were -60.6 to +16.3 ps from the mean clock arrival on
+  r18's routed database before the ECO, and its clock step brought them to
+  -27.6 to +16.1 ps at the two corners, by the ECO's own timing. Time the
   port paths flat, or with the models, instead of trusting the budgets alone.
-- The global route of run r16 overflowed on three lane register stripes in
-  the south-west quadrant, so the final layout may still change inside the L.
-  The outline and the pins are frozen.
 - The SRAM arcs, power and IR drop are estimates (see SRAM model).
 - ``hresetn`` must wait the 16 ``clk`` cycles of Resets and power-up. The
   design was not changed for it.
 - A weight set takes 73.2 cycles against the planned 64. The slot time is
   still met (378.6 us of 500 us, from the testbench's sustained workload).
-- The slice has 140,452 cells placed in run r16, about 2.7 times the
+- The slice has 140,516 cells placed in run r18, about 2.7 times the
   requirements' estimate of 52,000, which is why the outline is
   290.304 x 254.880 um and not the first estimate of 205 x 180 um.
 - The OpenROAD limitations of Outline, pins and the notch apply at your
@@ -570,5 +568,5 @@ with a figure also stands in the project's list of open items
   ``check_placement``.
 - Capture in test mode is not constrained, and no test patterns exist.
 - The route stage places filler cells, and the flow adds no metal fill.
-  Whether the kit's rules need density fill will show in DRC, which has not
-  run.
+  Whether the kit's rules need density fill will show in DRC, which had
+  not reported on r18 when this was written.
