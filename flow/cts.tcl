@@ -201,10 +201,29 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_root_buffe
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
   -sink_clustering_max_diameter $sink_cluster_diameter -dont_use_dummy_load -repair_clock_nets
 
-# Hang each SRAM on its register's leaf net
-foreach {pin register} $sram_clocks {
-  $pin connect [$register getNet]
+# Clock each SRAM from a buffer of its own beside its pin, fed from the net above its address
+# register's leaf. Hung on the leaf itself, an SRAM stretched that leaf round the macro: on run
+# r18 a weight pair leaf spanned 59 x 83 um, and 61 clock pins slewed over 60 ps at TT.
+set sram_buffers 0
+foreach {pin register_clock} $sram_clocks {
+  set leaf [[[$register_clock getNet] getFirstOutput] getInst]
+  if {[$leaf findITerm A] eq "NULL"} {
+    $pin connect [$register_clock getNet]
+    continue
+  }
+  set macro [[$pin getInst] getBBox]
+  set box [$pin getBBox]
+  if {[$box xMin] + [$box xMax] < [$macro xMin] + [$macro xMax]} {
+    set x [expr {[$macro xMin] - 2 * $dbu}]
+  } else {
+    set x [expr {[$macro xMax] + 2 * $dbu}]
+  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net [add_buffer clock_sram_$sram_buffers [[$leaf getMaster] getName] $x $y [[$leaf findITerm A] getNet]]
+  $pin connect $net
+  incr sram_buffers
 }
+puts "cts: $sram_buffers SRAM clock buffers"
 
 # Mean clk arrival of each branch's registers at each corner
 proc branch_arrivals {branch_of} {

@@ -119,6 +119,14 @@ in 286 s; ``signoff run signoff/zeq.toml -D build=build/zeq-pre -j 4
   FAIL  rtl         7,226 of 18,882 registers' next states differ from the
                     RTL; 588 RTL and 285 netlist registers have no partner
 
+The clock check then failed too: clock-pin slew over 60 ps at TT on 61 of
+18,786 pins (worst 164 ps at ``u_scalar.coeff_im_low_q[14]``) and one port
+register of 978 60.6 ps before the mean (limit 44.45 ps). The slow clock
+pins hang on leaves that also carry an SRAM clock pin: the clock-tree stage
+connects each SRAM's clock to its address register's leaf net after the tree
+is built, and the weight pair's ``clknet_leaf_12`` then spans 59 x 83 um round
+the SRAMs with 32 sinks.
+
 The project's own timing on the same database and SPEF agrees: setup
 -144.7 ps and hold -9.0 ps (the latter with the flow's margins). The worst
 setup path starts at a flop whose QN pin drives 33 fF at a 424 ps slew. The
