@@ -541,10 +541,10 @@ with a figure also stands in the project's list of open items
 (``signoff/pending``).
 
 - No clean run has reached a sign-off verdict. Run r18 routed without
-  markers, and ``signoff`` on its routed database before the ECO passed LVS,
-  the grid, static IR drop (VDD 1.22%, VSS 0.92% at 87.0 mW with the
+  markers, and ``signoff`` on its routed database before the ECO passed DRC, LVS,
+  the grid, static IR drop (VDD 1.22%, VSS 0.92% at 111.0 mW with the
   workload's activity), crossings and the bench on the final netlist, and
-  failed setup, slew and its comparison with the RTL. The ECO's reroute had
+  failed setup, slew, clock slew and its comparison with the RTL. The ECO's reroute had
   not ended, and the views, power and IR reports of the hand-off have not
   been built from a final database.
 - Setup at 889 ps is not met. On r18's routed database before the ECO,
@@ -568,5 +568,5 @@ with a figure also stands in the project's list of open items
   ``check_placement``.
 - Capture in test mode is not constrained, and no test patterns exist.
 - The route stage places filler cells, and the flow adds no metal fill.
-  Whether the kit's rules need density fill will show in DRC, which had
-  not reported on r18 when this was written.
+  On r18's routed database before the ECO ``signoff``'s DRC passed, on the
+  156 of 780 windows that it drew.

@@ -105,11 +105,19 @@ Sign-off of the routed database before the ECO
 The final stage ran on a copy of the route stage's database (build folder
 ``zeq-pre``, not a make stage) and wrote the database, netlist, SPEF and GDS
 in 286 s; ``signoff run signoff/zeq.toml -D build=build/zeq-pre -j 4
---record`` then judged it. The layout picture of the README is this GDS
+--record`` then judged it in 65 minutes and wrote its figures to ``runs/signoff.csv``.
+The layout picture of the README is this GDS
 (``flow/routed_picture.py``, M2 to M7). Signoff's figures::
 
+  SIGNOFF FAIL zeq (not signed off): 24 passed; failed: rtl, slack,
+        clocks, electrical
   PASS  size, placement, structure, design, grid, bench, coverage, equiv,
-        macros, crossings, power, lvs, parasitics, corners, ir, gatesim
+        macros, crossings, power, lvs, parasitics, corners, ir, gatesim,
+        exceptions, constrained, sdc, routing, drc, mutants, goals
+  PASS  drc         the deck ran on 156 of the die's 780 windows; 103,013
+                    markers lie in 19 rules that stock blocks break too
+  PASS  ir          VDD 8.57 mV (1.22%), VSS 6.41 mV (0.92%) with the
+                    workload's activity, 111.0 mW with 4 mW for each SRAM
   FAIL  electrical  slew over 320 ps on 3,953 pins at SS (worst 590 ps),
                     33 at TT, 13 at FF; capacitance on 5 to 6 pins
   FAIL  slack       setup/func/SS -144.74 ps on 2,430 of 38,414 endpoints,

@@ -69,3 +69,8 @@ r18-place,ff4dc15,4,place,-45.0,-0.36,,,,19136.7,140516,"staggered stripes; the 
 r18-cts,e3d3e1d,4,cts,-54.3,-2.69,-3.0,,,,,"scan chains reordered along the clock leaves (leaf changes 11243 -> 1281); 3940 hold buffers (r17 7869)",374,12
 r18-groute,d382e1f,4,global route and repair,-14.3,,,0,,,,"M2 0.4 and M3 0.3 adjustment; 0 overflow; 2 setup endpoints left after repair (u_engine.u_seq.bus_q[3]); 832 hold buffers",817,12
 r18-route,d382e1f,4,detailed route,,,,0,0,,,"10 threads: markers by pass 50183 9841 8274 277 19 16 16 0 in 80.6 min, peak 47.8 GB, up to 8 GB swap; 0 antenna violations; 251342 fill cells",5074,10
+r18-spef,e191b6b,4,extraction,,,,,,,,"5_route.odb extracted in a session of its own, SPEF only",73,12
+r18-final-pre,d382e1f,4,final (copy of the route stage's database),-144.7,,-9.0,,,,,"final.tcl on build/zeq-pre; the flow's timing on extracted parasitics with its margins",286,6
+r18-signoff-pre,d382e1f,4,signoff,-144.74,,-3.098,,0,19799,,"SIGNOFF FAIL, 24 passed; failed rtl, slack, clocks, electrical; drc on 156 of 780 windows and lvs pass; IR VDD 1.22% VSS 0.92% at 111.0 mW",3900,4
+r18-eco,e191b6b,4,ECO repair,-13.2,,8.0,,,,148260,"third attempt; before: setup -144.7, hold -9.0 on the SPEF; 999 slew buffers, 873 resized (551 VT), 231 hold buffers, 329 port registers delayed; 2691 nets to reroute",423,12
+r18-eco-route,e191b6b,4,ECO route,,,,,,,,"jemalloc; pass 0 40813 markers (29.1 min, peak 39.5 GB), pass 1 3744 (29.3 min); running at this record",,10

@@ -25,9 +25,9 @@ the outline with it. Run r18 (record "Run r18: chains along the clock leaves
 and a lighter M2") rebuilt the design from an empty build folder and is the
 first run whose detailed route ended: no marker after 8 passes in 80.6
 minutes on 10 threads, no antenna violation. `signoff` judged that routed
-database before the ECO: LVS, the grid and static IR drop, crossings,
-equivalence with the synthesized netlist and the bench on both netlists
-pass; setup misses by 144.7 ps, slew is over its limit on 3,953 pins at the
+database before the ECO (SIGNOFF FAIL, 24 checks passed): DRC, LVS,
+routing, the grid and static IR drop, crossings, equivalence with the
+synthesized netlist and the bench on both netlists pass; setup misses by 144.7 ps, slew is over its limit on 3,953 pins at the
 slow corner, hold misses by up to 3.1 ps on 5 endpoints, and the check
 against the RTL pairs 7,226 registers' next states as different. The ECO
 stage repaired slew and took setup to -13.2 ps on the extracted parasitics;
@@ -58,8 +58,8 @@ signoff` has reached a verdict.
 | bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items; 99.44% and 98.47%; 29 of 30 and 19 of 20 | `signoff --only bench,coverage,mutants`, b30983a |
 | four-state reset check | no unknown control output after reset (Icarus) | 729 cycles, none unknown | `scripts/check_reset_x.py`, 9de742c |
 | weak-channel weights | float MMSE with sigma^2 = `NOISE_VAR` | worst channel -39.0 dB or better against a -20 dB limit | `model/evm.py`, 0c1ab86 |
-| static IR drop | 3% per rail with 4 mW a SRAM | `signoff` on the routed database before the ECO, with the workload's activity (87.0 mW; estimate, since the SRAMs rest on their abstract): VDD 8.57 mV (1.22%), VSS 6.41 mV (0.92%), pass | r18, d382e1f |
-| routing, antennas, power, DRC, LVS | M1 to M7 signals, M8 and M9 power; no router marker | detailed route without markers after 8 passes (80.6 min, 10 threads), no antenna violation; `signoff` before the ECO: LVS, grid, power and placement pass, DRC had not reported when this was written | r18, d382e1f |
+| static IR drop | 3% per rail with 4 mW a SRAM | `signoff` on the routed database before the ECO, with the workload's activity (111.0 mW with 4 mW for each SRAM; estimate, since the SRAMs rest on their abstract): VDD 8.57 mV (1.22%), VSS 6.41 mV (0.92%), pass | r18, d382e1f |
+| routing, antennas, power, DRC, LVS | M1 to M7 signals, M8 and M9 power; no router marker | detailed route without markers after 8 passes (80.6 min, 10 threads), no antenna violation; `signoff` before the ECO: drc (156 of 780 windows drawn), lvs, routing, grid, power and placement pass | r18, d382e1f |
 | slew, capacitance | the kit's limits at every corner | not met before the ECO: slew over 320 ps on 3,953 pins at SS (worst 590 ps), 33 at TT, 13 at FF; capacitance on 5 to 6 pins; the ECO stage repairs 695 slew and 7 capacitance violations | r18, d382e1f |
 | netlist against RTL | the final netlist equals the RTL | `equiv` (final against synthesized) and `gatesim` (the bench on both netlists, 24 of 24) pass; `rtl` fails: 7,226 of 18,882 registers' next states differ as it pairs them, with 588 RTL and 285 netlist registers unpaired (cause not shown) | r18, d382e1f |
 
@@ -120,7 +120,8 @@ Each miss with a figure also stands in `signoff/pending`.
   placement 1,458 s, clock tree 374 s, global route and repair 817 s (no
   overflow), detailed route 5,074 s (no marker after 8 passes, 80.6 minutes
   of routing on 10 threads). `signoff` judged its routed database before the
-  ECO and failed on slack, electrical and rtl (table above). The ECO stage,
+  ECO: SIGNOFF FAIL with 24 checks passed (DRC and LVS among them) and
+  slack, electrical, clocks and rtl failed (table above). The ECO stage,
   run on a routed database for the first time, needed three fixes (timing
   without extracted parasitics, overlaps after legalization, wires rewritten
   by extraction), and its reroute in a stage of its own was running when
@@ -145,7 +146,7 @@ Each miss with a figure also stands in `signoff/pending`.
   wires slew to 400 to 590 ps once extracted. The ECO's repair on the
   extracted parasitics reached -13.2 ps on 31 endpoints before its reroute.
 - **Static IR drop** passes on r18's routed database before the ECO
-  (`signoff`: 87.0 mW with the workload's activity, VDD 1.22%, VSS 0.92%;
+  (`signoff`: 111.0 mW with the workload's activity and 4 mW for each SRAM, VDD 1.22%, VSS 0.92%;
   estimates that rest on the SRAM abstract). `make power` and `make ir` have
   not run on a final database.
 - **Hold buffers and scan order.** The clock-tree stage now reorders each
