@@ -145,9 +145,12 @@ passes on the synthesized and final netlists from random starts and from
 all ones (``gatesim``, 24 of 24), and the final netlist is proved equal to
 the synthesized one (``equiv``), so the misses lie between the RTL and the
 synthesized netlist as the check pairs registers. Its unpaired registers
-include the accumulators' top bits (``acc_im_q[36]`` to ``[39]``) and the
-sequencer's ``tile_busy_q``, which synthesis can merge with equal
-registers; the cause has not been shown.
+include all 4,096 lane ``tile_q`` bits, although the netlist keeps those
+registers under names such as ``g_tile[0].tile_q[1][55]$_DFFE_PP_``, the
+accumulators' top bits and the multiplier's ``k1_sum_q`` to ``k3_carry_q``,
+which synthesis can merge with equal registers. Of the paired registers 477
+differ, mostly the multiplier's carry-save ``p_*_sum_q`` and ``p_*_carry_q``
+and ``u_interp.stage1_*``. The cause has not been shown.
 
 ECO attempts
 ------------
