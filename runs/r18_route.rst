@@ -180,12 +180,36 @@ SLVT stood at 24.6% after it (check_cells, limit 25%). 2,691 nets lost their
 wires.
 
 Routing the ECO in the timing session went to 66 GB (21 GB in swap), so the
-route moved to a stage of its own (``eco-route``). The router still holds a
-whole batch of workers in memory until the batch ends, so its memory follows
-the design and not the thread count; with jemalloc preloaded it handed each
-batch's memory back between batches, and swap fell from 22 GB to under
-10 GB beside the sign-off run. On a routed database the router's first three passes route only
-nets without wires, yet they visit every region: the first pass took 29.1
-minutes (peak 39.5 GB) and ended with 40,813 markers, most of them shorts on
-M3 (6,765), M5 (3,882) and M2 (3,005) where the new wires were forced past
-the old ones, and the route was still running when this was written.
+route moved to a stage of its own (``eco-route``). The router holds a whole
+batch of workers in memory until the batch ends, so its memory follows the
+design and not the thread count; with jemalloc preloaded it handed each
+batch's memory back between batches (swap 22 GB before, under 10 GB beside
+the sign-off run after). On a routed database the router's first three
+passes route only the nets without wires (2,691), yet they visit every
+region. The ECO route ended with no marker and no antenna violation after
+86.9 minutes on 10 threads (stage 5,453 s, peak 39.6 GB)::
+
+  pass   markers   minutes
+  0       40,813     29.1
+  1        3,744     29.3
+  2        2,144     11.3
+  3           69      8.0
+  4            9      3.1
+  5            9      1.5
+  6            0      4.4
+
+Pass 0's markers were mostly shorts on M3 (6,765), M5 (3,882) and M2
+(3,005), where the new wires were forced past the old ones.
+
+Final database after the ECO
+----------------------------
+
+The final stage (363 s) timed the ECO'd database on its own extraction:
+setup WNS -72.35 ps (TNS -3.06 ns), hold WNS -14.53 ps. The ECO's repair had
+reached -13.2 ps and +8.0 ps on the old SPEF with estimates for the changed
+nets; the rerouted nets and the port-register clock step moved both. The
+worst setup paths now run inside the lanes, from the operand selects to
+``x_q`` (lane 1 ``select_b_q[15]`` to ``x_q[11]``, -72.35 ps); the worst hold
+path runs from lane 3's ``select_r_q[15]`` to ``u_seq.loader_reload_q``
+(-14.53 ps at the fast corner) and on tile registers from the multiplier's
+``x_im_q`` (-10.2 ps). A second ECO round on the ECO'd database has not run.

@@ -73,5 +73,6 @@ r18-spef,e191b6b,4,extraction,,,,,,,,"5_route.odb extracted in a session of its 
 r18-final-pre,d382e1f,4,final (copy of the route stage's database),-144.7,,-9.0,,,,,"final.tcl on build/zeq-pre; the flow's timing on extracted parasitics with its margins",286,6
 r18-signoff-pre,d382e1f,4,signoff,-144.74,,-3.098,,0,19799,,"SIGNOFF FAIL, 24 passed; failed rtl, slack, clocks, electrical; drc on 156 of 780 windows and lvs pass; IR VDD 1.22% VSS 0.92% at 111.0 mW",3900,4
 r18-eco,e191b6b,4,ECO repair,-13.2,,8.0,,,,148260,"third attempt; before: setup -144.7, hold -9.0 on the SPEF; 999 slew buffers, 873 resized (551 VT), 231 hold buffers, 329 port registers delayed; 2691 nets to reroute",423,12
-r18-eco-route,e191b6b,4,ECO route,,,,,,,,"jemalloc; pass 0 40813 markers (29.1 min, peak 39.5 GB), pass 1 3744 (29.3 min); running at this record",,10
 ci-local6,416a06f,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=2, beside the ECO route: 10 passed, 0 failed, schedule open",802,2
+r18-eco-route,e191b6b,4,ECO route,,,,,0,,,"jemalloc; 2691 nets without wires; markers by pass 40813 3744 2144 69 9 9 0 in 86.9 min, peak 39.6 GB; 0 antenna violations",5453,10
+r18-final,416a06f,4,final,-72.35,-3.06,-14.53,,,,,"flow timing on its own extraction after the ECO; worst setup lane 1 select_b_q[15] to x_q[11], worst hold lane 3 select_r_q[15] to u_seq.loader_reload_q (fast)",363,12

@@ -11,7 +11,7 @@ timing, and no timing across a hierarchy needs checking.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of run r18 before its ECO (M2 to M7,
+The picture shows the routed design of run r18 after its ECO (M2 to M7,
 drawn by `flow/routed_picture.py` from the final stage's GDS): the weight
 pair in the north-west arm, the channel and pilot pairs in the south-east
 arm, the four lanes in the south-west quadrant, whose vertical M7 wiring
@@ -27,19 +27,20 @@ first run whose detailed route ended: no marker after 8 passes in 80.6
 minutes on 10 threads, no antenna violation. `signoff` judged that routed
 database before the ECO (SIGNOFF FAIL, 24 checks passed): DRC, LVS,
 routing, the grid and static IR drop, crossings, equivalence with the
-synthesized netlist and the bench on both netlists pass; setup misses by 144.7 ps, slew is over its limit on 3,953 pins at the
-slow corner, hold misses by up to 3.1 ps on 5 endpoints, and the check
-against the RTL pairs 7,226 registers' next states as different. The ECO
-stage repaired slew and took setup to -13.2 ps on the extracted parasitics;
-its reroute was still running when this was written. No clean `make
-signoff` has reached a verdict.
+synthesized netlist and the bench on both netlists pass; setup misses by
+144.7 ps, slew is over its limit on 3,953 pins at the slow corner, clock
+pins slew over 60 ps, hold misses by up to 3.1 ps, and the check against
+the RTL pairs 7,226 registers' next states as different. The ECO stage
+repaired slew and rerouted 2,691 nets without markers in 86.9 minutes; on
+the final database's own extraction setup then misses by 72.4 ps and hold
+by 14.5 ps. No clean `make signoff` has reached a verdict.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | not met: `signoff` on the routed database before the ECO, setup/func/SS -144.74 ps on 2,430 of 38,414 endpoints (worst from a lane flop whose output slews 424 ps); the ECO stage's repair on the extracted parasitics reached -13.2 ps before its reroute; -14.3 ps on global-route parasitics | r18, d382e1f (`signoff -D build=build/zeq-pre`) |
-| hold | no negative slack at either corner | not met: `signoff` before the ECO, -0.1 ps (SS) to -3.1 ps (FF) on 1 to 5 endpoints, `scan_in[15]` into the pilot pair's read data and the pilot SRAM write data; 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes | r18, d382e1f |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | not met: `signoff` on the routed database before the ECO, setup/func/SS -144.74 ps on 2,430 of 38,414 endpoints (worst from a lane flop whose output slews 424 ps); after the ECO and its reroute -72.35 ps (TNS -3.06 ns) by the final stage's timing, worst inside the lanes from the operand selects to `x_q`; -14.3 ps on global-route parasitics | r18, d382e1f (`signoff -D build=build/zeq-pre`) |
+| hold | no negative slack at either corner | not met: `signoff` before the ECO, -0.1 ps (SS) to -3.1 ps (FF) on 1 to 5 endpoints; after the ECO -14.53 ps at FF by the final stage's timing (lane 3 `select_r_q[15]` to `u_seq.loader_reload_q`); 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes | r18, d382e1f |
 | fabric clock | 2.0 ns, 60 ps uncertainty | hclk setup WNS +316.2 ps, hold +11.0 ps after the clock tree | r08, 3fe8962 |
 | port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | `signoff --early` on the placed database: placement, sdc, constrained and exceptions pass in both modes | r08, 3fe8962 |
 | skew at port registers | within 30 ps of the mean at both corners | on r18's routed database with its extracted parasitics the ECO stage read -60.6 to +9.6 ps (slow) and -29.9 to +16.3 ps (fast), and its clock step (329 registers delayed) brought them to -27.6 to +9.3 and -22.1 to +16.1 ps before the reroute; the own check has not run on a routed database (on the clean run r15's tree with the platform's clock wire resistance it read -35.5 to +50.8 ps) | r18, e191b6b; r15, 3a2585a |
