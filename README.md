@@ -210,14 +210,11 @@ Each miss with a figure also stands in `signoff/pending`.
   r15's synthesis (135,175 cells) and its placement figures at 8 threads
   (140,452 cells, WNS -82.1 ps, TNS -1.06 ns). The databases were not
   compared byte for byte.
-- **Views, power and IR reports have not been built from a routed
-  database.** `make views` ran on a copy of r08's clock-tree database, and its
-  readback passed. The abstract obstructs M8 over the L as well, because the
-  block's own M8 mesh runs there. The power stage's workload simulation ran
-  on run r16's floorplan netlist (489,753 of 489,753 pins annotated, 41
-  minutes on one thread); it stopped on `report_power
-  -highest_power_instances`, which this OpenROAD rejects, and that line is
-  gone. On the clock-tree netlist Verilator stopped on 38 nets that share a
-  name with an instance (the clock-tree stage's trunk taps); the ECO stage
-  now renames them, and the power run on a renamed copy was stopped to keep
-  memory for the detailed route. Neither report has a figure of the design.
+- **Views from a final database that is not signed off.** `make views` ran on
+  run r18's final database after the ECO (not a clean run): GDS, abstract
+  LEF with the L, netlist, SDC per mode, SPEF, and Liberty at SS and FF
+  written one corner a session, and the readback with an SRAM in the notch
+  passed (clk to `eq_valid` 650.6 ps slow, 424.3 ps fast). The abstract
+  obstructs M8 over the L as well, because the block's own M8 mesh runs
+  there. `make power` and `make ir` were started on the same database; their
+  reports are not in this revision.
