@@ -540,21 +540,19 @@ The block is not signed off, and the following items are open. Each miss
 with a figure also stands in the project's list of open items
 (``signoff/pending``).
 
-- No clean run has reached a sign-off verdict. Run r18 routed without
-  markers, and ``signoff`` on its routed database before the ECO passed DRC, LVS,
-  the grid, static IR drop (VDD 1.22%, VSS 0.92% at 111.0 mW with the
-  workload's activity), crossings and the bench on the final netlist, and
-  failed setup, slew, clock slew and its comparison with the RTL. The ECO's reroute had
-  not ended, and the views, power and IR reports of the hand-off have not
-  been built from a final database.
-- Setup at 889 ps is not met. On r18's routed database before the ECO,
-  ``signoff`` read -144.74 ps on 2,430 endpoints and hold -3.1 ps on 5
-  endpoints at the fast corner; the ECO's repair reached -13.2 ps before its
-  reroute.
-- The port registers were -60.6 to +16.3 ps from the mean clock arrival on
-  r18's routed database before the ECO, and its clock step brought them to
-  -27.6 to +16.1 ps at the two corners, by the ECO's own timing. Time the
-  port paths flat, or with the models, instead of trusting the budgets alone.
+- No clean run has reached a sign-off verdict. On run r18's final database
+  after its ECO ``signoff`` gave SIGNOFF OPEN: DRC, LVS, routing, the grid,
+  static IR drop (VDD 1.22%, VSS 0.92% at 111.7 mW with the workload's
+  activity), crossings, port skew and the bench on the final netlist pass,
+  and setup, hold, slew, clock-pin slew and its comparison with the RTL stay
+  open. The views were built from that database and read back; they are not
+  signed off.
+- Setup at 889 ps is not met: -72.35 ps on 234 endpoints after the ECO, and
+  hold -14.5 ps on 4 endpoints at the fast corner.
+- The port registers lie -27.0 to +18.5 ps from the mean clock arrival on
+  r18's final database at the two corners (the project's own check). Time
+  the port paths flat, or with the models, instead of trusting the budgets
+  alone.
 - The SRAM arcs, power and IR drop are estimates (see SRAM model).
 - ``hresetn`` must wait the 16 ``clk`` cycles of Resets and power-up. The
   design was not changed for it.

@@ -213,3 +213,33 @@ worst setup paths now run inside the lanes, from the operand selects to
 path runs from lane 3's ``select_r_q[15]`` to ``u_seq.loader_reload_q``
 (-14.53 ps at the fast corner) and on tile registers from the multiplier's
 ``x_im_q`` (-10.2 ps). A second ECO round on the ECO'd database has not run.
+
+Sign-off of the final database after the ECO
+--------------------------------------------
+
+``mk/signoff_steps.sh`` on the final database (2,929 s of steps, signoff on
+8 jobs with ``--record``)::
+
+  SIGNOFF OPEN zeq (not signed off): 24 passed; open: rtl, slack, clocks,
+        electrical
+  PASS  drc (156 of 780 windows), lvs, routing, grid, ir (VDD 8.56 mV,
+        1.22%; VSS 6.42 mV, 0.92%; 111.7 mW with 4 mW for each SRAM),
+        bench, gatesim, equiv, crossings, coverage, mutants and the rest
+  open  slack       setup/func/SS -72.35 ps on 234 endpoints (from -144.74
+                    on 2,430); hold -2.6 (SS), -5.6 (TT), -14.5 ps (FF) on
+                    2 to 4 endpoints
+  open  electrical  slew over 320 ps on 219 pins at SS (from 3,953), 5 at
+                    TT; capacitance 23.05 and 23.22 fF on one pin at TT and FF
+  open  clocks      clock-pin slew over 60 ps at TT on 74 pins (the SRAM
+                    leaves); port skew passes
+  open  rtl         unchanged
+
+The own checks on the same database: the routed scan shift simulation of all
+17 chains passes (1,618 s), as do check_port_clocks (clk port registers -27.0
+to +9.9 ps of the mean at slow and -22.1 to +18.5 ps at fast, within 30 ps),
+check_slices (8,980 lane registers at their sites), check_cells (SLVT
+24.56%) and check_reset_x. check_floorplan stopped on a call that this
+OpenROAD lacks (``dbWire getShapes``) in its count of signal wires above M7;
+signoff's routing check already holds the wires to M7, so that count was
+removed, and the check then passed on the same database (17 chains traced).
+The schedule check stays open as before.

@@ -326,32 +326,13 @@ dict for {base bits} $buses {
 }
 puts "check_floorplan: $ports signal pins and [dict size $buses] buses checked against their interface edges"
 
-# Check the routing layers, signals up to M7 and supply pins on M9
+# Check the flow's routing layers and the supply pins on M9. The wires themselves are
+# held to M7 by signoff's routing check.
 foreach variable {signal_layers clock_layers} {
   set range [$settings eval [list set $variable]]
   if {![regexp {^M(\d)-M(\d)$} $range -> low high] || $low < 1 || $high > 7} {
     fault "flow $variable $range reaches beyond M1 to M7"
   }
-}
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_signal_layer} {
-      incr high_wires
-      break
-    }
-  }
-}
-if {$high_wires} {
-  fault "$high_wires signal nets are routed above M7"
 }
 foreach supply {VDD VSS} {
   set bterm [$block findBTerm $supply]
@@ -367,7 +348,7 @@ foreach supply {VDD VSS} {
     fault "supply $supply has no pin on M9"
   }
 }
-puts "check_floorplan: routing layers checked, $high_wires signal nets above M7"
+puts "check_floorplan: supply pins checked on M9"
 
 # Find the port that clocks a pin, through buffers, inverters and clock gates
 proc clock_source {iterm} {

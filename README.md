@@ -31,19 +31,22 @@ synthesized netlist and the bench on both netlists pass; setup misses by
 144.7 ps, slew is over its limit on 3,953 pins at the slow corner, clock
 pins slew over 60 ps, hold misses by up to 3.1 ps, and the check against
 the RTL pairs 7,226 registers' next states as different. The ECO stage
-repaired slew and rerouted 2,691 nets without markers in 86.9 minutes; on
-the final database's own extraction setup then misses by 72.4 ps and hold
-by 14.5 ps. No clean `make signoff` has reached a verdict.
+repaired slew and rerouted 2,691 nets without markers in 86.9 minutes, and
+`signoff` on the final database gave SIGNOFF OPEN: 24 checks passed, and
+setup (-72.35 ps on 234 endpoints), hold (-14.5 ps at FF on 4), slew (219
+pins at SS), clock-pin slew (74 pins at TT) and the RTL comparison stay open.
+The routed scan shift simulation and the port-register, slice, cell and
+floorplan checks pass on it. No clean `make signoff` has reached a verdict.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | not met: `signoff` on the routed database before the ECO, setup/func/SS -144.74 ps on 2,430 of 38,414 endpoints (worst from a lane flop whose output slews 424 ps); after the ECO and its reroute -72.35 ps (TNS -3.06 ns) by the final stage's timing, worst inside the lanes from the operand selects to `x_q`; -14.3 ps on global-route parasitics | r18, d382e1f (`signoff -D build=build/zeq-pre`) |
-| hold | no negative slack at either corner | not met: `signoff` before the ECO, -0.1 ps (SS) to -3.1 ps (FF) on 1 to 5 endpoints; after the ECO -14.53 ps at FF by the final stage's timing (lane 3 `select_r_q[15]` to `u_seq.loader_reload_q`); 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes | r18, d382e1f |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | not met: `signoff` on the final database after the ECO, setup/func/SS -72.35 ps on 234 of 38,414 endpoints (lane 1 `select_b_q[15]` to `x_q[11]`); before the ECO -144.74 ps on 2,430; -14.3 ps on global-route parasitics | r18, 416a06f |
+| hold | no negative slack at either corner | not met: `signoff` after the ECO, -2.6 ps (SS), -5.6 ps (TT), -14.5 ps (FF) on 2 to 4 endpoints (lane 3 `select_r_q[15]` to `u_seq.loader_reload_q`); 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes, 231 in the ECO | r18, 416a06f |
 | fabric clock | 2.0 ns, 60 ps uncertainty | hclk setup WNS +316.2 ps, hold +11.0 ps after the clock tree | r08, 3fe8962 |
 | port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | `signoff --early` on the placed database: placement, sdc, constrained and exceptions pass in both modes | r08, 3fe8962 |
-| skew at port registers | within 30 ps of the mean at both corners | on r18's routed database with its extracted parasitics the ECO stage read -60.6 to +9.6 ps (slow) and -29.9 to +16.3 ps (fast), and its clock step (329 registers delayed) brought them to -27.6 to +9.3 and -22.1 to +16.1 ps before the reroute; the own check has not run on a routed database (on the clean run r15's tree with the platform's clock wire resistance it read -35.5 to +50.8 ps) | r18, e191b6b; r15, 3a2585a |
+| skew at port registers | within 30 ps of the mean at both corners | met: `check_port_clocks` on the final database, clk port registers -27.0 to +9.9 ps (slow) and -22.1 to +18.5 ps (fast), hclk within 2.3 ps; `signoff`'s port skew passes | r18, 416a06f |
 | clock insertion | at most 330 ps mean at the slow corner (specification, Clock tree) | 321.2 ps slow, 209.8 ps fast, before routing | r12-cts, 4c0eeda |
 | slot time | at most 500 us | 378.6 us (`chunk_cycles` 8,321) | bench workload, b30983a |
 | column step | at most 20 cycles from tile read to tile write | 20 cycles | `model/schedule.py`, f989eeb |
@@ -51,17 +54,17 @@ by 14.5 ps. No clean `make signoff` has reached a verdict.
 | utilization | at most 48% of the area left by macros, halos and the notch | 44.3% placed | r18, ff4dc15 |
 | outline | L, frozen at RTL freeze | 290.304 x 254.880 um, 73,992.7 um2 bounding box (specification, Frozen outline) | f989eeb |
 | SLVT share | at most 25% of cells | 23.8% synthesized, 24.4% after repair on global routes, 24.6% after the ECO's repair (own check) | r18, d382e1f and e191b6b |
-| slice sites | every tile and lane pipeline register at its scripted site | 8,980 registers placed at their sites; not yet checked on a routed database | r13a, 274d520 |
-| scan | full scan, 16 core chains and one fabric chain, shift at 100 MHz | the shift simulation (zero-delay Icarus) passes all 18,702 scan flops on r08's clock-tree netlist, not yet on a routed one | r08, 3fe8962 |
+| slice sites | every tile and lane pipeline register at its scripted site | 8,980 lane registers at their sites on the final database (`check_slices`) | r18, 416a06f |
+| scan | full scan, 16 core chains and one fabric chain, shift at 100 MHz | the shift simulation passes all 17 chains on the routed final netlist (1,618 s); the floorplan and scan check traces all 17 | r18, 416a06f |
 | cells (estimate) | about 52,000 as placed | 135,175 synthesized, 140,516 placed, 146,693 after the global-route repair, 148,260 after the ECO; table by unit in the specification (Planned size) | r18 |
 | global route | no overflow | 0 overflowed edges, with 40% of M2 and 30% of M3 kept for pin access | r18, d382e1f |
 | lanes | 3 or 4 | 4: the 3-lane schedule misses the slot time (515 us) | r01, 4e8076b |
 | bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items; 99.44% and 98.47%; 29 of 30 and 19 of 20 | `signoff --only bench,coverage,mutants`, b30983a |
 | four-state reset check | no unknown control output after reset (Icarus) | 729 cycles, none unknown | `scripts/check_reset_x.py`, 9de742c |
 | weak-channel weights | float MMSE with sigma^2 = `NOISE_VAR` | worst channel -39.0 dB or better against a -20 dB limit | `model/evm.py`, 0c1ab86 |
-| static IR drop | 3% per rail with 4 mW a SRAM | `signoff` on the routed database before the ECO, with the workload's activity (111.0 mW with 4 mW for each SRAM; estimate, since the SRAMs rest on their abstract): VDD 8.57 mV (1.22%), VSS 6.41 mV (0.92%), pass | r18, d382e1f |
-| routing, antennas, power, DRC, LVS | M1 to M7 signals, M8 and M9 power; no router marker | detailed route without markers after 8 passes (80.6 min, 10 threads), no antenna violation; `signoff` before the ECO: drc (156 of 780 windows drawn), lvs, routing, grid, power and placement pass | r18, d382e1f |
-| slew, capacitance | the kit's limits at every corner | not met before the ECO: slew over 320 ps on 3,953 pins at SS (worst 590 ps), 33 at TT, 13 at FF; capacitance on 5 to 6 pins; the ECO stage repairs 695 slew and 7 capacitance violations | r18, d382e1f |
+| static IR drop | 3% per rail with 4 mW a SRAM | met: `signoff` on the final database with the workload's activity (111.7 mW with 4 mW for each SRAM; estimate, since the SRAMs rest on their abstract): VDD 8.56 mV (1.22%), VSS 6.42 mV (0.92%) | r18, 416a06f |
+| routing, antennas, power, DRC, LVS | M1 to M7 signals, M8 and M9 power; no router marker | met on the final database: detailed route and ECO route without markers, no antenna violation; `signoff` drc (156 of 780 windows drawn), lvs, routing, grid and placement pass | r18, 416a06f |
+| slew, capacitance | the kit's limits at every corner | not met: after the ECO slew over 320 ps on 219 pins at SS (worst 577 ps) and 5 at TT, capacitance 23.05 and 23.22 fF on one pin (limit 23.04); before the ECO 3,953 pins; clock-pin slew over 60 ps at TT on 74 pins, on the leaves that carry the SRAM clocks | r18, 416a06f |
 | netlist against RTL | the final netlist equals the RTL | `equiv` (final against synthesized) and `gatesim` (the bench on both netlists, 24 of 24) pass; `rtl` fails: 7,226 of 18,882 registers' next states differ as it pairs them, with 588 RTL and 285 netlist registers unpaired (cause not shown) | r18, d382e1f |
 
 Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
@@ -120,14 +123,16 @@ Each miss with a figure also stands in `signoff/pending`.
   the clock leaves and a lighter M2"): synthesis 137 s, floorplan 105 s,
   placement 1,458 s, clock tree 374 s, global route and repair 817 s (no
   overflow), detailed route 5,074 s (no marker after 8 passes, 80.6 minutes
-  of routing on 10 threads). `signoff` judged its routed database before the
-  ECO: SIGNOFF FAIL with 24 checks passed (DRC and LVS among them) and
-  slack, electrical, clocks and rtl failed (table above). The ECO stage,
-  run on a routed database for the first time, needed three fixes (timing
-  without extracted parasitics, overlaps after legalization, wires rewritten
-  by extraction), and its reroute in a stage of its own was running when
-  this was written. The 5-hour clean run has not been tried: r18's stages
-  to a routed database took 2.2 hours.
+  of routing on 10 threads), extraction 73 s, ECO repair 423 s, ECO route
+  5,453 s (no marker), final 363 s. `signoff` on the routed database before
+  the ECO failed on slack, electrical, clocks and rtl; on the final database
+  after the ECO it gave SIGNOFF OPEN with the same four open (table above).
+  The ECO stage, run on a routed database for the first time, needed three
+  fixes (timing without extracted parasitics, overlaps after legalization,
+  wires rewritten by extraction). r18's stages to the final database took
+  about 4.1 hours of wall time, with the ECO route's three full-chip passes
+  the largest part after the route itself; the 5-hour clean run has not been
+  tried.
 - **Detailed routing memory.** The router keeps a whole batch of workers in
   memory until the batch ends, so it peaked at 47.8 GB on 10 threads as on 12
   (run r17), with up to 8 GB in swap. On a routed database (the ECO) the peak
@@ -141,15 +146,16 @@ Each miss with a figure also stands in `signoff/pending`.
   y = 120 um), in one column inside each lane and along the quadrant's top,
   and they rise with the cell area of each 10 um bin. The route ended
   without markers, but lower density there is the next step for route time.
-- **Setup timing at 889 ps is not met.** Before the ECO `signoff` read
-  -144.74 ps on 2,430 endpoints of r18's routed database, about 130 ps worse
-  than the global-route estimate (-14.3 ps): flop outputs that drive long
-  wires slew to 400 to 590 ps once extracted. The ECO's repair on the
-  extracted parasitics reached -13.2 ps on 31 endpoints before its reroute.
-- **Static IR drop** passes on r18's routed database before the ECO
-  (`signoff`: 111.0 mW with the workload's activity and 4 mW for each SRAM, VDD 1.22%, VSS 0.92%;
-  estimates that rest on the SRAM abstract). `make power` and `make ir` have
-  not run on a final database.
+- **Setup timing at 889 ps is not met.** `signoff` read -144.74 ps on
+  2,430 endpoints of r18's routed database before the ECO, about 130 ps
+  worse than the global-route estimate (-14.3 ps): flop outputs that drive
+  long wires slew to 400 to 590 ps once extracted. The ECO's repair reached
+  -13.2 ps on its own timing, and after its reroute `signoff` read -72.35 ps
+  on 234 endpoints, now inside the lanes (operand selects to `x_q`). A second
+  ECO round on the ECO'd database has not run.
+- **Static IR drop** passes on r18's final database (`signoff`: 111.7 mW
+  with the workload's activity and 4 mW for each SRAM, VDD 1.22%, VSS
+  0.92%; estimates that rest on the SRAM abstract).
 - **Hold buffers and scan order.** The clock-tree stage now reorders each
   scan chain along the clock leaves (the leaf changes along the chains fell
   from 11,243 to 1,281), and the tree's hold repair needed 3,940 buffers
