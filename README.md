@@ -130,7 +130,7 @@ Each miss with a figure also stands in `signoff/pending`.
   The ECO stage, run on a routed database for the first time, needed three
   fixes (timing without extracted parasitics, overlaps after legalization,
   wires rewritten by extraction). r18's stages to the final database took
-  about 4.1 hours of wall time, with the ECO route's three full-chip passes
+  14,277 s (4.0 hours) of stage time, with the ECO route's three full-chip passes
   the largest part after the route itself; the 5-hour clean run has not been
   tried.
 - **Detailed routing memory.** The router keeps a whole batch of workers in
