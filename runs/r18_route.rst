@@ -243,3 +243,25 @@ OpenROAD lacks (``dbWire getShapes``) in its count of signal wires above M7;
 signoff's routing check already holds the wires to M7, so that count was
 removed, and the check then passed on the same database (17 chains traced).
 The schedule check stays open as before.
+
+Hand-off views, power and drop
+------------------------------
+
+``make views`` ran on the same final database and its readback passed (clk
+to ``eq_valid`` 650.6 ps slow, 424.3 ps fast). ``make power`` and ``make
+ir`` ran on the final netlist with the workload's activity (every pin
+annotated from the trace, 16,642 clk cycles)::
+
+  SRAM (estimate, 6 x 4 mW)             24.00 mW  25.8%
+  clock tree                            13.10 mW  14.1%
+  registers                             25.00 mW  26.9%
+  logic                                 31.00 mW  33.3%
+  total (estimate)                      93.10 mW
+
+  rail   worst mV % supply    mean mV   power mW   result
+  VDD        8.55    1.22%       1.03      93.10   within
+  VSS        6.43    0.92%       0.94      93.10   within
+
+Both are estimates, because the SRAMs rest on their abstract. signoff's own
+power figure for the run is 111.7 mW with the same 4 mW for each SRAM, from
+its own activity window; its drop agrees (1.22% and 0.92%).

@@ -78,3 +78,6 @@ r18-eco-route,e191b6b,4,ECO route,,,,,0,,,"jemalloc; 2691 nets without wires; ma
 r18-final,416a06f,4,final,-72.35,-3.06,-14.53,,,,,"flow timing on its own extraction after the ECO; worst setup lane 1 select_b_q[15] to x_q[11], worst hold lane 3 select_r_q[15] to u_seq.loader_reload_q (fast)",363,12
 r18-views,7d1e61a,4,views,,,,,,,,"make views on the ECO final database: GDS, LEF, netlist, SDC per mode, SPEF, Liberty at SS and FF one corner a session; readback PASS (clk to eq_valid 650.6 ps slow, 424.3 ps fast)",,12
 r18-signoff,416a06f,4,signoff,-72.35,-3.05,-14.53,,0,,,"mk/signoff_steps.sh on the ECO'd final database: SIGNOFF OPEN, 24 passed, open rtl slack clocks electrical; scan shift, port clocks, slices, cells, reset pass; check_floorplan stopped on dbWire getShapes (fixed, then PASS)",2929,8
+r18-power,08b3dde,4,workload power,,,,,,,,"make power on the ECO final database: 93.10 mW at TT (SRAM 24.0 estimate, clock 13.1, registers 25.0, logic 31.0); 100% of pins annotated",,12
+r18-ir,08b3dde,4,static IR drop,,,,,,,,"make ir: VDD 8.55 mV (1.22%), VSS 6.43 mV (0.92%) at 93.10 mW, within 3%",357,12
+ci-local7,08b3dde,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=2: 10 passed, 0 failed, schedule open",664,2

@@ -87,7 +87,7 @@ from `signoff run signoff/zeq.toml` is signed off.
 | `make place` | synthesis, floorplan with grid and scan, slice placement, placement and a trial global route into `build/zeq` |
 | `make signoff` | every stage to GDS (synthesis, floorplan, placement, clock tree, global route with repair, detailed route, extraction, ECO repair, ECO route, final) and the views, then `signoff run signoff/zeq.toml --record` and the own checks on the routed database (`mk/signoff_steps.sh`) |
 | `make views` | the hand-off views in `build/zeq/views` (GDS, abstract LEF with the L, netlist, SDC per mode, SPEF, Liberty at SS and FF) and their readback with an SRAM in the notch |
-| `make power`, `make ir` | the workload's power on the final netlist and the static drop of each rail (estimates that rest on the SRAM abstract; both scripts have run on run r17's clock-tree database, not yet on a final one) |
+| `make power`, `make ir` | the workload's power on the final netlist and the static drop of each rail (estimates that rest on the SRAM abstract; run r18's final database: 93.1 mW, VDD 1.22%, VSS 0.92%) |
 | `make units` | the table of cells and flops by unit, from a synthesis that keeps the hierarchy |
 | `make synth LANES=3` | the 3-lane trial synthesis into `build/zeq-lanes3` |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
@@ -222,5 +222,7 @@ Each miss with a figure also stands in `signoff/pending`.
   written one corner a session, and the readback with an SRAM in the notch
   passed (clk to `eq_valid` 650.6 ps slow, 424.3 ps fast). The abstract
   obstructs M8 over the L as well, because the block's own M8 mesh runs
-  there. `make power` and `make ir` were started on the same database; their
-  reports are not in this revision.
+  there. `make power` and `make ir` ran on the same database: 93.1 mW at the
+  typical corner with 4 mW for each SRAM (clock tree 13.1, registers 25.0,
+  logic 31.0), and a worst drop of 1.22% on VDD and 0.92% on VSS, both
+  estimates (record "Run r18").
