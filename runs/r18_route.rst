@@ -265,3 +265,17 @@ annotated from the trace, 16,642 clk cycles)::
 Both are estimates, because the SRAMs rest on their abstract. signoff's own
 power figure for the run is 111.7 mW with the same 4 mW for each SRAM, from
 its own activity window; its drop agrees (1.22% and 0.92%).
+
+Going on from a saved pass
+--------------------------
+
+To see whether a stopped route can go on, the database that the route stage
+saved after pass 2 (``drt_iter2.odb``, 8,274 markers) was loaded in a
+scratch session and routed for one pass on 10 threads with jemalloc
+(``detailed_route -droute_end_iter 1``). The router took the saved wires as
+its starting point: the pass took 16.4 minutes, peaked at 45.2 GB and ended
+with 8,070 markers, where a route from the global route starts at 50,183.
+On a routed database the router spends its first three passes routing only
+nets without wires, and repairs markers from the fourth on, so a resumed
+route pays about three such sweeps before it goes on repairing. The route
+stage's own restart from a snapshot was not run through make.

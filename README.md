@@ -139,8 +139,11 @@ Each miss with a figure also stands in `signoff/pending`.
   was higher; with jemalloc preloaded (the ECO route stage does this) the
   memory went back between batches. The route stage saves the database after
   every pass and goes on from the last one (`drt_iterN.odb` under
-  `build/zeq/route_snapshots`); going on from a saved pass has not been
-  tried.
+  `build/zeq/route_snapshots`). Loaded in a scratch session, r18's database
+  after pass 2 (8,274 markers) went on to 8,070 markers in one 16.4-minute
+  pass, but a resumed route first spends three passes routing only nets
+  without wires before it repairs again. The stage's own restart has not
+  been run through make.
 - **Pin access in the lane quadrant.** The markers of the first two
   detailed-route passes of r18 lie in the lane quadrant (80% below
   y = 120 um), in one column inside each lane and along the quadrant's top,
