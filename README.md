@@ -44,13 +44,13 @@ floorplan checks pass on it. No clean `make signoff` has reached a verdict.
 |---|---|---|---|
 | core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | not met: `signoff` on the final database after the ECO, setup/func/SS -72.35 ps on 234 of 38,414 endpoints (lane 1 `select_b_q[15]` to `x_q[11]`); before the ECO -144.74 ps on 2,430; -14.3 ps on global-route parasitics | r18, 416a06f |
 | hold | no negative slack at either corner | not met: `signoff` after the ECO, -2.6 ps (SS), -5.6 ps (TT), -14.5 ps (FF) on 2 to 4 endpoints (lane 3 `select_r_q[15]` to `u_seq.loader_reload_q`); 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes, 231 in the ECO | r18, 416a06f |
-| fabric clock | 2.0 ns, 60 ps uncertainty | hclk setup WNS +316.2 ps, hold +11.0 ps after the clock tree | r08, 3fe8962 |
-| port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | `signoff --early` on the placed database: placement, sdc, constrained and exceptions pass in both modes | r08, 3fe8962 |
+| fabric clock | 2.0 ns, 60 ps uncertainty | met: hclk setup WNS +394.9 ps, hold +8.4 ps on the final database's extraction (flow timing); no hclk path among `signoff`'s slack misses | r18, 416a06f |
+| port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | met: `signoff` on the final database, sdc, constrained and exceptions pass in both modes; the port paths are timed within the slack check, whose misses are all inside the block | r18, 416a06f |
 | skew at port registers | within 30 ps of the mean at both corners | met: `check_port_clocks` on the final database, clk port registers -27.0 to +9.9 ps (slow) and -22.1 to +18.5 ps (fast), hclk within 2.3 ps; `signoff`'s port skew passes | r18, 416a06f |
-| clock insertion | at most 330 ps mean at the slow corner (specification, Clock tree) | 321.2 ps slow, 209.8 ps fast, before routing | r12-cts, 4c0eeda |
-| slot time | at most 500 us | 378.6 us (`chunk_cycles` 8,321) | bench workload, b30983a |
-| column step | at most 20 cycles from tile read to tile write | 20 cycles | `model/schedule.py`, f989eeb |
-| weight set (plan) | 64 cycles with 4 lanes | 73.2 cycles (not met) | `model/schedule.py`, f989eeb |
+| clock insertion | at most 330 ps mean at the slow corner (specification, Clock tree) | met: mean clk arrival of all 18,640 registers 315.0 ps slow, 210.0 ps fast on the final database (`check_port_clocks`) | r18, 416a06f |
+| slot time | at most 500 us | met: 378.7 us (`chunk_cycles` 8,321), `signoff`'s bench on the final run | r18, 416a06f |
+| column step | at most 20 cycles from tile read to tile write | met with 4 lanes: 20 cycles (`model/schedule.py` in the sign-off steps) | r18, 416a06f |
+| weight set (plan) | 64 cycles with 4 lanes | not met: 73.2 cycles (`model/schedule.py` in the sign-off steps) | r18, 416a06f |
 | utilization | at most 48% of the area left by macros, halos and the notch | 44.3% placed | r18, ff4dc15 |
 | outline | L, frozen at RTL freeze | 290.304 x 254.880 um, 73,992.7 um2 bounding box (specification, Frozen outline) | f989eeb |
 | SLVT share | at most 25% of cells | 23.8% synthesized, 24.4% after repair on global routes, 24.6% after the ECO's repair (own check) | r18, d382e1f and e191b6b |
@@ -59,13 +59,21 @@ floorplan checks pass on it. No clean `make signoff` has reached a verdict.
 | cells (estimate) | about 52,000 as placed | 135,175 synthesized, 140,516 placed, 146,693 after the global-route repair, 148,260 after the ECO; table by unit in the specification (Planned size) | r18 |
 | global route | no overflow | 0 overflowed edges, with 40% of M2 and 30% of M3 kept for pin access | r18, d382e1f |
 | lanes | 3 or 4 | 4: the 3-lane schedule misses the slot time (515 us) | r01, 4e8076b |
-| bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items; 99.44% and 98.47%; 29 of 30 and 19 of 20 | `signoff --only bench,coverage,mutants`, b30983a |
-| four-state reset check | no unknown control output after reset (Icarus) | 729 cycles, none unknown | `scripts/check_reset_x.py`, 9de742c |
-| weak-channel weights | float MMSE with sigma^2 = `NOISE_VAR` | worst channel -39.0 dB or better against a -20 dB limit | `model/evm.py`, 0c1ab86 |
+| bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | met: 16 of 16 items; 99.44% and 98.47%; 29 of 30 and 19 of 20 (`signoff` on the final run) | r18, 416a06f |
+| four-state reset check | no unknown control output after reset (Icarus) | met: 729 cycles, none unknown (`scripts/check_reset_x.py` in the sign-off steps) | r18, 416a06f |
+| weak-channel weights | float MMSE with sigma^2 = `NOISE_VAR` | met: worst channel -39.0 dB or better against a -20 dB limit (`model/evm.py`) | ci-local7, 08b3dde |
 | static IR drop | 3% per rail with 4 mW a SRAM | met: `signoff` on the final database with the workload's activity (111.7 mW with 4 mW for each SRAM; estimate, since the SRAMs rest on their abstract): VDD 8.56 mV (1.22%), VSS 6.42 mV (0.92%) | r18, 416a06f |
 | routing, antennas, power, DRC, LVS | M1 to M7 signals, M8 and M9 power; no router marker | met on the final database: detailed route and ECO route without markers, no antenna violation; `signoff` drc (156 of 780 windows drawn), lvs, routing, grid and placement pass | r18, 416a06f |
 | slew, capacitance | the kit's limits at every corner | not met: after the ECO slew over 320 ps on 219 pins at SS (worst 577 ps) and 5 at TT, capacitance 23.05 and 23.22 fF on one pin (limit 23.04); before the ECO 3,953 pins; clock-pin slew over 60 ps at TT on 74 pins, on the leaves that carry the SRAM clocks | r18, 416a06f |
 | netlist against RTL | the final netlist equals the RTL | `equiv` (final against synthesized) and `gatesim` (the bench on both netlists, 24 of 24) pass; `rtl` fails: 7,226 of 18,882 registers' next states differ as it pairs them, with 588 RTL and 285 netlist registers unpaired (cause not shown) | r18, d382e1f |
+
+Closed on run r18's final database: IR drop, port skew, clock insertion,
+the fabric clock, DRC, LVS, routing and antennas, slice sites, scan, SLVT,
+utilization, the global route, the bench, coverage, mutants and the reset
+check. Open (each in `signoff/pending`): setup and hold at 889 ps, slew and
+capacitance, clock-pin slew, the netlist's comparison with the RTL, the
+weight-set schedule, and a clean `make signoff` run. `signoff` gave SIGNOFF
+OPEN on that database, so the block is not signed off.
 
 Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 27 ps setup uncertainty, with parasitics estimated from placement or global
@@ -82,7 +90,7 @@ from `signoff run signoff/zeq.toml` is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (16.5 minutes at 6 threads), in two groups side by side: sign-off's lock, design, bench, coverage and mutant checks with the schedule, model, weak-channel, reset and mutant equivalence checks, and the flow through a global placement for wirelength alone (`make ci-place`) with `signoff run --early` and the floorplan and cell checks on that database. `THREADS` sets OpenROAD's threads and `CI_JOBS` sign-off's jobs (8 each by default) |
+| `make ci` | the test command (11.1 minutes of steps at `THREADS=2` and `CI_JOBS=2` from a clean clone, run ci-local7 on 08b3dde), in two groups side by side: sign-off's lock, design, bench, coverage and mutant checks with the schedule, model, weak-channel, reset and mutant equivalence checks, and the flow through a global placement for wirelength alone (`make ci-place`) with `signoff run --early` and the floorplan and cell checks on that database. `THREADS` sets OpenROAD's threads and `CI_JOBS` sign-off's jobs (8 each by default) |
 | `make mutant-equivalence` | the proof that the two surviving mutants (the pilot writer's final index and the sigma reload) change no output |
 | `make place` | synthesis, floorplan with grid and scan, slice placement, placement and a trial global route into `build/zeq` |
 | `make signoff` | every stage to GDS (synthesis, floorplan, placement, clock tree, global route with repair, detailed route, extraction, ECO repair, ECO route, final) and the views, then `signoff run signoff/zeq.toml --record` and the own checks on the routed database (`mk/signoff_steps.sh`) |
@@ -207,12 +215,9 @@ Each miss with a figure also stands in `signoff/pending`.
   show undefined sticky bits (integration notes). A four-state simulation
   showed this, and the design was not changed for it.
 - **CI is timed at reduced thread counts, not at its defaults of 8 and 8.**
-  `.ci/run` from a clean clone of a90f31b with an empty HOME, `THREADS=2`
-  and `CI_JOBS=2`, beside run r16's 12-thread placement, took 15.1 minutes
-  (908 s of steps): sign-off's function groups 715 s, the flow through `make
-  ci-place` 726 s, `--early` 169 s. Ten steps passed, none failed, and the
-  schedule stayed open (run ci-local4). On an idle machine at `THREADS=6` and
-  `CI_JOBS=8` it took 16.5 minutes (run ci-local3). Timing repair and the
+  `.ci/run` from a clean clone of 08b3dde with an empty HOME, `THREADS=2`
+  and `CI_JOBS=2`, took 664 s of steps: ten steps passed, none failed, and
+  the schedule stayed open (run ci-local7). Timing repair and the
   timing-driven placement are left to `make place`, so CI reports no placed
   timing.
 - **Placement repeats.** Run r16 (12 threads, new clone) reproduced run
