@@ -51,10 +51,15 @@ groute: cts
 	  flow/settings/route.tcl $(KIT) $(SDC) $(BUILD)/4_cts.odb -- \
 	  $(OPENROAD) flow/groute.tcl
 
+# Route with jemalloc where the machine has it, which hands each batch of router workers'
+# memory back: with the C library's allocator the ECO route of run r18 held 46 GB and put
+# 22 GB in swap, with jemalloc 2 GB went to swap
+JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+
 route: groute
 	$(STAGE) 5_route $(BUILD)/5_route.odb flow/route.tcl flow/markers.py flow/picture.py flow/checks.tcl flow/settings/route.tcl \
 	  $(KIT) $(BUILD)/5_1_global_route.odb -- \
-	  $(OPENROAD) flow/route.tcl
+	  env LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/route.tcl
 
 spef: route
 	$(STAGE) 5_spef $(BUILD)/5_route.spef flow/spef.tcl $(KIT) $(BUILD)/5_route.odb -- \
@@ -64,11 +69,6 @@ eco: spef
 	$(STAGE) 5_2_eco $(BUILD)/5_2_eco_placed.odb flow/eco.tcl $(BUILD)/5_route.spef flow/eco_port_clocks.tcl scripts/port_registers.tcl flow/checks.tcl flow/settings/cts.tcl flow/settings/route.tcl \
 	  flow/settings/eco.tcl $(KIT) $(SDC) $(BUILD)/5_route.odb -- \
 	  $(OPENROAD) flow/eco.tcl
-
-# Route the ECO with jemalloc where the machine has it, which hands each batch of router
-# workers' memory back: with the C library's allocator the ECO route of run r18 held 46 GB
-# and put 22 GB in swap, with jemalloc 2 GB went to swap
-JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
 eco-route: eco
 	$(STAGE) 5_3_eco_route $(BUILD)/5_2_eco.odb flow/eco_route.tcl flow/checks.tcl flow/settings/route.tcl \

@@ -18,8 +18,12 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Time the routed wires
+# Time the routed wires. Estimate every net from placement first, so that the nets which
+# repair changes are timed on a Steiner estimate and the rest on the extracted wires. With
+# the extraction alone, run r18's repair timed its new and changed nets with no wire
+# (EST-0027), and its -13.2 ps read -72.35 ps once they were routed.
 progress "parasitics"
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route.spef
 }
