@@ -19,7 +19,7 @@ OPENROAD = openroad -no_init -no_splash -exit
 RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
 KIT = flow/load.tcl flow/settings/kit.tcl
 
-.PHONY: synth floorplan place-db place cts groute route spef eco eco-route final views signoff units clean
+.PHONY: synth floorplan place-db place cts groute route routed-from spef eco eco-route final views signoff units clean
 
 synth:
 	$(STAGE) 1_synth $(BUILD)/1_synth.v flow/synth.tcl flow/abc.script flow/settings/kit.tcl flow/settings/synth.tcl $(RTL) -- \
@@ -61,7 +61,20 @@ route: groute
 	  $(KIT) $(BUILD)/5_1_global_route.odb -- \
 	  env LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/route.tcl
 
-spef: route
+# A further ECO round starts from another build's final database, for example
+# make signoff BUILD=build/zeq-eco2 ECO_FROM=build/zeq
+ifdef ECO_FROM
+ROUTED = routed-from
+else
+ROUTED = route
+endif
+
+routed-from:
+	mkdir -p $(BUILD)
+	$(STAGE) 5_route_from $(BUILD)/5_route.odb $(ECO_FROM)/6_final.odb -- \
+	  cp $(ECO_FROM)/6_final.odb $(BUILD)/5_route.odb
+
+spef: $(ROUTED)
 	$(STAGE) 5_spef $(BUILD)/5_route.spef flow/spef.tcl $(KIT) $(BUILD)/5_route.odb -- \
 	  $(OPENROAD) flow/spef.tcl
 

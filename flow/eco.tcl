@@ -18,19 +18,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Time the routed wires. Estimate every net from placement first, so that the nets which
-# repair changes are timed on a Steiner estimate and the rest on the extracted wires. With
-# the extraction alone, run r18's repair timed its new and changed nets with no wire
-# (EST-0027), and its -13.2 ps read -72.35 ps once they were routed.
-progress "parasitics"
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
-}
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
-puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
-
 # Note every cell's master and place, then lock them
 remove_fillers
 set before [dict create]
@@ -42,9 +29,24 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 
+# Time the routed wires. Estimate every net from placement first, so that the nets which
+# repair changes are timed on a Steiner estimate and the rest on the extracted wires. With
+# the extraction alone, run r18's repair timed its new and changed nets with no wire
+# (EST-0027), and its -13.2 ps read -72.35 ps once they were routed. The estimate comes
+# after the fillers are removed and the cells locked, which otherwise leaves nets pending
+# that the next repair refuses (EST-0104).
+progress "parasitics"
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+
 # Bring the port registers into the window round the mean clock arrival
 progress "port register clocks"
-global_route -start_incremental
 set port_clock_nets [port_clock_eco $eco_port_window $clock_delay_buffer $delay_buffer_ps]
 
 # Repair the last misses on the extracted parasitics
