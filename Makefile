@@ -19,7 +19,8 @@ OPENROAD = openroad -no_init -no_splash -exit
 RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
 KIT = flow/load.tcl flow/settings/kit.tcl
 
-.PHONY: synth floorplan place-db place cts groute route routed-from spef eco eco-route final views signoff units clean
+.PHONY: synth floorplan place-db place cts groute route routed-from spef eco eco-route final views signoff units clean \
+  views-func-sdc views-shift-sdc views-ss views-ff views-lef views-readback
 
 synth:
 	$(STAGE) 1_synth $(BUILD)/1_synth.v flow/synth.tcl flow/abc.script flow/settings/kit.tcl flow/settings/synth.tcl $(RTL) -- \
@@ -99,21 +100,35 @@ views: final
 	cp $(BUILD)/6_final.gds $(BUILD)/views/zeq.gds
 	cp $(BUILD)/6_final.v $(BUILD)/views/zeq.v
 	cp $(BUILD)/6_final.spef $(BUILD)/views/zeq.spef
+	$(MAKE) --no-print-directory -j 3 views-readback
+
+# Write the views in sessions side by side, with each Liberty corner in a session of its own
+views-func-sdc:
 	$(STAGE) views_func_sdc $(BUILD)/views/zeq_func.sdc flow/views_sdc.tcl flow/checks.tcl $(KIT) $(SDC) \
 	  $(BUILD)/6_final.odb $(BUILD)/6_final.spef -- \
 	  env MODE=func SDC=$(SDC) $(OPENROAD) flow/views_sdc.tcl
+
+views-shift-sdc:
 	$(STAGE) views_shift_sdc $(BUILD)/views/zeq_shift.sdc flow/views_sdc.tcl flow/checks.tcl $(KIT) $(SHIFT_SDC) \
 	  $(BUILD)/6_final.odb $(BUILD)/6_final.spef -- \
 	  env MODE=shift SDC=$(SHIFT_SDC) $(OPENROAD) flow/views_sdc.tcl
+
+views-ss: views-func-sdc
 	$(STAGE) views_ss $(BUILD)/views/zeq_ss.lib flow/views.tcl flow/checks.tcl $(KIT) $(BUILD)/views/zeq_func.sdc \
 	  $(BUILD)/6_final.odb $(BUILD)/6_final.spef -- \
 	  env CORNER=slow $(OPENROAD) flow/views.tcl
+
+views-ff: views-func-sdc
 	$(STAGE) views_ff $(BUILD)/views/zeq_ff.lib flow/views.tcl flow/checks.tcl $(KIT) $(BUILD)/views/zeq_func.sdc \
 	  $(BUILD)/6_final.odb $(BUILD)/6_final.spef -- \
 	  env CORNER=fast $(OPENROAD) flow/views.tcl
+
+views-lef:
 	$(STAGE) views_lef $(BUILD)/views/zeq.lef flow/abstract.tcl flow/outline.tcl flow/settings/floorplan.tcl $(KIT) \
 	  $(BUILD)/6_final.odb -- \
 	  $(OPENROAD) flow/abstract.tcl
+
+views-readback: views-ss views-ff views-lef views-shift-sdc
 	$(STAGE) views_readback $(BUILD)/reports/views_readback.txt flow/views_readback.tcl flow/outline.tcl $(KIT) \
 	  $(BUILD)/views/zeq.lef $(BUILD)/views/zeq_ss.lib $(BUILD)/views/zeq_ff.lib -- \
 	  $(OPENROAD) flow/views_readback.tcl

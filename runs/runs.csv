@@ -83,3 +83,4 @@ r18-ir,08b3dde,4,static IR drop,,,,,,,,"make ir: VDD 8.55 mV (1.22%), VSS 6.43 m
 ci-local7,08b3dde,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=2: 10 passed, 0 failed, schedule open",664,2
 r18-resume,08b3dde,4,detailed route from a saved pass,,,,,8070,,,"scratch: drt_iter2.odb (8274 markers) routed one pass on 10 threads with jemalloc: 16.4 min, peak 45.2 GB, 8070 markers",985,10
 ci-local8,ff0e8a9,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=2: 10 passed, 0 failed, schedule open; exit 0",632,2
+ci-local9,6a7e9fa,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=2, beside run r19's placement and clock tree: 10 passed, 0 failed, schedule open; exit 0",694,2
