@@ -27,6 +27,17 @@ read_slang --top zeq -G LANES=$lanes --ignore-assertions {*}$hierarchy {*}$sourc
 setattr -unset init
 hierarchy -check -top zeq
 
+# Map the small arrays to flops one element at a time, so that every flop keeps its RTL
+# name. Left to synth's memory steps, arrays such as stage_slot_q [5] were packed into one
+# word and renamed after it, and the comparison with the RTL could not pair 830 flops.
+yosys proc
+memory_map
+
+# Mark each register's own wire, which then wins over the port wires that alias it after
+# flattening, because opt_clean otherwise keeps the name first in the alphabet (the
+# sequencer's issue_q flops were named after the top's pilot_count).
+setattr -set register_name 1 t:\$*dff* %co:+\[Q\] w:* %i
+
 # Keep registers marked keep in the RTL, because opt_merge would merge the
 # lanes' duplicated control flops into one flop with the whole fanout
 setattr -set keep 1 w:* a:keep %i %ci1 c:* %i

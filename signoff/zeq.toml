@@ -76,6 +76,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after floorplan, and the chains are stitched after global placement"
 
+# Final beat indexes whose two low bits synthesis replaces with a constant 1
+[[retimed]]
+registers = ["u_pilot_writer.final_index_q", "u_interp.final_output_q"]
+reason = "each is loaded only with a multiple of four less one and has no reset, so synthesis ties bits 1 and 0 to 1 and removes their flops"
+
 # AHB-Lite slave with no wait states and no error response
 [[allow]]
 what = "constant_output"
