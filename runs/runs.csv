@@ -84,3 +84,5 @@ ci-local7,08b3dde,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, TH
 r18-resume,08b3dde,4,detailed route from a saved pass,,,,,8070,,,"scratch: drt_iter2.odb (8274 markers) routed one pass on 10 threads with jemalloc: 16.4 min, peak 45.2 GB, 8070 markers",985,10
 ci-local8,ff0e8a9,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=2: 10 passed, 0 failed, schedule open; exit 0",632,2
 ci-local9,6a7e9fa,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=2, beside run r19's placement and clock tree: 10 passed, 0 failed, schedule open; exit 0",694,2
+s19-synth,27d3b11,4,synthesis keeping register names,,,,,,17001.4,135822,"build zeq-synthtest beside run r19's route: 18779 flops, SLVT 23.4%; 2 flop names absent from the RTL check's read (830 in r18)",237,1
+s19-rtl,27d3b11,4,signoff --only rtl on the floorplan netlist,,,,,,,,"build zeq-rtltest: every rtl item passes (only the pending row fails), 14 of 58768 points on 20000 random cycles; before the [[retimed]] listing 5 of 19445 registers differed",924,
