@@ -86,3 +86,4 @@ ci-local8,ff0e8a9,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, TH
 ci-local9,6a7e9fa,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=2, beside run r19's placement and clock tree: 10 passed, 0 failed, schedule open; exit 0",694,2
 s19-synth,27d3b11,4,synthesis keeping register names,,,,,,17001.4,135822,"build zeq-synthtest beside run r19's route: 18779 flops, SLVT 23.4%; 2 flop names absent from the RTL check's read (830 in r18)",237,1
 s19-rtl,27d3b11,4,signoff --only rtl on the floorplan netlist,,,,,,,,"build zeq-rtltest: every rtl item passes (only the pending row fails), 14 of 58768 points on 20000 random cycles; before the [[retimed]] listing 5 of 19445 registers differed",924,
+ci-local10,27d3b11,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=2, beside run r19's detailed route: 10 passed, 0 failed, schedule open; the new synthesis through placement for wirelength with slices, stitching and the early check; exit 0",818,2
