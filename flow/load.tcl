@@ -30,6 +30,11 @@ proc load_stage {database corners} {
   foreach {layer resistance} $::upper_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
   }
+  foreach {layer capacitance} $::wire_capacitance {
+    set_layer_rc -layer $layer -capacitance $capacitance
+  }
+  # Keep the platform's signal resistance, which matches the extraction above M3
+  set_wire_rc -signal -resistance 3.23151E-02 -capacitance $::signal_wire_capacitance
 }
 
 # Write die, macro, cell and pin boxes in um for the layout picture
