@@ -49,30 +49,60 @@ puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $h
 progress "port register clocks"
 set port_clock_nets [port_clock_eco $eco_port_window $clock_delay_buffer $delay_buffer_ps]
 
-# Repair the last misses on the extracted parasitics
-progress "timing repair"
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_repair
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+# Swap thresholds first, which keeps every footprint and pin, so that the swapped cells
+# need no new wires
+progress "threshold swaps"
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_passes 100
+set setup_swapped [sta::worst_slack -max]
+set hold_swapped [sta::worst_slack -min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: after threshold swaps, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and capacitance misses" \
+  $setup_swapped $hold_swapped $electrical]
 
-# Free only new and resized cells for legalization
+# Repair what the swaps leave with buffers and sizes, whose nets are routed again. A
+# routed ECO visits every region of the chip three times (87 minutes on run r18), so it
+# runs only for a miss or for a port register's delay buffer.
+set full_repair [expr {$setup_swapped < 0 || $hold_swapped < 0 || $electrical > 0 || [llength $port_clock_nets] > 0}]
+if {$full_repair} {
+  progress "timing repair"
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_repair
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+} else {
+  puts "eco: no miss left, so no cell is added or resized"
+}
+
+# Free only new and resized cells for legalization. A cell that changed only its
+# threshold keeps its place and its wires.
 set changed {}
+set threshold_swaps 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || (![dict exists $before $name] && [$inst isFixed])} {
     continue
   }
-  set name [$inst getName]
+  set master [[$inst getMaster] getName]
   if {![dict exists $before $name]} {
     $inst setPlacementStatus PLACED
     lappend changed $inst
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  } elseif {[lindex [dict get $before $name] 0] ne $master} {
+    set old_footprint [regsub {_(R|L|SL)$} [lindex [dict get $before $name] 0] ""]
+    if {$old_footprint eq [regsub {_(R|L|SL)$} $master ""]} {
+      incr threshold_swaps
+      continue
+    }
     $inst setPlacementStatus PLACED
     lappend changed $inst
   }
 }
-puts "eco: [llength $changed] new or resized cells"
+puts "eco: [llength $changed] new or resized cells, $threshold_swaps threshold swaps in place"
 
-detailed_placement
+# Legalize only when a cell was added or resized, because any cell that legalization
+# moves takes the whole routed ECO with it
+set legalize [expr {[llength $changed] > 0}]
+if {$legalize} {
+  detailed_placement
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
@@ -89,7 +119,9 @@ foreach inst [$block getInsts] {
   lappend masters [[$inst getMaster] getName]
 }
 set_placement_padding -masters [lsort -unique $masters] -left 0 -right 0
-detailed_placement
+if {$legalize} {
+  detailed_placement
+}
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -134,6 +166,7 @@ foreach {label value} [list \
   "setup WNS before ps" [format %.1f $setup_before] \
   "hold WNS before ps" [format %.1f $hold_before] \
   "new or resized cells" [llength $changed] \
+  "threshold swaps" $threshold_swaps \
   "cells moved" $moved \
   "nets routed again" [dict size $nets]] {
   puts $handle [format "%-22s %s" $label $value]

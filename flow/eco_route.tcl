@@ -11,11 +11,28 @@ load_stage $build/5_2_eco_placed.odb slow
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route the nets without wires, then repair the markers near them
-progress "detailed route"
+# Count the nets without wires
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco_route: $unrouted nets without wires"
+
+# Route the nets without wires, then repair the markers near them. With none, the router
+# is not started, because it would still visit every region three times.
 set_thread_count [expr {min($threads, $detail_route_threads)}]
-detailed_route -output_drc $reports/eco_drc.rpt \
-  -droute_end_iter $detail_route_iterations -verbose 1
+if {$unrouted > 0} {
+  progress "detailed route"
+  detailed_route -output_drc $reports/eco_drc.rpt \
+    -droute_end_iter $detail_route_iterations -verbose 1
+} else {
+  close [open $reports/eco_drc.rpt w]
+}
 
 # Check antennas, and repair any that the rules find
 progress "antenna check"
