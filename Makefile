@@ -20,7 +20,7 @@ RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
 KIT = flow/load.tcl flow/settings/kit.tcl
 
 .PHONY: synth floorplan place-db place cts groute route routed-from spef eco eco-route final views signoff units clean \
-  views-func-sdc views-shift-sdc views-ss views-ff views-lef views-readback
+  views-func-sdc views-shift-sdc views-ss views-ff views-lef views-readback wire-capacitance
 
 synth:
 	$(STAGE) 1_synth $(BUILD)/1_synth.v flow/synth.tcl flow/abc.script flow/settings/kit.tcl flow/settings/synth.tcl $(RTL) -- \
@@ -135,6 +135,15 @@ views-readback: views-ss views-ff views-lef views-shift-sdc
 
 signoff: views
 	BUILD=$(BUILD) bash mk/signoff_steps.sh
+
+# Fit the wire capacitance of each layer to the extraction of a routed database. The values
+# in flow/settings/kit.tcl come from run r18's route stage.
+wire-capacitance:
+	mkdir -p $(BUILD)/wire_capacitance
+	env SURVEY_OUT=$(BUILD)/wire_capacitance ROUTED=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef \
+	  openroad -python -no_init -no_splash -exit scripts/wire_capacitance/survey.py
+	python3 scripts/wire_capacitance/spef_nets.py $(BUILD)/5_route.spef $(BUILD)/wire_capacitance/spef_nets.csv
+	python3 scripts/wire_capacitance/fit.py $(BUILD)/wire_capacitance
 
 # Unit size table, from a synthesis that keeps the hierarchy
 units:

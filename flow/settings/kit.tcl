@@ -46,9 +46,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # M8 and M9 resistance from the extraction rules, which the platform leaves out
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
-# Wire capacitance in fF/um, fitted to run r18's extraction over 146,751 routed signal nets.
-# The platform's values leave out part of the coupling, which is 60% of the extracted wire
-# capacitance, and are 15 to 31% low on M3, M5 and M7. With them the placement estimate read
-# setup 71 ps better than the extraction of the same routed database.
+# Wire capacitance in fF/um, fitted by make wire-capacitance to run r18's extraction over
+# 146,751 routed signal nets. The platform's values leave out part of the coupling, which is
+# 60% of the extracted wire capacitance, and are 15 to 31% low on M3, M5 and M7. With them the
+# placement estimate read setup 71 ps better than the extraction of the same routed database.
 set wire_capacitance {M2 0.189 M3 0.182 M4 0.206 M5 0.213 M6 0.199 M7 0.213}
 set signal_wire_capacitance 0.21

@@ -93,7 +93,8 @@ from `signoff run signoff/zeq.toml` is signed off.
 | `make ci` | the test command (11.1 minutes of steps at `THREADS=2` and `CI_JOBS=2` from a clean clone, run ci-local7 on 08b3dde), in two groups side by side: sign-off's lock, design, bench, coverage and mutant checks with the schedule, model, weak-channel, reset and mutant equivalence checks, and the flow through a global placement for wirelength alone (`make ci-place`) with `signoff run --early` and the floorplan and cell checks on that database. `THREADS` sets OpenROAD's threads and `CI_JOBS` sign-off's jobs (8 each by default) |
 | `make mutant-equivalence` | the proof that the two surviving mutants (the pilot writer's final index and the sigma reload) change no output |
 | `make place` | synthesis, floorplan with grid and scan, slice placement, placement and a trial global route into `build/zeq` |
-| `make signoff` | every stage to GDS (synthesis, floorplan, placement, clock tree, global route with repair, detailed route, extraction, ECO repair, ECO route, final) and the views, then `signoff run signoff/zeq.toml --record` and the own checks on the routed database (`mk/signoff_steps.sh`) |
+| `make signoff` | every stage to GDS (synthesis, floorplan, placement, clock tree, global route with repair, detailed route, extraction, ECO repair, ECO route, final) and the views, then `signoff run signoff/zeq.toml --record` with the own checks on the routed database beside it (`mk/signoff_steps.sh`) |
+| `make final BUILD=build/zeq-eco2 ECO_FROM=build/zeq` | a further ECO round: extraction, ECO repair, ECO route and final stage on the final database of another build folder (`make signoff` with the same variables judges it) |
 | `make views` | the hand-off views in `build/zeq/views` (GDS, abstract LEF with the L, netlist, SDC per mode, SPEF, Liberty at SS and FF) and their readback with an SRAM in the notch |
 | `make power`, `make ir` | the workload's power on the final netlist and the static drop of each rail (estimates that rest on the SRAM abstract; run r18's final database: 93.1 mW, VDD 1.22%, VSS 0.92%) |
 | `make units` | the table of cells and flops by unit, from a synthesis that keeps the hierarchy |
@@ -159,11 +160,32 @@ Each miss with a figure also stands in `signoff/pending`.
   without markers, but lower density there is the next step for route time.
 - **Setup timing at 889 ps is not met.** `signoff` read -144.74 ps on
   2,430 endpoints of r18's routed database before the ECO, about 130 ps
-  worse than the global-route estimate (-14.3 ps): flop outputs that drive
-  long wires slew to 400 to 590 ps once extracted. The ECO's repair reached
-  -13.2 ps on its own timing, and after its reroute `signoff` read -72.35 ps
-  on 234 endpoints, now inside the lanes (operand selects to `x_q`). A second
-  ECO round on the ECO'd database has not run.
+  worse than the global-route estimate (-14.3 ps), and -72.35 ps on 234
+  endpoints after it. Two causes were found on r18's data. The
+  ECO repaired with its new and changed nets timed as no wire (EST-0027), so
+  its own -13.2 ps read -72.35 ps once routed; it now estimates those nets
+  from placement and keeps the extraction on the rest. And the platform's
+  wire capacitance is 15 to 31% low on M3, M5 and M7, because it leaves out
+  part of the coupling: fitted to r18's extraction over 146,751 routed nets,
+  M2 to M7 take 0.189, 0.182, 0.206, 0.213, 0.199 and 0.213 fF/um, and the
+  placement estimate of r18's routed database then reads -137.0 ps against
+  the extraction's -144.7 ps (-73.3 ps with the platform's values; record
+  "Wire capacitance against the extraction", `make wire-capacitance`). Every
+  stage loads the fitted values from commit ce0eb86 on; no run has used them
+  yet. The ECO now swaps thresholds first, which needs no new wires (on
+  r18's final database, -72.3 to -35.6 ps with 444 swaps), and buffers,
+  sizes and routes only what is left.
+- **The comparison with the RTL** (`signoff`'s rtl check) failed on r18's
+  final netlist with 7,226 of 18,882 registers' next states differing as it
+  paired them. Synthesis had packed small unpacked arrays into one word and
+  named their flops after it, and named flops that drive a port wire after
+  the alias first in the alphabet, so 830 flop names were absent from the
+  RTL. Synthesis now keeps each register's own name (commit 27d3b11), and
+  the two final-index registers whose low bits it ties to 1 are listed in
+  `signoff/zeq.toml` as moved. On that synthesized netlist, read from a
+  floorplan database, every rtl item passes (924 s, 14 of 58,768 points on
+  20,000 random cycles). No routed run carries the new netlist yet (record
+  "Register names for the comparison with the RTL").
 - **Static IR drop** passes on r18's final database (`signoff`: 111.7 mW
   with the workload's activity and 4 mW for each SRAM, VDD 1.22%, VSS
   0.92%; estimates that rest on the SRAM abstract).
