@@ -49,6 +49,16 @@ puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $h
 progress "port register clocks"
 set port_clock_nets [port_clock_eco $eco_port_window $clock_delay_buffer $delay_buffer_ps]
 
+# Estimate and read the extraction again after a clock pin was moved to its parent net,
+# which leaves both nets waiting for parasitics that the next repair refuses (EST-0104
+# on run r19)
+if {$::port_clock_raised > 0} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_route.spef
+  }
+}
+
 # Swap thresholds first, which keeps every footprint and pin, so that the swapped cells
 # need no new wires
 progress "threshold swaps"

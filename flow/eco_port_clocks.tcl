@@ -76,6 +76,7 @@ proc port_clock_eco {window buffer step_ps} {
   set nets [dict create]
   set delayed 0
   set raised 0
+  set raises {}
   dict for {pin corners} $offsets {
     set slow [dict get $corners slow]
     set fast [dict get $corners fast]
@@ -131,14 +132,20 @@ proc port_clock_eco {window buffer step_ps} {
       if {[port_clock_excess $corners $shift $window] >= [port_clock_excess $corners {0 0} $window] - 0.5} {
         continue
       }
-      set parent [$source getNet]
-      $iterm disconnect
-      $iterm connect $parent
-      dict set nets $leaf 1
-      dict set nets $parent 1
-      incr raised
+      lappend raises $iterm [$source getNet]
     }
   }
+
+  # Raise after every delay buffer is in, because the resizer refuses to insert a buffer
+  # while a net that was rewired by hand waits for its parasitics (EST-0104)
+  foreach {iterm parent} $raises {
+    dict set nets [$iterm getNet] 1
+    dict set nets $parent 1
+    $iterm disconnect
+    $iterm connect $parent
+    incr raised
+  }
+  set ::port_clock_raised $raised
   set after [port_clock_offsets $registers]
   puts "eco: $delayed port registers delayed, $raised raised one level; [port_clock_span $after] from the mean after"
   return [dict keys $nets]
