@@ -87,3 +87,4 @@ ci-local9,6a7e9fa,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, TH
 s19-synth,27d3b11,4,synthesis keeping register names,,,,,,17001.4,135822,"build zeq-synthtest beside run r19's route: 18779 flops, SLVT 23.4%; 2 flop names absent from the RTL check's read (830 in r18)",237,1
 s19-rtl,27d3b11,4,signoff --only rtl on the floorplan netlist,,,,,,,,"build zeq-rtltest: every rtl item passes (only the pending row fails), 14 of 58768 points on 20000 random cycles; before the [[retimed]] listing 5 of 19445 registers differed",924,
 ci-local10,27d3b11,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=2, beside run r19's detailed route: 10 passed, 0 failed, schedule open; the new synthesis through placement for wirelength with slices, stitching and the early check; exit 0",818,2
+r19-wirecap,c31f4ca,4,wire capacitance fit on r19's route,-131.1,,,,,,,"make wire-capacitance on r19's routed database: M2 0.191 M3 0.182 M4 0.206 M5 0.212 M6 0.201 M7 0.213 fF/um (r18: 0.189 0.182 0.206 0.213 0.199 0.213); placement estimate with the fitted values -135.7 ps against -131.1 ps extracted",160,2

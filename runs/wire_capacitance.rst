@@ -68,12 +68,23 @@ fitted values (commit ce0eb86)                   -137.0 ps    -88.9 ns
 extraction                                       -144.7 ps    -66.1 ns
 ================================================ ============ ===========
 
+Check on a second run
+---------------------
+
+``make wire-capacitance`` on run r19's routed database and its extraction (a
+different placement, clock tree and route of the same netlist) fitted 0.191,
+0.182, 0.206, 0.212, 0.201 and 0.213 fF/um on M2 to M7, within 0.002 fF/um of
+r18's values on every layer. With the r18 values loaded, the placement
+estimate of r19's routed database read setup -135.7 ps against -131.1 ps
+extracted; r19's repair on global routes, which used the platform's values,
+had ended at -2.7 ps.
+
 Not done
 --------
 
 - The global-route estimate was not compared net by net, because that needs
   the global routes rebuilt.
 - The fast corner was not timed.
-- The values come from one routed database at its own wiring density. The
-  next run must compare its WNS after global-route repair with its extracted
+- The values come from two routed databases of one netlist at its own wiring
+  density. The next run must compare its WNS after global-route repair with its extracted
   WNS, and the repairs will add more buffers and sizes than before.
