@@ -108,7 +108,7 @@ proc port_clock_eco {window buffer step_ps} {
         dict set nets [$iterm getNet] 1
       }
       incr delayed
-    } else {
+    } elseif {$::eco_port_raise} {
       # Raise: connect the clock pin to the input net of its leaf buffer, when the
       # buffer's own delay takes it nearer the mean. A clock gate is never passed by.
       set leaf [$iterm getNet]

@@ -8,3 +8,8 @@ set eco_setup_repair {-max_passes 100 -sequence "vt_swap,sizeup,swap,buffer,spli
 # Port registers are brought within this many ps of the mean clock arrival, which leaves
 # 8 ps of the 30 ps window for the difference between the ECO's timing and sign-off's
 set eco_port_window 22.0
+
+# Leave late port registers on their leaf. Moving 441 clock pins to their leaf buffers' input
+# nets on run r19 loaded those nets and made the port registers later, not earlier (+27.6 ps
+# slow before, +54.3 ps after), so only early registers are delayed.
+set eco_port_raise 0
