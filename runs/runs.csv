@@ -88,3 +88,11 @@ s19-synth,27d3b11,4,synthesis keeping register names,,,,,,17001.4,135822,"build 
 s19-rtl,27d3b11,4,signoff --only rtl on the floorplan netlist,,,,,,,,"build zeq-rtltest: every rtl item passes (only the pending row fails), 14 of 58768 points on 20000 random cycles; before the [[retimed]] listing 5 of 19445 registers differed",924,
 ci-local10,27d3b11,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=2, beside run r19's detailed route: 10 passed, 0 failed, schedule open; the new synthesis through placement for wirelength with slices, stitching and the early check; exit 0",818,2
 r19-wirecap,c31f4ca,4,wire capacitance fit on r19's route,-131.1,,,,,,,"make wire-capacitance on r19's routed database: M2 0.191 M3 0.182 M4 0.206 M5 0.212 M6 0.201 M7 0.213 fF/um (r18: 0.189 0.182 0.206 0.213 0.199 0.213); placement estimate with the fitted values -135.7 ps against -131.1 ps extracted",160,2
+r19-synth,851f320,4,synth,,,,,,16978.5,135175,"clean clone, empty build folder; beside test builds",144,12
+r19-floorplan,851f320,4,floorplan,,,,,,,,"grid E",118,12
+r19-place,851f320,4,place,,,,,,,,"beside a synthesis test (r18 1458 s)",1751,12
+r19-cts,851f320,4,cts,,,,,,,,"SRAM clock pins on buffers of their own; 1452 hold buffers (r18 3940)",483,12
+r19-groute,851f320,4,global route and repair,-2.7,,,0,,,,"0 overflow; 1213 hold buffers",1520,12
+r19-route,851f320,4,detailed route,,,,0,0,,,"12 threads with jemalloc: markers by pass 51211 9648 8096 225 20 14 14 0, pass minutes 22.4 32.8 23.2 12.8 2.1 0.7 0.3 2.4, peak 44.2 GB; 0 antenna violations",6062,12
+r19-eco,6a7e9fa,4,ECO repair,-65.5,,-15.6,,,,,"third attempt with a89287c fb070cf a00fc05 b0ec68a picked on top; before setup -131.1 hold -15.6 on the extraction; 1203 threshold swaps, 1213 new or resized, 2073 nets to reroute; port skew -23.2..+42.5 ps fast in the ECO's model",347,12
+r19-eco-route,6a7e9fa,4,ECO route,,,,,,,,"lost: the session's machine was shut down during the ECO route with the build folder; no final database, no verdict",,12
