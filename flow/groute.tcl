@@ -53,3 +53,10 @@ if {$overflow == 0} {
 write_db $build/5_1_global_route.odb
 progress "wrote $build/5_1_global_route.odb"
 
+# Detailed routing starts only on a global route without overflow: run r20 went on with 199
+# overflowed edges and its first pass stood at 60% with 14,227 markers after 37 minutes (r19
+# ended that pass in 22.4). The database above stays for the congestion map.
+if {$overflow > 0} {
+  error "route: global route overflow $overflow, detailed routing not started"
+}
+

@@ -96,3 +96,9 @@ r19-groute,851f320,4,global route and repair,-2.7,,,0,,,,"0 overflow; 1213 hold 
 r19-route,851f320,4,detailed route,,,,0,0,,,"12 threads with jemalloc: markers by pass 51211 9648 8096 225 20 14 14 0, pass minutes 22.4 32.8 23.2 12.8 2.1 0.7 0.3 2.4, peak 44.2 GB; 0 antenna violations",6062,12
 r19-eco,6a7e9fa,4,ECO repair,-65.5,,-15.6,,,,,"third attempt with a89287c fb070cf a00fc05 b0ec68a picked on top; before setup -131.1 hold -15.6 on the extraction; 1203 threshold swaps, 1213 new or resized, 2073 nets to reroute; port skew -23.2..+42.5 ps fast in the ECO's model",347,12
 r19-eco-route,6a7e9fa,4,ECO route,,,,,,,,"lost: the session's machine was shut down during the ECO route with the build folder; no final database, no verdict",,12
+r20-synth,b0ec68a,4,synth,,,,,,,,"clean clone, empty build folder, machine replaced this session (Xeon 2.0 GHz); CI beside it",345,12
+r20-floorplan,b0ec68a,4,floorplan,,,,,,,,"grid E",176,12
+r20-place,b0ec68a,4,place,-110.8,-44.85,,,,19877.9,144622,"fitted wire capacitance: 46.0% (r18 44.3%, 140516 cells), WNS -110.8 ps (r18 -45.0 on the platform's values)",2990,12
+r20-cts,b0ec68a,4,cts,-129.0,,5.0,,,,,"6 SRAM clock buffers",978,12
+r20-groute,b0ec68a,4,global route,,,,199,,,,"199 overflowed edges (M2 59, M4 44, M5 37, M3 21, M6 19, M7 19); no repair on global routes",2858,12
+r20-route,b0ec68a,4,detailed route,,,,199,,,,"stopped by hand: pass 0 at 60% with 14227 markers after 37 min (r19 22.4 min for the whole pass); flow/groute.tcl now stops before detailed routing on any overflow",,12
