@@ -36,7 +36,7 @@ repaired slew and rerouted 2,691 nets without markers in 86.9 minutes, and
 setup (-72.35 ps on 234 endpoints), hold (-14.5 ps at FF on 4), slew (219
 pins at SS), clock-pin slew (74 pins at TT) and the RTL comparison stay open.
 The routed scan shift simulation and the port-register, slice, cell and
-floorplan checks pass on it. No clean `make signoff` has reached a verdict.
+floorplan checks pass on it. No clean `make signoff` has reached a verdict: clean run r19 (851f320) routed in 101 minutes at 12 threads and was lost with its machine during the ECO route (record "Run r19"), and clean run r20 (b0ec68a) overflowed 199 global-route edges once the fitted wire capacitance made placement repair more (46.0% against 44.3%) and was stopped in detailed routing (record "Run r20"); the global-route stage now stops a run on any overflow.
 
 ## Targets and results
 
