@@ -42,11 +42,11 @@ floorplan checks pass on it. No clean `make signoff` has reached a verdict: clea
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | not met: `signoff` on the final database after the ECO, setup/func/SS -72.35 ps on 234 of 38,414 endpoints (lane 1 `select_b_q[15]` to `x_q[11]`); before the ECO -144.74 ps on 2,430; -14.3 ps on global-route parasitics | r18, 416a06f |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | not met: `signoff` on the final database after the ECO, setup/func/SS -72.35 ps on 234 of 38,414 endpoints (lane 1 `select_b_q[15]` to `x_q[11]`); before the ECO -144.74 ps on 2,430; -14.3 ps on global-route parasitics | r18, 416a06f; r20 (b0ec68a, fitted wire capacitance, no routed database): -110.8 ps after placement, -129.0 ps after the clock tree |
 | hold | no negative slack at either corner | not met: `signoff` after the ECO, -2.6 ps (SS), -5.6 ps (TT), -14.5 ps (FF) on 2 to 4 endpoints (lane 3 `select_r_q[15]` to `u_seq.loader_reload_q`); 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes, 231 in the ECO | r18, 416a06f |
 | fabric clock | 2.0 ns, 60 ps uncertainty | met: hclk setup WNS +394.9 ps, hold +8.4 ps on the final database's extraction (flow timing); no hclk path among `signoff`'s slack misses | r18, 416a06f |
 | port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | met: `signoff` on the final database, sdc, constrained and exceptions pass in both modes; the port paths are timed within the slack check, whose misses are all inside the block | r18, 416a06f |
-| skew at port registers | within 30 ps of the mean at both corners | met: `check_port_clocks` on the final database, clk port registers -27.0 to +9.9 ps (slow) and -22.1 to +18.5 ps (fast), hclk within 2.3 ps; `signoff`'s port skew passes | r18, 416a06f |
+| skew at port registers | within 30 ps of the mean at both corners | open: run r19's ECO model (6a7e9fa with b0ec68a's port step, not judged by `signoff`, database lost) put the port registers at -23.2 to +42.5 ps from the mean at the fast corner; last met on r18: `check_port_clocks` on the final database, clk port registers -27.0 to +9.9 ps (slow) and -22.1 to +18.5 ps (fast), hclk within 2.3 ps; `signoff`'s port skew passes | r18, 416a06f |
 | clock insertion | at most 330 ps mean at the slow corner (specification, Clock tree) | met: mean clk arrival of all 18,640 registers 315.0 ps slow, 210.0 ps fast on the final database (`check_port_clocks`) | r18, 416a06f |
 | slot time | at most 500 us | met: 378.7 us (`chunk_cycles` 8,321), `signoff`'s bench on the final run | r18, 416a06f |
 | column step | at most 20 cycles from tile read to tile write | met with 4 lanes: 20 cycles (`model/schedule.py` in the sign-off steps) | r18, 416a06f |
@@ -57,7 +57,7 @@ floorplan checks pass on it. No clean `make signoff` has reached a verdict: clea
 | slice sites | every tile and lane pipeline register at its scripted site | 8,980 lane registers at their sites on the final database (`check_slices`) | r18, 416a06f |
 | scan | full scan, 16 core chains and one fabric chain, shift at 100 MHz | the shift simulation passes all 17 chains on the routed final netlist (1,618 s); the floorplan and scan check traces all 17 | r18, 416a06f |
 | cells (estimate) | about 52,000 as placed | 135,175 synthesized, 140,516 placed, 146,693 after the global-route repair, 148,260 after the ECO; table by unit in the specification (Planned size) | r18 |
-| global route | no overflow | 0 overflowed edges, with 40% of M2 and 30% of M3 kept for pin access | r18, d382e1f |
+| global route | no overflow | met on r18: 0 overflowed edges, with 40% of M2 and 30% of M3 kept for pin access (r18, d382e1f; r19, 851f320: 0); not met on r20 (b0ec68a): 199 edges at 46.0% utilization with the fitted wire capacitance, and the stage now stops a run on overflow (48b7b76) | r18, r19, r20 |
 | lanes | 3 or 4 | 4: the 3-lane schedule misses the slot time (515 us) | r01, 4e8076b |
 | bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | met: 16 of 16 items; 99.44% and 98.47%; 29 of 30 and 19 of 20 (`signoff` on the final run) | r18, 416a06f |
 | four-state reset check | no unknown control output after reset (Icarus) | met: 729 cycles, none unknown (`scripts/check_reset_x.py` in the sign-off steps) | r18, 416a06f |
@@ -67,10 +67,10 @@ floorplan checks pass on it. No clean `make signoff` has reached a verdict: clea
 | slew, capacitance | the kit's limits at every corner | not met: after the ECO slew over 320 ps on 219 pins at SS (worst 577 ps) and 5 at TT, capacitance 23.05 and 23.22 fF on one pin (limit 23.04); before the ECO 3,953 pins; clock-pin slew over 60 ps at TT on 74 pins, on the leaves that carry the SRAM clocks | r18, 416a06f |
 | netlist against RTL | the final netlist equals the RTL | `equiv` (final against synthesized) and `gatesim` (the bench on both netlists, 24 of 24) pass; `rtl` fails: 7,226 of 18,882 registers' next states differ as it pairs them, with 588 RTL and 285 netlist registers unpaired (cause not shown) | r18, d382e1f |
 
-Closed on run r18's final database: IR drop, port skew, clock insertion,
+Closed on run r18's final database: IR drop, clock insertion,
 the fabric clock, DRC, LVS, routing and antennas, slice sites, scan, SLVT,
 utilization, the global route, the bench, coverage, mutants and the reset
-check. Open (each in `signoff/pending`): setup and hold at 889 ps, slew and
+check. Open (each in `signoff/pending`): port-register skew at the fast corner (r19's ECO model, above), setup and hold at 889 ps, slew and
 capacitance, clock-pin slew, the netlist's comparison with the RTL, the
 weight-set schedule, and a clean `make signoff` run. `signoff` gave SIGNOFF
 OPEN on that database, so the block is not signed off.
