@@ -103,3 +103,4 @@ r20-cts,b0ec68a,4,cts,-129.0,,5.0,,,,,"6 SRAM clock buffers",978,12
 r20-groute,b0ec68a,4,global route,,,,199,,,,"199 overflowed edges (M2 59, M4 44, M5 37, M3 21, M6 19, M7 19); no repair on global routes",2858,12
 r20-route,b0ec68a,4,detailed route,,,,199,,,,"stopped by hand: pass 0 at 60% with 14227 markers after 37 min (r19 22.4 min for the whole pass); flow/groute.tcl now stops before detailed routing on any overflow",,12
 ci-local11,b0ec68a,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=1, beside run r20's first stages: 10 passed, 0 failed; exit 0",1734,2
+ci-local12,7025cf5,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, machine to itself: 10 passed, 0 failed, schedule open; exit 0",1122,2
