@@ -173,3 +173,17 @@ proc check_endpoints {{skip {}}} {
   }
   puts "check_endpoints: every endpoint constrained and clocked ($skipped skipped by '$skip')"
 }
+
+# The signal nets with two or more pins and no wires
+proc unrouted_net_count {} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  return $unrouted
+}

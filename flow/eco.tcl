@@ -7,6 +7,7 @@ source flow/settings/groute.tcl
 source flow/settings/eco.tcl
 source flow/checks.tcl
 source flow/eco_port_clocks.tcl
+source flow/eco_swaps.tcl
 suppress_message STA 1212
 
 # Repair mode: "full" (default) adds and resizes cells, whose nets are routed again;
@@ -18,18 +19,21 @@ if {$eco_repair ni {full swaps}} {
 }
 puts "eco: repair mode $eco_repair"
 
-load_stage $build/5_route.odb {slow fast}
+set eco_in [stage_path ECO_IN 5_route.odb]
+set eco_spef [stage_path ECO_SPEF 5_route.spef]
+set eco_out [stage_path ECO_OUT 5_2_eco_placed.odb]
+load_stage $eco_in {slow fast}
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $global_route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Note every cell's master and place, then lock them
-remove_fillers
+# Note every cell's master and place, then lock them. Threshold swaps keep every footprint,
+# so the swaps mode keeps the fill cells and its database needs no ECO route.
+if {$eco_repair eq "full"} {
+  remove_fillers
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
@@ -46,14 +50,47 @@ foreach inst [$block getInsts] {
 # after the fillers are removed and the cells locked, which otherwise leaves nets pending
 # that the next repair refuses (EST-0104).
 progress "parasitics"
-global_route -start_incremental
+# The incremental global route follows every changed cell, and at its end it strips the
+# detailed wires of their nets: on run r22's swaps trial 2,975 threshold swaps left 6,566
+# nets without wires. The swaps mode keeps every wire, so it runs without it.
+if {$eco_repair eq "full"} {
+  global_route -start_incremental
+}
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
+  read_spef -corner $corner $eco_spef
 }
+
+# Read the constraints once the extraction is in, as sign-off does. The port budgets count
+# from the register nearest the mean clock arrival, and that register is picked when the
+# constraints are read: read before the extraction, on run r21 it was picked on estimated
+# wires and stood 23 ps after the fast corner's mean on the extraction, so that the ECO
+# read the pilot inputs' hold 23 ps better than sign-off did (record "Run r22").
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+
+# Balance the port clock branches on the extraction by threshold swaps, which keep every wire
+progress "clock branch balance"
+set clock_swaps [clock_branch_balance [dict keys $port_branches] $eco_clock_balance_rounds $eco_clock_balance_tolerance]
+puts [format "eco: %d clock cells swapped, setup WNS %.1f ps, hold WNS %.1f ps" \
+  $clock_swaps [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# A swap leaves its nets waiting for parasitics, which the next repair refuses (EST-0104 on
+# run r22's first ECO trial): estimate and read the extraction again
+proc reread_extraction {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::eco_spef
+  }
+  set ::eco_swap_trials 0
+}
+if {$::eco_swap_trials > 0} {
+  reread_extraction
+}
 
 # Bring the port registers into the window round the mean clock arrival
 set ::port_clock_raised 0
@@ -68,16 +105,18 @@ if {$eco_repair eq "full"} {
 # which leaves both nets waiting for parasitics that the next repair refuses (EST-0104
 # on run r19)
 if {$::port_clock_raised > 0} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_route.spef
-  }
+  reread_extraction
 }
 
 # Swap thresholds first, which keeps every footprint and pin, so that the swapped cells
 # need no new wires
 progress "threshold swaps"
-repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_passes 100
+# Commutative input pins stay as routed (-skip_pin_swap): on run r22's swaps trial the
+# repair's last step swapped 20 pin pairs, whose wires would then land on the wrong pins.
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_passes 100 -skip_pin_swap
+if {$eco_repair eq "swaps"} {
+  puts "eco: [keep_footprints $before] cells that the swaps sized kept their footprint"
+}
 set setup_swapped [sta::worst_slack -max]
 set hold_swapped [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -89,7 +128,14 @@ puts [format "eco: after threshold swaps, setup WNS %.1f ps, hold WNS %.1f ps, %
 # runs only for a miss or for a port register's delay buffer.
 set full_repair [expr {$setup_swapped < 0 || $hold_swapped < 0 || $electrical > 0 || [llength $port_clock_nets] > 0}]
 if {$full_repair && $eco_repair eq "swaps"} {
-  puts "eco: repair mode swaps, so the misses above stay"
+  progress "slew and hold swaps"
+  # Make room under the SLVT limit for the slew swaps first
+  slvt_recover [expr {$eco_slvt_limit - $eco_slvt_room}] $eco_slvt_recover_slack
+  set slew_swapped [slew_swaps $reports/eco_slew_violators.txt $eco_slvt_limit $eco_hold_margin]
+  set hold_swapped_cells [hold_swaps $eco_hold_margin $eco_setup_margin 4]
+  puts [format "eco: %d slew drivers and %d hold cells swapped; setup WNS %.1f ps, hold WNS %.1f ps, %d slew misses" \
+    $slew_swapped $hold_swapped_cells [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
+  puts "eco: repair mode swaps, so any miss left stays"
 } elseif {$full_repair} {
   progress "timing repair"
   repair_design
@@ -98,6 +144,10 @@ if {$full_repair && $eco_repair eq "swaps"} {
 } else {
   puts "eco: no miss left, so no cell is added or resized"
 }
+
+# Hold the SLVT share under the cell check's limit
+progress "SLVT share"
+set slvt_swapped [slvt_recover $eco_slvt_limit $eco_slvt_recover_slack]
 
 # Free only new and resized cells for legalization. A cell that changed only its
 # threshold keeps its place and its wires.
@@ -123,6 +173,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized cells, $threshold_swaps threshold swaps in place"
+foreach inst [lrange $changed 0 19] {
+  set name [$inst getName]
+  puts "eco:   [expr {[dict exists $before $name] ? "[lindex [dict get $before $name] 0] to" : "new"}] [[$inst getMaster] getName] $name"
+}
 
 # Legalize only when a cell was added or resized, because any cell that legalization
 # moves takes the whole routed ECO with it
@@ -181,14 +235,24 @@ foreach net $port_clock_nets {
   dict set nets [$net getName] $net
 }
 puts "eco: [dict size $nets] nets to route again"
-global_route -end_incremental
+if {$eco_repair eq "full"} {
+  global_route -end_incremental
+}
 check_placement -verbose
 
-write_db $build/5_2_eco_placed.odb
-progress "wrote $build/5_2_eco_placed.odb"
+# In swaps mode every net keeps its wires; a net without them fails the stage
+if {$eco_repair eq "swaps"} {
+  set unrouted [unrouted_net_count]
+  if {$unrouted > 0} {
+    error "eco: $unrouted nets lost their wires in swaps mode"
+  }
+  puts "eco: every net keeps its wires"
+}
+write_db $eco_out
+progress "wrote $eco_out"
 
 # Note the figures, which the ECO route stage completes
-set handle [open $reports/eco_summary.txt w]
+set handle [open $reports/[expr {[info exists ::env(ECO_SUMMARY)] ? $::env(ECO_SUMMARY) : "eco_summary.txt"}] w]
 foreach {label value} [list \
   "setup WNS before ps" [format %.1f $setup_before] \
   "hold WNS before ps" [format %.1f $hold_before] \

@@ -13,15 +13,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Count the nets without wires
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
+set unrouted [unrouted_net_count]
 puts "eco_route: $unrouted nets without wires"
 
 # Route the whole design again when any net lacks its wires. The router visits every region

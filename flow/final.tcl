@@ -6,7 +6,7 @@ source flow/checks.tcl
 source flow/extract.tcl
 suppress_message STA 1212
 
-load_stage $build/5_2_eco.odb {slow fast}
+load_stage [stage_path FINAL_IN 5_2_eco.odb] {slow fast}
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints

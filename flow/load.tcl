@@ -84,6 +84,13 @@ proc write_boxes {path} {
   close $handle
 }
 
+# A file in the build folder that a stage reads or writes, under the name that an
+# environment variable gives, or the default name. The ECO stage runs twice on these.
+proc stage_path {variable default} {
+  set name [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]
+  return $::build/$name
+}
+
 # Print a progress line with the elapsed time
 set stage_start [clock seconds]
 proc progress {message} {

@@ -17,3 +17,19 @@ set eco_port_raise 0
 # Route every net again in the ECO route when the ECO left any net without wires, rather than
 # only those nets (flow/eco_route.tcl gives the reason)
 set eco_route_full 1
+
+# Rounds of clock branch balance by threshold swaps on the extraction
+set eco_clock_balance_rounds 2
+
+# A branch this many ps or less off the mean at both corners is left as it is
+set eco_clock_balance_tolerance 3.0
+
+# Swaps to SLVT stop below this share of the logic cells, under the cell check's 25%
+set eco_slvt_limit 24.5
+
+# An SLVT cell goes back to LVT for the SLVT share only with this much setup slack in ps
+set eco_slvt_recover_slack 60
+
+# The swaps mode first recovers this many points of SLVT share below the limit, to make room
+# for swapping the drivers of slew misses to SLVT (447 pins over at SS on run r21's database)
+set eco_slvt_room 0.4
