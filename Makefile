@@ -95,8 +95,10 @@ eco-route: eco
 	  $(KIT) $(BUILD)/5_2_eco_placed.odb -- \
 	  env LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/eco_route.tcl
 
-# A second ECO round by threshold swaps only, on the extraction of the routed ECO database.
-# It keeps every footprint and wire, so its model is the extraction that final reads.
+# A second ECO round by threshold swaps only, on the extraction of the routed ECO database,
+# meant to keep every footprint and wire, so that its model is the extraction that final
+# reads. Not yet in the chain to final: on its last trial (record "Run r22") 661 nets still
+# lost their wires, and the stage stops on that.
 spef-eco: eco-route
 	$(STAGE) 5_4_spef_eco $(BUILD)/5_2_eco.spef flow/spef.tcl $(KIT) $(BUILD)/5_2_eco.odb -- \
 	  env SPEF_IN=5_2_eco.odb SPEF_OUT=5_2_eco.spef $(OPENROAD) flow/spef.tcl
@@ -108,11 +110,11 @@ eco-swaps: spef-eco
 	  env ECO_REPAIR=swaps ECO_IN=5_2_eco.odb ECO_SPEF=5_2_eco.spef ECO_OUT=5_5_eco_swaps.odb ECO_SUMMARY=eco_swaps_summary.txt \
 	  $(OPENROAD) flow/eco.tcl
 
-final: eco-swaps
+final: eco-route
 	$(STAGE) 6_final $(BUILD)/6_final.gds flow/final.tcl flow/extract.tcl flow/gds.py flow/picture.py flow/routed_picture.py flow/checks.tcl \
 	  flow/settings/cts.tcl $(KIT) $(SDC) \
-	  $(BUILD)/5_5_eco_swaps.odb -- \
-	  env FINAL_IN=5_5_eco_swaps.odb $(OPENROAD) flow/final.tcl
+	  $(BUILD)/5_2_eco.odb -- \
+	  $(OPENROAD) flow/final.tcl
 
 views: final
 	mkdir -p $(BUILD)/views

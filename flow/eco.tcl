@@ -52,10 +52,10 @@ foreach inst [$block getInsts] {
 progress "parasitics"
 # The incremental global route follows every changed cell, and at its end it strips the
 # detailed wires of their nets: on run r22's swaps trial 2,975 threshold swaps left 6,566
-# nets without wires. The swaps mode keeps every wire, so it runs without it.
-if {$eco_repair eq "full"} {
-  global_route -start_incremental
-}
+# nets without wires. The swaps mode keeps every wire, so it never ends the incremental
+# route. It still starts it: without it the router's callback on a cell swap crashed the
+# repair (signal 11 in GlobalRouter::addDirtyNet on a second trial).
+global_route -start_incremental
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_spef
@@ -244,6 +244,18 @@ check_placement -verbose
 if {$eco_repair eq "swaps"} {
   set unrouted [unrouted_net_count]
   if {$unrouted > 0} {
+    set named 0
+    foreach net [$block getNets] {
+      if {$named < 20 && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set cells {}
+        foreach iterm [$net getITerms] {
+          lappend cells "[[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]"
+        }
+        puts "eco: no wires on [$net getName]: [join $cells {, }]"
+        incr named
+      }
+    }
     error "eco: $unrouted nets lost their wires in swaps mode"
   }
   puts "eco: every net keeps its wires"

@@ -127,3 +127,12 @@ ci-local15,250e665,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, T
 r21-signoff-rr,13bf4a5,4,signoff,-70.18,-3.91,-16.99,,0,,,"signoff on zeq-rr (-j 6) in the r21 clone: SIGNOFF FAIL, 24 passed; failed rtl only on the stale zeq:rtl pending row (removed on main); open slack (setup -70.2 ps on 218 endpoints, hold -17.0 ps FF), clocks (clock-pin slew 34 pins TT), electrical (slew 447 pins SS); port skew, capacitance, drc, lvs, routing, ir pass",2700,6
 r21-signoff-pre,029b3a0,4,signoff,-185.2,-69.45,-32.72,,0,,,"signoff on zeq-pre (-j 2): SIGNOFF FAIL, 24 passed; failed rtl only on its pending row (nothing left under it); open slack, clocks (port skew 67.8 ps SS, clock-pin slew 27 pins TT), electrical (slew 3903 pins SS, 1 capacitance pin)",6536,2
 ci-local17,edbbc2f,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, machine otherwise idle: 10 passed, 0 failed, schedule open; exit 0",669,2
+r22-synth,d26a808,4,synth,,,,,,,135822,"clean clone, empty build folder, make signoff THREADS=12 started 01:35; probes and ECO trials (4 threads) beside it; netlist as r21",182,12
+r22-floorplan,d26a808,4,floorplan,,,,,,,,"as r21",108,12
+r22-place,d26a808,4,place,-56.7,,,,,,141812,"as r21",1631,12
+r22-cts,d26a808,4,cts,-113.7,,4.7,,,,,"4_cts.odb bit for bit r21's (md5 0ff2f9a1)",365,12
+r22-groute,d26a808,4,global route and repair,,,,0,,,,"5_1_global_route.odb bit for bit r21's second global route (md5 378b5737)",792,12
+r22-route,d26a808,4,detailed route,,,,0,0,,,"10 threads, jemalloc: markers by pass 56492 13124 11322 468 35 12 11 11 2 2 2 0, 98.2 min of routing, peak 45.0 GB; ECO trials beside it (up to 2.4 GB swap); 5_route.odb bit for bit r21's (md5 0384b401)",6101,12
+r22-spef,d26a808,4,extraction,,,,,,,,"5_route.odb",97,12
+r22-eco,d26a808,4,ECO repair,,,,,,,,"5_2_eco_placed.odb bit for bit r21's (md5 407863fb): 2159 new or resized cells, 1681 threshold swaps, 3716 nets to route",518,12
+r22-eco-route-killed,d26a808,4,ECO route,,,,,,,,"killed at 04:46 in pass 1 by a pkill -f aimed at a trial's ECO route in main's build folder, which matched this run's process too; make started again in the same folder at the same commit at 05:05, stages before reused by content hash",,12
