@@ -40,6 +40,8 @@ floorplan checks pass on it. No clean `make signoff` has reached a verdict: clea
 
 Run r21 (record "Run r21: the global route's overflow at the slice columns' east edge, and a route") started clean at 561a598, overflowed 107 global-route edges along the east edge of the lane slice columns, and went on in the same folder at 029b3a0, which keeps 5% rather than 15% of M4 to M7 from the global route: no overflow, then a detailed route with no marker in 12 passes (88 minutes of passes, 45.7 GB peak on 10 threads). It is therefore not a clean run. `signoff` on that routed database before any ECO (build folder `zeq-pre`) gave SIGNOFF FAIL with 24 checks passed: slack (setup -185.2 ps, hold -32.7 ps at FF), clocks (port skew 67.8 ps at SS, clock-pin slew on 27 pins at TT) and electrical (slew on 3,903 pins at SS) stay open, and `rtl` failed only because its pending row had nothing left under it: the RTL comparison passes on this netlist, and the row is gone. Its ECO route stopped in the first pass on DRT-1231 (a pin of an unchanged, routed net without an access point in one routing worker), so the run has no ECO'd database from `make`. Routing the ECO's placed database again from scratch in a scratch folder ended with no marker in 12 passes, and its extraction timed setup at -70.18 ps and hold at -1.62 ps (flow timing, record "Run r21"): the best routed database so far, not yet from `make`. `signoff` on it gave SIGNOFF FAIL with 24 checks passed, failing `rtl` only on the pending row that main has since removed (so SIGNOFF OPEN on main's list, read, not rerun); slack (-70.2 ps setup, -17.0 ps hold at FF), clocks (clock-pin slew on 34 pins at TT) and electrical (slew on 447 pins at SS) stay open; `signoff`'s port-skew item passes, but the project's 30 ps window is still missed by late port registers (+34.8 ps slow, `check_port_clocks`).
 
+Run r22 (record "Run r22: a clean run, and a threshold-swap ECO round on the extraction") is the fourth clean attempt: a new clone at d26a808 and an empty folder. Its placement, clock tree, global route, detailed route (no marker in 12 passes, 98.2 minutes, 45.0 GB) and ECO databases are bit for bit run r21's, so the stages repeat exactly at 12 threads. Its ECO route was killed at 04:46 on 2026-12-23 by a `pkill` aimed at a trial in another folder; `make` went on in the same folder at the same commit, reusing the stages before by content hash. Probes on r21's rerouted ECO database found two causes that the ECO stage now addresses (9200a96, not yet through a routed `make`): it read the SDC before the extraction, so the register that the port budgets count from was picked on estimated wires and the ECO saw the pilot inputs' hold 23 ps better than `signoff`; and the port clock branches stand late on the extraction (eq +29.8 ps, pilot +21.9 ps at SS), which the ECO now reduces by swapping their clock cells' thresholds. The same database has 25.58% SLVT cells, over the 25% of the project's cell check, which the ECO now brings back under 24.5%. A second ECO round by threshold swaps alone (`make eco-swaps`) is not in the chain: on its last trial 661 nets lost their wires.
+
 ## Targets and results
 
 | target | specification | measured | run, commit |
@@ -55,7 +57,7 @@ Run r21 (record "Run r21: the global route's overflow at the slice columns' east
 | weight set (plan) | 64 cycles with 4 lanes | not met: 73.2 cycles (`model/schedule.py` in the sign-off steps); the same on ci-local15 | r18, 416a06f; ci-local15, 250e665 (2026-12-23) |
 | utilization | at most 48% of the area left by macros, halos and the notch | 44.3% placed (r21: 44.7%) | r18, ff4dc15; r21, 561a598 |
 | outline | L, frozen at RTL freeze | 290.304 x 254.880 um, 73,992.7 um2 bounding box (specification, Frozen outline) | f989eeb |
-| SLVT share | at most 25% of cells | 23.8% synthesized, 24.4% after repair on global routes, 24.6% after the ECO's repair (own check); r21: 23.4% synthesized | r18, d382e1f and e191b6b; r21, 561a598 |
+| SLVT share | at most 25% of cells | not met on r21's ECO'd and rerouted database: 25.58% (37,721 of 147,460 cells, `check_cells`); 23.8% synthesized, 24.4% after repair on global routes, 24.6% after the ECO's repair on r18 (own check); r21: 23.4% synthesized; the ECO now recovers SLVT cells with 60 ps of slack to LVT, 24.10% on a trial on that database (ECO timing, not `make`) | r18, d382e1f and e191b6b; r21, 561a598 and 13bf4a5; trial, 9200a96 |
 | slice sites | every tile and lane pipeline register at its scripted site | 8,980 lane registers at their sites on the final database (`check_slices`) | r18, 416a06f |
 | scan | full scan, 16 core chains and one fabric chain, shift at 100 MHz | the shift simulation passes all 17 chains on the routed final netlist (1,618 s); the floorplan and scan check traces all 17 | r18, 416a06f |
 | cells (estimate) | about 52,000 as placed | 135,175 synthesized, 140,516 placed, 146,693 after the global-route repair, 148,260 after the ECO; table by unit in the specification (Planned size); r21: 135,822 synthesized, 141,812 placed | r18, ff4dc15 to e191b6b; r21, 561a598 |
@@ -71,12 +73,13 @@ Run r21 (record "Run r21: the global route's overflow at the slice columns' east
 
 Closed as of 2026-12-23, each on the run and commit its table row names:
 IR drop, clock insertion, the fabric clock, port budgets and modes, DRC,
-LVS, routing and antennas, slice sites, scan, SLVT, utilization, the global
+LVS, routing and antennas, slice sites, scan, utilization, the global
 route (r21, 029b3a0), capacitance (r21's ECO'd and rerouted database,
 13bf4a5), the netlist's comparison with the RTL (r21,
 029b3a0), the bench, coverage, mutants and the reset check. Open (each in
 `signoff/pending` with its figure and run): setup and hold at 889 ps, slew,
-clock-pin slew, port-register skew, the weight-set schedule, and a clean `make signoff` run.
+clock-pin slew, port-register skew, the SLVT share (25.58% on r21's ECO'd
+and rerouted database), the weight-set schedule, and a clean `make signoff` run.
 The best `signoff` verdict, on r21's ECO'd database routed again in a
 scratch folder, is SIGNOFF FAIL with 24 checks passed (rtl failing only on
 a pending row that main has since removed), so the block is not signed
@@ -102,6 +105,7 @@ from `signoff run signoff/zeq.toml` is signed off.
 | `make place` | synthesis, floorplan with grid and scan, slice placement, placement and a trial global route into `build/zeq` |
 | `make signoff` | every stage to GDS (synthesis, floorplan, placement, clock tree, global route with repair, detailed route, extraction, ECO repair, ECO route, final) and the views, then `signoff run signoff/zeq.toml --record` with the own checks on the routed database beside it (`mk/signoff_steps.sh`) |
 | `make final BUILD=build/zeq-eco2 ECO_FROM=build/zeq` | a further ECO round: extraction, ECO repair, ECO route and final stage on the final database of another build folder (`make signoff` with the same variables judges it) |
+| `make eco-swaps` | a second ECO round by threshold swaps alone on the extraction of the routed ECO database (`build/zeq/5_5_eco_swaps.odb`); not in the chain to `final`, since on its last trial 661 nets lost their wires (record "Run r22") |
 | `make views` | the hand-off views in `build/zeq/views` (GDS, abstract LEF with the L, netlist, SDC per mode, SPEF, Liberty at SS and FF) and their readback with an SRAM in the notch |
 | `make power`, `make ir` | the workload's power on the final netlist and the static drop of each rail (estimates that rest on the SRAM abstract; run r18's final database: 93.1 mW, VDD 1.22%, VSS 0.92%) |
 | `make units` | the table of cells and flops by unit, from a synthesis that keeps the hierarchy |
