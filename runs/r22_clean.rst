@@ -144,49 +144,82 @@ the far loads is 0.50 ns, and those loads are the SS slew misses
 The database fails the project's cell check: 25.58% SLVT (37,721 of
 147,460 cells) against 25%. The ECO's threshold swaps have no bound.
 
-The threshold-swap ECO round
-----------------------------
+The ECO stage's changes (9200a96, 3a0eb2f)
+------------------------------------------
 
-Commit (this record's) adds ``flow/eco_swaps.tcl`` and a second ECO round
-to ``make``: after the ECO route, the routed database is extracted again
-(``spef-eco``) and ``flow/eco.tcl`` runs on it in swaps mode
-(``eco-swaps``), which changes only thresholds and so keeps every wire; the
-final stage reads its database. Its steps:
+``flow/eco_swaps.tcl`` and ``flow/eco.tcl``:
 
-1. The SDC is read after the extraction (both modes of the stage).
-2. Port clock branches (op, eq, pilot, sample) are moved towards the mean by
-   swapping the thresholds of their tap, trunk repeaters and delay buffers.
-   Each swap is timed alone, and the set with the least offset at the worse
-   corner is chosen. Balancing every branch the same way took setup from
-   -70.2 to -80.6 ps on ``zeq-rr``, because internal paths had been
-   repaired against the skew they had, so only the port branches move.
-3. ``repair_timing -sequence vt_swap -skip_pin_swap``; any footprint change
-   it makes is undone, keeping the threshold it chose.
-4. SLVT cells with 60 ps or more of setup slack go back to LVT, down to
-   0.4 points under the 24.5% limit, then slew drivers go to SLVT, then
-   hold paths' cells are slowed one threshold step where setup keeps its
-   margin, pass by pass, a pass that worsens setup undone as a whole.
-5. SLVT recovery again to 24.5%.
+1. The SDC is read after the extraction, as sign-off reads it.
+2. The port clock branches (op, eq, pilot, sample) move towards the mean
+   by swapping the thresholds of their tap, trunk repeaters and delay
+   buffers. Each swap is timed alone (the timer brought up to date first),
+   and the set with the least offset at the worse corner is chosen on the
+   sum of the shifts, then timed again. Balancing every branch the same way
+   took setup from -70.2 to -80.6 ps on ``zeq-rr``, because the internal
+   paths had been repaired against the skew they had, so only the port
+   branches move.
+3. SLVT cells with 60 ps or more of setup slack go back to LVT, down to
+   24.5%, after the repairs.
+4. A swaps mode (``ECO_REPAIR=swaps``, target ``eco-swaps`` on the
+   extraction of the routed ECO database) undoes any footprint change of
+   the threshold-swap repair, keeping the threshold it chose, and then
+   swaps slew drivers to SLVT and slows hold paths' cells by one threshold
+   step where setup keeps its margin.
 
-Trials on ``zeq-rr`` (``make final BUILD=build/zeq-eco2
-ECO_FROM=.../zeq-rr ECO_REPAIR=swaps THREADS=4``):
+Full mode on run r21's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Clock balance of the port branches: eq +29.8 / +24.9 ps to +16.5 / +20.1,
-  pilot +21.9 / +23.4 to +11.0 / +19.4, sample +15.4 / +11.8 to +2.3 / +7.5
-  (slow / fast, ps off the mean); op needed no swap after the first round.
-  12 clock cells swapped. Setup stayed at -70.2 ps, hold went from -15.9 to
-  -11.6 ps (the ECO's timing, both corners). The threshold swaps move the
+``flow/eco.tcl`` at 9200a96 on r21's ``5_route.odb`` and ``5_route.spef``
+(the same database as r22's route; scratch build ``zeq-ecofull``, 4
+threads, 878 s; not routed):
+
+* Hold before the repair read -32.1 ps where r21's ECO read -27.5 ps:
+  the budget register is now picked on the extraction.
+* Port branches, slow / fast ps off the mean: eq +30.8 / +25.7 to +18.0 /
+  +21.1, pilot +20.9 / +22.6 to +10.7 / +18.8, sample +16.4 / +12.8 to
+  +4.0 / +8.6; 14 clock cells swapped. The threshold flavours shift the
   slow corner more than the fast one, so the fast corner keeps most of its
-  offset.
-* Threshold swaps: setup -70.2 to -49.0 ps (263 cells).
-* SLVT recovery: 2,367 cells with 60 ps or more of slack back to LVT, share
-  24.10%, setup unchanged at -49.0 ps.
-* Trial faults found and fixed, in order: the swap of a clock cell left the
-  nets waiting for parasitics (EST-0104 at the next repair), so the
-  extraction is read again after the balance; the path objects of
-  ``find_timing_paths`` dangle once a swap re-times the design (signal 11);
-  a hold path's pins run back through the launching clock tree, whose
-  buffers the first hold pass slowed (setup -919.7 ps), so clock cells are
-  excluded; the footprint guard skipped every cell because the ECO locks
-  them all, so 47 cells sized up by the repair reached legalization
-  (DPL-0036).
+  offset. Port registers then stood at -67.2 to +28.7 ps (slow) and -28.8
+  to +32.4 ps (fast); 5 were delayed (r21's ECO: 14), leaving the late end
+  at +32.4 ps fast, still outside the 30 ps window.
+* Threshold swaps took setup from -185.2 to -93.9 ps; repair_design
+  inserted 1,087 buffers on 584 nets; setup repair reached +1.3 ps; hold
+  repair inserted 200 buffers (r21's ECO: 36) and reached +8.0 ps.
+* SLVT recovery: 1,616 cells back to LVT, 24.50%, setup unchanged.
+* 2,555 new or resized cells, 3,411 threshold swaps in place, 4,504 nets
+  to route. The ECO route (a full reroute from the guides, about 113
+  minutes at 44 GB) did not fit beside r22's and was not run.
+
+Swaps mode on ``zeq-rr``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trials with ``make final BUILD=build/zeq-eco2 ECO_FROM=.../zeq-rr
+ECO_REPAIR=swaps THREADS=4`` and by hand:
+
+* Port branches: eq +29.8 / +24.9 to +17.1 / +20.3 ps, pilot +21.9 / +23.4
+  to +11.6 / +19.6, sample +15.4 / +11.8 to +2.9 / +7.7; setup stayed at
+  -70.2 ps, hold went from -15.9 to -11.6 ps (ECO timing).
+* The threshold-swap repair reached -49.0 ps, but 47 of its moves sized
+  cells up (``repair_timing -sequence vt_swap`` sizes in its last step);
+  undone, setup read -67.7 ps.
+* SLVT recovery: 2,367 cells back to LVT, 24.10%, setup unchanged.
+* Hold swaps: pass 1 slowed 360 cells and setup read -65.8 ps; pass 2 read
+  -884.1 ps, and undoing its 50 swaps did not bring the figure back, while
+  ``report_checks`` showed no path worse than -65.8 ps. This was not
+  explained.
+* Faults found and fixed on the way: a swap of a clock cell left its nets
+  waiting for parasitics (EST-0104 at the next repair), so the extraction
+  is read again after the balance; the path objects of
+  ``find_timing_paths`` dangle once a swap re-times the design (signal 11),
+  so each pass reads the pins by name first; a hold path's pins run back
+  through the launching clock tree, whose buffers the first hold pass
+  slowed (setup -919.7 ps), so clock cells are left out; the footprint
+  guard skipped every cell because the ECO locks them all, so 47 sized
+  cells reached legalization (DPL-0036); without the incremental global
+  route a swap in the repair crashed in ``GlobalRouter::addDirtyNet``.
+* Wires lost: with the incremental global route ended, 2,975 threshold
+  swaps left 6,566 nets without wires (``unrouted_net_count``, which reads
+  0 on ``zeq-rr``'s final database); with it started and never ended, 661
+  nets. The stage now stops on any such net and names the first 20. The
+  round is therefore left out of the chain to ``final``, and the full
+  mode's full reroute still carries the ECO.
