@@ -113,7 +113,10 @@ if {$::port_clock_raised > 0} {
 progress "threshold swaps"
 # Commutative input pins stay as routed (-skip_pin_swap): on run r22's swaps trial the
 # repair's last step swapped 20 pin pairs, whose wires would then land on the wrong pins.
-repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_passes 100 -skip_pin_swap
+# The swaps mode also leaves out the last-gasp step, which sized 47 cells up on that trial
+# and took the wires of their nets with it (661 nets without wires once the sizes were undone).
+set vt_swap_options [expr {$eco_repair eq "swaps" ? {-skip_last_gasp -skip_gate_cloning -skip_buffering -skip_buffer_removal} : {}}]
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_passes 100 -skip_pin_swap {*}$vt_swap_options
 if {$eco_repair eq "swaps"} {
   puts "eco: [keep_footprints $before] cells that the swaps sized kept their footprint"
 }

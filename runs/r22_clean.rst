@@ -221,5 +221,12 @@ ECO_REPAIR=swaps THREADS=4`` and by hand:
   swaps left 6,566 nets without wires (``unrouted_net_count``, which reads
   0 on ``zeq-rr``'s final database); with it started and never ended, 661
   nets. The stage now stops on any such net and names the first 20. The
-  round is therefore left out of the chain to ``final``, and the full
-  mode's full reroute still carries the ECO.
+  661 nets all touched cells that the repair's last-gasp step had sized up
+  (for example ``_156954_`` AO221x1 to AO221x2, ``_221549_`` BUFx4 to
+  BUFx4f) and the size was undone afterwards. With ``-skip_last_gasp`` (and
+  no buffering, cloning or buffer removal) the threshold-swap repair sized
+  nothing and reached -54.9 ps, but 588 nets still had no wires at the end;
+  the first 20 named join flops to cells that were only swapped in
+  threshold (``_220856_`` NAND2x2, ``_142913_`` AO21x1). The cause was not
+  found. The round is therefore left out of the chain to ``final``, and
+  the full mode's full reroute still carries the ECO.
