@@ -227,6 +227,10 @@ ECO_REPAIR=swaps THREADS=4`` and by hand:
   no buffering, cloning or buffer removal) the threshold-swap repair sized
   nothing and reached -54.9 ps, but 588 nets still had no wires at the end;
   the first 20 named join flops to cells that were only swapped in
-  threshold (``_220856_`` NAND2x2, ``_142913_`` AO21x1). The cause was not
-  found. The round is therefore left out of the chain to ``final``, and
+  threshold (``_220856_`` NAND2x2, ``_142913_`` AO21x1). A swap alone does
+  not do it: on ``zeq-rr``'s final database, ``swapMaster`` from RVT to
+  SLVT on ``_220856_``, ``_142913_`` and ``_232410_``, without and with the
+  incremental global route started and with the cell locked, left every
+  net of theirs with its wires (``unrouted_net_count`` 0). The cause, some
+  other step of the stage, was not found. The round is therefore left out of the chain to ``final``, and
   the full mode's full reroute still carries the ECO.
