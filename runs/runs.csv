@@ -139,3 +139,5 @@ r22-eco-route-killed,d26a808,4,ECO route,,,,,,,,"killed at 04:46 in pass 1 by a 
 ci-local18,7a86d33,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=2, beside run r22's ECO route and an ECO trial: 10 passed, 0 failed (exit status not captured)",721,2
 x2-eco-full,9200a96,4,ECO repair (trial),1.3,,8.0,,,,,"flow/eco.tcl in full mode on r21's 5_route.odb and 5_route.spef (scratch build zeq-ecofull, 4 threads, not make): SDC read after the extraction, hold before -32.1 ps (r21's ECO read -27.5); port branches swapped (eq +30.8/+25.7 to +18.0/+21.1 ps, pilot +20.9/+22.6 to +10.7/+18.8, sample +16.4/+12.8 to +4.0/+8.6, op; 14 clock cells); 5 port registers delayed (r21: 14); threshold swaps -185.2 to -93.9; repair to +1.3 ps setup, +8.0 ps hold (200 hold buffers, r21: 36; 1087 slew buffers); SLVT 1616 cells back to LVT, 24.50%; 2555 new or resized cells, 4504 nets to route; not routed",878,4
 x2-eco-swaps,9200a96,4,ECO threshold swaps (trial),-67.7,,-11.6,,,,,"flow/eco.tcl in swaps mode on zeq-rr's final database (build zeq-eco2, 4 threads): port branches eq +29.8/+24.9 to +17.1/+20.3 ps, hold -15.9 to -11.6; vt_swap -70.2 to -49.0 ps, but 47 of its moves sized cells up, and undoing those left -67.7; SLVT 2367 cells back to LVT, 24.10%; hold swaps pass 1 slowed 360 cells, pass 2 read -884.1 ps setup and was undone without the figure coming back; stopped: 6566 nets (first trial, incremental route ended) and 661 nets (second) without wires",,4
+r22-eco-route,d26a808,4,ECO route,,,,,0,,,"make started again in the same folder at 05:05: full reroute from guides (eco_route_full), markers by pass 64691 17756 14922 1249 239 81 19 13 13 2 2 0, no antenna violation; 6_final.odb bit for bit zeq-rr's (md5 74374156)",6527,12
+r22-final,d26a808,4,final,-70.2,,-1.6,,,,,"flow timing on its own extraction, as zeq-rr",302,12
