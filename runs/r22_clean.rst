@@ -232,5 +232,13 @@ ECO_REPAIR=swaps THREADS=4`` and by hand:
   SLVT on ``_220856_``, ``_142913_`` and ``_232410_``, without and with the
   incremental global route started and with the cell locked, left every
   net of theirs with its wires (``unrouted_net_count`` 0). The cause, some
-  other step of the stage, was not found. The round is therefore left out of the chain to ``final``, and
+  other step of the stage, was not found. A further trial left the routing
+  layers, the layer adjustments and the incremental global route out of the
+  swaps mode (a copy of the stage, not committed): the threshold-swap
+  repair crashed again in ``GlobalRouter::addDirtyNet``, called from
+  ``swapMaster`` inside ``repair_timing``. The repair itself drives the
+  global router, so the likely carrier of the wire loss is the repair's own
+  parasitics update through the incremental global route; read from the
+  two traces, not proven. The swaps round needs its own setup swap loop
+  (as the hold swaps have) rather than ``repair_timing``. The round is therefore left out of the chain to ``final``, and
   the full mode's full reroute still carries the ECO.
