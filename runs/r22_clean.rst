@@ -43,6 +43,39 @@ Stages
      - 97 s
      -
 
+After the extraction: ECO 518 s (database bit for bit r21's); ECO route
+killed at 04:46 (see below) and run again from 05:05: a full reroute from
+the guides, no marker after 12 passes (64,691 / 17,756 / 14,922 / 1,249 /
+239 / 81 / 19 / 13 / 13 / 2 / 2 / 0) in 6,527 s, no antenna violation;
+final 302 s (setup -70.2 ps, hold -1.6 ps on its own extraction), its
+database bit for bit ``zeq-rr``'s (md5 74374156...); views 261 s at -j 3;
+sign-off steps 2,459 s. The stage wall times sum to 19,343 s (5.37 hours),
+over the 5 hours that issue 12 asks for.
+
+Verdict of ``make signoff`` (``mk/signoff_steps.sh``, ``signoff -j 8
+--record``)::
+
+  SIGNOFF OPEN zeq (not signed off): 25 passed; open: slack, clocks, electrical;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open items carry the figures of ``zeq-rr`` (record "Run r21"): setup
+-70.2 ps, hold -17.0 ps at FF, clock-pin slew on 34 pins at TT, slew on 447
+pins at SS; ``rtl`` passes (15 of 58,768 compare points rest on 20,000
+random cycles). Own checks: the scan shift simulation (1,346 s), reset,
+floorplan and slice checks pass; ``check_cells`` fails (SLVT 25.58%) and
+``check_port_clocks`` fails (clk port registers +34.8 ps from the mean at
+slow, ``u_eq_feed.out_fifo_q[0][34]``, and +33.2 ps at fast,
+``u_channel_pair.g_bank[1].u_sram.read_data_q[116]``, whose channel_pair
+branch is not one of the port branches that the ECO now balances); the
+schedule stays open on its pending row.
+
+The kill: a ``pkill -f "flow/eco_route.tcl"`` meant for a trial's ECO route
+in main's build folder matched this run's ECO route too (04:46, pass 1).
+``make signoff THREADS=12`` was started again in the same folder at the same
+commit at 05:05; every stage before the ECO route was reused by content
+hash. The run is therefore not one uninterrupted ``make``, though every
+database it reused is the one a fresh run computes.
+
 The stages repeat exactly at a fixed thread count: placement, clock tree,
 global route and detailed route wrote the same databases as run r21, whose
 global route had come from commit 029b3a0 in r21's folder. The detailed

@@ -141,3 +141,5 @@ x2-eco-full,9200a96,4,ECO repair (trial),1.3,,8.0,,,,,"flow/eco.tcl in full mode
 x2-eco-swaps,9200a96,4,ECO threshold swaps (trial),-67.7,,-11.6,,,,,"flow/eco.tcl in swaps mode on zeq-rr's final database (build zeq-eco2, 4 threads): port branches eq +29.8/+24.9 to +17.1/+20.3 ps, hold -15.9 to -11.6; vt_swap -70.2 to -49.0 ps, but 47 of its moves sized cells up, and undoing those left -67.7; SLVT 2367 cells back to LVT, 24.10%; hold swaps pass 1 slowed 360 cells, pass 2 read -884.1 ps setup and was undone without the figure coming back; stopped: 6566 nets (first trial, incremental route ended) and 661 nets (second) without wires",,4
 r22-eco-route,d26a808,4,ECO route,,,,,0,,,"make started again in the same folder at 05:05: full reroute from guides (eco_route_full), markers by pass 64691 17756 14922 1249 239 81 19 13 13 2 2 0, no antenna violation; 6_final.odb bit for bit zeq-rr's (md5 74374156)",6527,12
 r22-final,d26a808,4,final,-70.2,,-1.6,,,,,"flow timing on its own extraction, as zeq-rr",302,12
+r22-views,d26a808,4,views,,,,,,,,"views at -j 3: func SDC 154 s, shift SDC 154 s, LEF 14 s, SS Liberty 94 s, FF Liberty 91 s, readback 13 s",261,12
+r22-signoff,d26a808,4,signoff,-70.18,,-16.99,,0,,,"make signoff's steps (mk/signoff_steps.sh, signoff -j 8 --record): SIGNOFF OPEN zeq (not signed off), 25 passed; open slack, clocks, electrical (the figures of zeq-rr, whose database this is bit for bit); own checks: check_scan_shift, check_reset_x, check_floorplan, check_slices pass; check_cells fails (SLVT 25.58%), check_port_clocks fails (+34.8 ps slow, +33.2 ps fast); schedule open on its pending row. Stage wall times sum to 19343 s (5.37 h) without the ECO route killed at 04:46",2459,8
