@@ -46,8 +46,8 @@ Run r22 (record "Run r22: a clean run, and a threshold-swap ECO round on the ext
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | not met: `signoff` on the final database after the ECO, setup/func/SS -72.35 ps on 234 of 38,414 endpoints (lane 1 `select_b_q[15]` to `x_q[11]`); before the ECO -144.74 ps on 2,430; -14.3 ps on global-route parasitics | r18, 416a06f; r21 (029b3a0, routed, before any ECO): `signoff` setup/func/SS -185.2 ps on 1,603 endpoints (lane 2 `load_reload_q` through its fanout tree to the tile enables, launched 62.7 ps later than captured), -43.6 ps on global-route parasitics after repair; after the ECO, routed again from scratch (scratch build `zeq-rr`, 13bf4a5, not `make`): `signoff` -70.2 ps on 218 endpoints |
-| hold | no negative slack at either corner | not met: `signoff` after the ECO, -2.6 ps (SS), -5.6 ps (TT), -14.5 ps (FF) on 2 to 4 endpoints (lane 3 `select_r_q[15]` to `u_seq.loader_reload_q`); 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes, 231 in the ECO | r18, 416a06f; r21 (029b3a0, before any ECO): -14.5 (SS), -24.0 (TT), -32.7 ps (FF) from `pil_data[35]`; after the ECO and full reroute (`zeq-rr`): -3.9 (SS), -11.1 (TT), -17.0 ps (FF) on 340 endpoints from the `pil_data` and `smp_data` inputs |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | not met: `signoff` on the final database after the ECO, setup/func/SS -72.35 ps on 234 of 38,414 endpoints (lane 1 `select_b_q[15]` to `x_q[11]`); before the ECO -144.74 ps on 2,430; -14.3 ps on global-route parasitics | r18, 416a06f; r21 (029b3a0, routed, before any ECO): `signoff` setup/func/SS -185.2 ps on 1,603 endpoints (lane 2 `load_reload_q` through its fanout tree to the tile enables, launched 62.7 ps later than captured), -43.6 ps on global-route parasitics after repair; after the ECO, routed again from scratch (scratch build `zeq-rr`, 13bf4a5, not `make`): `signoff` -70.2 ps on 218 endpoints; clean run r22 (d26a808, `make signoff`): the same final database bit for bit, the same figure |
+| hold | no negative slack at either corner | not met: `signoff` after the ECO, -2.6 ps (SS), -5.6 ps (TT), -14.5 ps (FF) on 2 to 4 endpoints (lane 3 `select_r_q[15]` to `u_seq.loader_reload_q`); 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes, 231 in the ECO | r18, 416a06f; r21 (029b3a0, before any ECO): -14.5 (SS), -24.0 (TT), -32.7 ps (FF) from `pil_data[35]`; after the ECO and full reroute (`zeq-rr`): -3.9 (SS), -11.1 (TT), -17.0 ps (FF) on 340 endpoints from the `pil_data` and `smp_data` inputs, the same on clean run r22 (d26a808); cause: the ECO picked the port-budget register on estimated wires (record "Run r22") |
 | fabric clock | 2.0 ns, 60 ps uncertainty | met: hclk setup WNS +394.9 ps, hold +8.4 ps on the final database's extraction (flow timing); no hclk path among `signoff`'s slack misses | r18, 416a06f |
 | port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | met: `signoff` on the final database, sdc, constrained and exceptions pass in both modes; the port paths are timed within the slack check, whose misses are all inside the block | r18, 416a06f |
 | skew at port registers | within 30 ps of the mean at both corners | not met by the project's 30 ps window: `check_port_clocks` on r21's ECO'd and rerouted database (13bf4a5, 2026-12-23, SPEF of its final stage) puts the clk port registers at -23.9 to +34.8 ps from the mean at slow and -23.3 to +33.2 ps at fast (late ones: `u_eq_feed.out_fifo_q[0][34]`, `u_channel_pair.g_bank[1].u_sram.read_data_q[116]`; the ECO delays only early ones), hclk within 9.9 ps; `signoff`'s own port-skew item, with its wider limit, passes on that database; before the ECO `signoff` measured 67.8 ps at SS on 5 of 981 registers (r21, 029b3a0); last met by the 30 ps window on r18: -27.0 to +9.9 ps (slow) and -22.1 to +18.5 ps (fast) | r21, 13bf4a5 and 029b3a0; r18, 416a06f |
