@@ -50,14 +50,14 @@ Run r22 (record "Run r22: a clean run, and a threshold-swap ECO round on the ext
 | hold | no negative slack at either corner | not met: `signoff` after the ECO, -2.6 ps (SS), -5.6 ps (TT), -14.5 ps (FF) on 2 to 4 endpoints (lane 3 `select_r_q[15]` to `u_seq.loader_reload_q`); 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes, 231 in the ECO | r18, 416a06f; r21 (029b3a0, before any ECO): -14.5 (SS), -24.0 (TT), -32.7 ps (FF) from `pil_data[35]`; after the ECO and full reroute (`zeq-rr`): -3.9 (SS), -11.1 (TT), -17.0 ps (FF) on 340 endpoints from the `pil_data` and `smp_data` inputs, the same on clean run r22 (d26a808); cause: the ECO picked the port-budget register on estimated wires (record "Run r22") |
 | fabric clock | 2.0 ns, 60 ps uncertainty | met: hclk setup WNS +394.9 ps, hold +8.4 ps on the final database's extraction (flow timing); no hclk path among `signoff`'s slack misses | r18, 416a06f |
 | port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | met: `signoff` on the final database, sdc, constrained and exceptions pass in both modes; the port paths are timed within the slack check, whose misses are all inside the block | r18, 416a06f |
-| skew at port registers | within 30 ps of the mean at both corners | not met by the project's 30 ps window: `check_port_clocks` on r21's ECO'd and rerouted database (13bf4a5, 2026-12-23, SPEF of its final stage) puts the clk port registers at -23.9 to +34.8 ps from the mean at slow and -23.3 to +33.2 ps at fast (late ones: `u_eq_feed.out_fifo_q[0][34]`, `u_channel_pair.g_bank[1].u_sram.read_data_q[116]`; the ECO delays only early ones), hclk within 9.9 ps; `signoff`'s own port-skew item, with its wider limit, passes on that database; before the ECO `signoff` measured 67.8 ps at SS on 5 of 981 registers (r21, 029b3a0); last met by the 30 ps window on r18: -27.0 to +9.9 ps (slow) and -22.1 to +18.5 ps (fast) | r21, 13bf4a5 and 029b3a0; r18, 416a06f |
+| skew at port registers | within 30 ps of the mean at both corners | not met by the project's 30 ps window: `check_port_clocks` on r21's ECO'd and rerouted database (13bf4a5, 2026-12-23, SPEF of its final stage) puts the clk port registers at -23.9 to +34.8 ps from the mean at slow and -23.3 to +33.2 ps at fast (late ones: `u_eq_feed.out_fifo_q[0][34]`, `u_channel_pair.g_bank[1].u_sram.read_data_q[116]`; the ECO delays only early ones), hclk within 9.9 ps; `signoff`'s own port-skew item, with its wider limit, passes on that database; before the ECO `signoff` measured 67.8 ps at SS on 5 of 981 registers (r21, 029b3a0); last met by the 30 ps window on r18: -27.0 to +9.9 ps (slow) and -22.1 to +18.5 ps (fast) | r21, 13bf4a5 and 029b3a0; r18, 416a06f; clean run r22, d26a808: the same figures (`check_port_clocks` in `make signoff`) |
 | clock insertion | at most 330 ps mean at the slow corner (specification, Clock tree) | met: mean clk arrival of all 18,640 registers 315.0 ps slow, 210.0 ps fast on the final database (`check_port_clocks`); r21 before any ECO: 299.5 ps slow, 200.6 ps fast over 18,633 registers, skew 103.4 ps slow (`scripts/report_clock_tree.tcl` on the route's final database) | r18, 416a06f; r21, 029b3a0 |
 | slot time | at most 500 us | met: 378.7 us (`chunk_cycles` 8,321), `signoff`'s bench on the final run; r21 after the ECO and full reroute: 378.7 us (`chunk_cycles` 8,321), `signoff`'s bench | r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
 | column step | at most 20 cycles from tile read to tile write | met with 4 lanes: 20 cycles (`model/schedule.py` in the sign-off steps) | r18, 416a06f |
 | weight set (plan) | 64 cycles with 4 lanes | not met: 73.2 cycles (`model/schedule.py` in the sign-off steps); the same on ci-local15 | r18, 416a06f; ci-local15, 250e665 (2026-12-23) |
 | utilization | at most 48% of the area left by macros, halos and the notch | 44.3% placed (r21: 44.7%) | r18, ff4dc15; r21, 561a598 |
 | outline | L, frozen at RTL freeze | 290.304 x 254.880 um, 73,992.7 um2 bounding box (specification, Frozen outline) | f989eeb |
-| SLVT share | at most 25% of cells | not met on r21's ECO'd and rerouted database: 25.58% (37,721 of 147,460 cells, `check_cells`); 23.8% synthesized, 24.4% after repair on global routes, 24.6% after the ECO's repair on r18 (own check); r21: 23.4% synthesized; the ECO now recovers SLVT cells with 60 ps of slack to LVT, 24.10% on a trial on that database (ECO timing, not `make`) | r18, d382e1f and e191b6b; r21, 561a598 and 13bf4a5; trial, 9200a96 |
+| SLVT share | at most 25% of cells | not met on r21's ECO'd and rerouted database: 25.58% (37,721 of 147,460 cells, `check_cells`); 23.8% synthesized, 24.4% after repair on global routes, 24.6% after the ECO's repair on r18 (own check); r21: 23.4% synthesized; the ECO now recovers SLVT cells with 60 ps of slack to LVT, 24.10% on a trial on that database (ECO timing, not `make`) | r18, d382e1f and e191b6b; r21, 561a598 and 13bf4a5; clean run r22, d26a808: 25.58% (`check_cells` in `make signoff`); trial x2, 9200a96 |
 | slice sites | every tile and lane pipeline register at its scripted site | 8,980 lane registers at their sites on the final database (`check_slices`) | r18, 416a06f |
 | scan | full scan, 16 core chains and one fabric chain, shift at 100 MHz | the shift simulation passes all 17 chains on the routed final netlist (1,618 s); the floorplan and scan check traces all 17 | r18, 416a06f |
 | cells (estimate) | about 52,000 as placed | 135,175 synthesized, 140,516 placed, 146,693 after the global-route repair, 148,260 after the ECO; table by unit in the specification (Planned size); r21: 135,822 synthesized, 141,812 placed | r18, ff4dc15 to e191b6b; r21, 561a598 |
@@ -68,23 +68,22 @@ Run r22 (record "Run r22: a clean run, and a threshold-swap ECO round on the ext
 | weak-channel weights | float MMSE with sigma^2 = `NOISE_VAR` | met: worst channel -39.0 dB or better against a -20 dB limit (`model/evm.py`) | ci-local7, 08b3dde |
 | static IR drop | 3% per rail with 4 mW a SRAM | met: `signoff` on the final database with the workload's activity (111.7 mW with 4 mW for each SRAM; estimate, since the SRAMs rest on their abstract): VDD 8.56 mV (1.22%), VSS 6.42 mV (0.92%); r21 after the ECO and full reroute: VDD 7.50 mV (1.07%), VSS 6.39 mV (0.91%) at 112.4 mW (estimate) | r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
 | routing, antennas, power, DRC, LVS | M1 to M7 signals, M8 and M9 power; no router marker | met on the final database: detailed route and ECO route without markers, no antenna violation; `signoff` drc (156 of 780 windows drawn), lvs, routing, grid and placement pass; r21 after the ECO and full reroute: no router marker, no antenna violation, `signoff` drc (156 of 780 windows), lvs, routing and grid pass | r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
-| slew, capacitance | the kit's limits at every corner | not met: after the ECO slew over 320 ps on 219 pins at SS (worst 577 ps) and 5 at TT, capacitance 23.05 and 23.22 fF on one pin (limit 23.04); before the ECO 3,953 pins; clock-pin slew over 60 ps at TT on 74 pins, on the leaves that carry the SRAM clocks | r18, 416a06f; r21 (029b3a0, before any ECO): 3,903 pins at SS (worst 658.8 ps), capacitance 24.06 fF on one pin; after the ECO and full reroute (`zeq-rr`, not `make`): slew on 447 pins at SS (worst 560.8 ps), capacitance passes, clock-pin slew over 60 ps at TT on 34 pins (worst 91.1 ps) |
+| slew, capacitance | the kit's limits at every corner | not met: after the ECO slew over 320 ps on 219 pins at SS (worst 577 ps) and 5 at TT, capacitance 23.05 and 23.22 fF on one pin (limit 23.04); before the ECO 3,953 pins; clock-pin slew over 60 ps at TT on 74 pins, on the leaves that carry the SRAM clocks | r18, 416a06f; r21 (029b3a0, before any ECO): 3,903 pins at SS (worst 658.8 ps), capacitance 24.06 fF on one pin; after the ECO and full reroute (`zeq-rr`, not `make`): slew on 447 pins at SS (worst 560.8 ps), capacitance passes, clock-pin slew over 60 ps at TT on 34 pins (worst 91.1 ps); clean run r22 (d26a808, `make signoff`): the same |
 | netlist against RTL | the final netlist equals the RTL | met on r21's routed netlist (029b3a0, before any ECO, synthesis keeping register names): `rtl` passes with 14 of 58,768 compare points resting on 20,000 random cycles rather than a proof; `equiv` and `gatesim` (24 of 24) pass; on r18's netlist (names from before 27d3b11) `rtl` paired 7,226 registers' next states as different | r21, 029b3a0; r18, d382e1f |
 
 Closed as of 2026-12-23, each on the run and commit its table row names:
 IR drop, clock insertion, the fabric clock, port budgets and modes, DRC,
 LVS, routing and antennas, slice sites, scan, utilization, the global
-route (r21, 029b3a0), capacitance (r21's ECO'd and rerouted database,
-13bf4a5), the netlist's comparison with the RTL (r21,
-029b3a0), the bench, coverage, mutants and the reset check. Open (each in
-`signoff/pending` with its figure and run): setup and hold at 889 ps, slew,
-clock-pin slew, port-register skew, the SLVT share (25.58% on r21's ECO'd
-and rerouted database), the weight-set schedule, and a clean `make signoff` run.
-The best `signoff` verdict, on r21's ECO'd database routed again in a
-scratch folder, is SIGNOFF FAIL with 24 checks passed (rtl failing only on
-a pending row that main has since removed), and on the same database from
-clean run r22 SIGNOFF OPEN with 25 checks passed, so the block is not signed
-off.
+route (r21, 029b3a0), capacitance, the netlist's comparison with the RTL,
+DRC, LVS and routing on clean run r22 (d26a808, `make signoff`), the bench,
+coverage, mutants and the reset check. Open, the seven rows of
+`signoff/pending`, each with clean run r22's figure (d26a808, 2026-12-23):
+setup and hold at 889 ps (-70.2 ps setup, -17.0 ps hold at FF), slew (447
+pins at SS), clock-pin slew (34 pins at TT), port-register skew (+34.8 ps
+slow, +33.2 ps fast against 30 ps), the SLVT share (25.58%), the weight-set
+schedule (73.2 cycles against 64), and a clean `make signoff` that passes
+within 5 hours (r22: SIGNOFF OPEN, 25 checks passed, 5.37 hours, and not one
+uninterrupted run). The block is not signed off, and v1.0 is not tagged.
 
 Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 27 ps setup uncertainty, with parasitics estimated from placement or global
