@@ -74,9 +74,9 @@ Run r22 (record "Run r22: a clean run, and a threshold-swap ECO round on the ext
 Closed as of 2026-12-23, each on the run and commit its table row names:
 IR drop, clock insertion, the fabric clock, port budgets and modes, DRC,
 LVS, routing and antennas, slice sites, scan, utilization, the global
-route (r21, 029b3a0), capacitance, the netlist's comparison with the RTL,
-DRC, LVS and routing on clean run r22 (d26a808, `make signoff`), the bench,
-coverage, mutants and the reset check. Open, the seven rows of
+route (r21, 029b3a0), capacitance and the netlist's comparison with the RTL
+(both also on clean run r22, d26a808, `make signoff`, where DRC, LVS and
+routing pass too), the bench, coverage, mutants and the reset check. Open, the seven rows of
 `signoff/pending`, each with clean run r22's figure (d26a808, 2026-12-23):
 setup and hold at 889 ps (-70.2 ps setup, -17.0 ps hold at FF), slew (447
 pins at SS), clock-pin slew (34 pins at TT), port-register skew (+34.8 ps
