@@ -144,3 +144,4 @@ r22-final,d26a808,4,final,-70.2,,-1.6,,,,,"flow timing on its own extraction, as
 r22-views,d26a808,4,views,,,,,,,,"views at -j 3: func SDC 154 s, shift SDC 154 s, LEF 14 s, SS Liberty 94 s, FF Liberty 91 s, readback 13 s",261,12
 r22-signoff,d26a808,4,signoff,-70.18,,-16.99,,0,,,"make signoff's steps (mk/signoff_steps.sh, signoff -j 8 --record): SIGNOFF OPEN zeq (not signed off), 25 passed; open slack, clocks, electrical (the figures of zeq-rr, whose database this is bit for bit); own checks: check_scan_shift, check_reset_x, check_floorplan, check_slices pass; check_cells fails (SLVT 25.58%), check_port_clocks fails (+34.8 ps slow, +33.2 ps fast); schedule open on its pending row. Stage wall times sum to 19343 s (5.37 h) without the ECO route killed at 04:46",2459,8
 ci-local19,c5d151a,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, machine otherwise idle: 10 passed, 0 failed; exit status 0",571,2
+ci-local20,229c67f,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, machine otherwise idle, after signoff/pending took r22's figures: 10 passed, 0 failed; exit status 0",574,2
