@@ -86,7 +86,7 @@ spef: $(ROUTED)
 	  $(OPENROAD) flow/spef.tcl
 
 eco: spef
-	$(STAGE) 5_2_eco $(BUILD)/5_2_eco_placed.odb flow/eco.tcl $(BUILD)/5_route.spef flow/eco_port_clocks.tcl flow/eco_swaps.tcl scripts/port_registers.tcl flow/checks.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+	$(STAGE) 5_2_eco $(BUILD)/5_2_eco_placed.odb flow/eco.tcl $(BUILD)/5_route.spef flow/eco_port_clocks.tcl flow/eco_swaps.tcl flow/eco_clock_leaves.tcl scripts/port_registers.tcl flow/checks.tcl flow/settings/cts.tcl flow/settings/route.tcl \
 	  flow/settings/groute.tcl flow/settings/eco.tcl $(KIT) $(SDC) $(BUILD)/5_route.odb -- \
 	  env ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl
 
@@ -95,26 +95,25 @@ eco-route: eco
 	  $(KIT) $(BUILD)/5_2_eco_placed.odb -- \
 	  env LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/eco_route.tcl
 
-# A second ECO round by threshold swaps only, on the extraction of the routed ECO database,
-# meant to keep every footprint and wire, so that its model is the extraction that final
-# reads. Not yet in the chain to final: on its last trial (record "Run r22") 661 nets still
-# lost their wires, and the stage stops on that.
+# A second ECO round by threshold swaps only, on the extraction of the routed ECO database.
+# It keeps every footprint and wire, so that its model is the extraction that final reads,
+# and it needs no route. It stops on any net that lost its wires.
 spef-eco: eco-route
 	$(STAGE) 5_4_spef_eco $(BUILD)/5_2_eco.spef flow/spef.tcl $(KIT) $(BUILD)/5_2_eco.odb -- \
 	  env SPEF_IN=5_2_eco.odb SPEF_OUT=5_2_eco.spef $(OPENROAD) flow/spef.tcl
 
 eco-swaps: spef-eco
-	$(STAGE) 5_5_eco_swaps $(BUILD)/5_5_eco_swaps.odb flow/eco.tcl flow/eco_port_clocks.tcl flow/eco_swaps.tcl scripts/port_registers.tcl \
+	$(STAGE) 5_5_eco_swaps $(BUILD)/5_5_eco_swaps.odb flow/eco.tcl flow/eco_port_clocks.tcl flow/eco_swaps.tcl flow/eco_clock_leaves.tcl scripts/port_registers.tcl \
 	  flow/checks.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/groute.tcl flow/settings/eco.tcl $(KIT) $(SDC) \
 	  $(BUILD)/5_2_eco.odb $(BUILD)/5_2_eco.spef -- \
 	  env ECO_REPAIR=swaps ECO_IN=5_2_eco.odb ECO_SPEF=5_2_eco.spef ECO_OUT=5_5_eco_swaps.odb ECO_SUMMARY=eco_swaps_summary.txt \
 	  $(OPENROAD) flow/eco.tcl
 
-final: eco-route
+final: eco-swaps
 	$(STAGE) 6_final $(BUILD)/6_final.gds flow/final.tcl flow/extract.tcl flow/gds.py flow/picture.py flow/routed_picture.py flow/checks.tcl \
 	  flow/settings/cts.tcl $(KIT) $(SDC) \
-	  $(BUILD)/5_2_eco.odb -- \
-	  $(OPENROAD) flow/final.tcl
+	  $(BUILD)/5_5_eco_swaps.odb -- \
+	  env FINAL_IN=5_5_eco_swaps.odb $(OPENROAD) flow/final.tcl
 
 views: final
 	mkdir -p $(BUILD)/views

@@ -8,6 +8,7 @@ source flow/settings/eco.tcl
 source flow/checks.tcl
 source flow/eco_port_clocks.tcl
 source flow/eco_swaps.tcl
+source flow/eco_clock_leaves.tcl
 suppress_message STA 1212
 
 # Repair mode: "full" (default) adds and resizes cells, whose nets are routed again;
@@ -52,11 +53,14 @@ foreach inst [$block getInsts] {
 progress "parasitics"
 # The incremental global route follows every changed cell, and at its end it strips the
 # detailed wires of their nets: on run r22's swaps trial 2,975 threshold swaps left 6,566
-# nets without wires. The swaps mode keeps every wire, so it never ends the incremental
-# route. It still starts it: without it the router's callback on a cell swap crashed the
-# repair (signal 11 in GlobalRouter::addDirtyNet on a second trial).
-global_route -start_incremental
-estimate_parasitics -placement
+# nets without wires. The full mode starts it, because without it the router's callback on
+# a cell swap crashed the repair (signal 11 in GlobalRouter::addDirtyNet on a second trial).
+# The swaps mode runs no repair command and swaps by swapMaster alone, which keeps every
+# wire, so it neither starts the incremental route nor estimates the nets.
+if {$eco_repair eq "full"} {
+  global_route -start_incremental
+  estimate_parasitics -placement
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_spef
 }
@@ -69,25 +73,48 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
+set setup_before [worst_slack_ps max]
+set hold_before [worst_slack_ps min]
 puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 
-# Balance the port clock branches on the extraction by threshold swaps, which keep every wire
-progress "clock branch balance"
-set clock_swaps [clock_branch_balance [dict keys $port_branches] $eco_clock_balance_rounds $eco_clock_balance_tolerance]
-puts [format "eco: %d clock cells swapped, setup WNS %.1f ps, hold WNS %.1f ps" \
-  $clock_swaps [sta::worst_slack -max] [sta::worst_slack -min]]
-
-# A swap leaves its nets waiting for parasitics, which the next repair refuses (EST-0104 on
-# run r22's first ECO trial): estimate and read the extraction again
+# A swap or a moved pin leaves its nets waiting for parasitics, which the next repair refuses
+# (EST-0104 on run r22's first ECO trial): estimate and read the extraction again. A net
+# whose pins changed keeps its old extraction for the pins it still has.
 proc reread_extraction {} {
+  if {$::eco_repair eq "swaps"} {
+    set ::eco_swap_trials 0
+    return
+  }
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::eco_spef
   }
   set ::eco_swap_trials 0
 }
+
+# Split the clock leaves whose sinks break the clock-pin slew limit, ahead of the branch
+# balance and the port registers, which then count from the new arrivals
+set leaf_nets {}
+if {$eco_repair eq "full"} {
+  progress "clock leaves"
+  foreach inst [clock_leaf_split $eco_clock_slew_limit] {
+    foreach mterm {A Y} {
+      lappend leaf_nets [[$inst findITerm $mterm] getNet]
+    }
+  }
+  if {[llength $leaf_nets] > 0} {
+    reread_extraction
+  }
+  puts [format "eco: %d clock leaves split, setup WNS %.1f ps, hold WNS %.1f ps" \
+    [expr {[llength $leaf_nets] / 4}] [worst_slack_ps max] [worst_slack_ps min]]
+}
+
+# Balance the port clock branches on the extraction by threshold swaps, which keep every wire
+progress "clock branch balance"
+set clock_swaps [clock_branch_balance [dict keys $port_branches] $eco_clock_balance_rounds $eco_clock_balance_tolerance]
+puts [format "eco: %d clock cells swapped, setup WNS %.1f ps, hold WNS %.1f ps" \
+  $clock_swaps [worst_slack_ps max] [worst_slack_ps min]]
+
 if {$::eco_swap_trials > 0} {
   reread_extraction
 }
@@ -101,27 +128,45 @@ if {$eco_repair eq "full"} {
   set port_clock_nets {}
 }
 
-# Estimate and read the extraction again after a clock pin was moved to its parent net,
+# Estimate and read the extraction again after a clock pin was moved to another net,
 # which leaves both nets waiting for parasitics that the next repair refuses (EST-0104
 # on run r19)
 if {$::port_clock_raised > 0} {
   reread_extraction
 }
 
-# Swap thresholds first, which keeps every footprint and pin, so that the swapped cells
+# Repair slew and capacitance first, while every net but the port clock nets is timed on the
+# extraction. Run after the threshold swaps, as on run r22, repair_design buffered 586 nets but
+# left the lane-to-sequencer net _114014_ (240 um, 11 pins, 482 ps at its far loads on the
+# extraction, 311 ps on the placement estimate), whose far loads gave r22's worst setup path
+# and its worst slew misses; run first on the same database, it left 3 of 3,903 slow-corner
+# slew misses and buffered that net (record "Run r23").
+if {$eco_repair eq "full"} {
+  progress "design repair"
+  set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  repair_design
+  puts [format "eco: design repair, %d slew and capacitance misses before, %d after, setup WNS %.1f ps" \
+    $electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] [worst_slack_ps max]]
+}
+
+# Swap thresholds, which keeps every footprint and pin, so that the swapped cells
 # need no new wires
 progress "threshold swaps"
 # Commutative input pins stay as routed (-skip_pin_swap): on run r22's swaps trial the
 # repair's last step swapped 20 pin pairs, whose wires would then land on the wrong pins.
-# The swaps mode also leaves out the last-gasp step, which sized 47 cells up on that trial
-# and took the wires of their nets with it (661 nets without wires once the sizes were undone).
-set vt_swap_options [expr {$eco_repair eq "swaps" ? {-skip_last_gasp -skip_gate_cloning -skip_buffering -skip_buffer_removal} : {}}]
-repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_passes 100 -skip_pin_swap {*}$vt_swap_options
+# The swaps mode swaps by its own loop (setup_swaps), because on run r22's swaps trials the
+# resizer's threshold-swap repair sized cells and drove the incremental global router, and
+# nets lost their wires (6,566, then 661 with the sizes undone, then 588 with no sizing);
+# it first makes room under the SLVT limit.
 if {$eco_repair eq "swaps"} {
-  puts "eco: [keep_footprints $before] cells that the swaps sized kept their footprint"
+  slvt_recover [expr {$eco_slvt_limit - $eco_slvt_room}] $eco_slvt_recover_slack
+  setup_swaps $eco_setup_margin $eco_hold_margin $eco_slvt_limit $eco_setup_swap_passes
+  puts "eco: [keep_footprints $before] cells kept their footprint"
+} else {
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -max_passes 100 -skip_pin_swap
 }
-set setup_swapped [sta::worst_slack -max]
-set hold_swapped [sta::worst_slack -min]
+set setup_swapped [worst_slack_ps max]
+set hold_swapped [worst_slack_ps min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: after threshold swaps, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and capacitance misses" \
   $setup_swapped $hold_swapped $electrical]
@@ -132,16 +177,13 @@ puts [format "eco: after threshold swaps, setup WNS %.1f ps, hold WNS %.1f ps, %
 set full_repair [expr {$setup_swapped < 0 || $hold_swapped < 0 || $electrical > 0 || [llength $port_clock_nets] > 0}]
 if {$full_repair && $eco_repair eq "swaps"} {
   progress "slew and hold swaps"
-  # Make room under the SLVT limit for the slew swaps first
-  slvt_recover [expr {$eco_slvt_limit - $eco_slvt_room}] $eco_slvt_recover_slack
   set slew_swapped [slew_swaps $reports/eco_slew_violators.txt $eco_slvt_limit $eco_hold_margin]
   set hold_swapped_cells [hold_swaps $eco_hold_margin $eco_setup_margin 4]
   puts [format "eco: %d slew drivers and %d hold cells swapped; setup WNS %.1f ps, hold WNS %.1f ps, %d slew misses" \
-    $slew_swapped $hold_swapped_cells [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
+    $slew_swapped $hold_swapped_cells [worst_slack_ps max] [worst_slack_ps min] [sta::max_slew_violation_count]]
   puts "eco: repair mode swaps, so any miss left stays"
 } elseif {$full_repair} {
   progress "timing repair"
-  repair_design
   repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_repair
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 } else {
@@ -234,7 +276,10 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-foreach net $port_clock_nets {
+foreach net [concat $port_clock_nets $leaf_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   dict set nets [$net getName] $net
 }
 puts "eco: [dict size $nets] nets to route again"

@@ -24,6 +24,17 @@ proc vt_swap_cell {inst master} {
   $inst swapMaster $new
 }
 
+# Worst slack in ps from a path search. After a run of swaps, sta::worst_slack read -884.1 and
+# -1100.6 ps on run r22's database where the path search and a new session read -54.9 ps
+# (record "Run r23"), so the steps here judge their passes by this search.
+proc worst_slack_ps {min_max} {
+  set worst 1e30
+  foreach end [find_timing_paths -path_delay $min_max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$end slack] * 1e12)}]
+  }
+  return $worst
+}
+
 # Whether a cell is a flop, a clock gate, a macro or part of the clock network: none is
 # swapped for hold, slew or the SLVT share. A hold path's pins run back through the launching clock
 # tree, and on run r22's first swaps trial slowing those buffers took setup to -919.7 ps.
@@ -54,7 +65,17 @@ proc db_inst_of_pin_name {name} {
   if {![regexp {^(.*)/([^/]+)$} $name -> inst_name mterm]} {
     return [list NULL ""]
   }
-  return [list [[ord::get_db_block] findInst [string map {\\ ""} $inst_name]] $mterm]
+  # The database keeps the escapes of a flattened name's brackets, which the timer's names
+  # may leave out: try the name as given, without escapes, and with them
+  set block [ord::get_db_block]
+  set plain [string map {\\ ""} $inst_name]
+  foreach candidate [list $inst_name $plain [string map {[ \\[ ] \\]} $plain]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return [list $inst $mterm]
+    }
+  }
+  return [list NULL $mterm]
 }
 
 # The clock tap instance of the branch that drives an iterm's clock, or "" above the taps
@@ -318,7 +339,7 @@ proc hold_swaps {hold_margin setup_margin passes} {
     }
     set pass_swaps 0
     set pass_cells {}
-    set setup_start [sta::worst_slack -max]
+    set setup_start [worst_slack_ps max]
     set seen [dict create]
     foreach cell $cells {
       lassign $cell inst mterm
@@ -356,7 +377,7 @@ proc hold_swaps {hold_margin setup_margin passes} {
       incr pass_swaps
     }
     # Take the whole pass back if setup got worse anywhere
-    set setup_end [sta::worst_slack -max]
+    set setup_end [worst_slack_ps max]
     if {$setup_end < min($setup_start, $setup_margin) - 0.5} {
       puts [format "eco: hold swaps pass %d took setup from %.1f to %.1f ps, so its %d swaps are undone; the worst path:" \
         $pass $setup_start $setup_end $pass_swaps]
@@ -364,7 +385,7 @@ proc hold_swaps {hold_margin setup_margin passes} {
       foreach cell $pass_cells {
         vt_swap_cell {*}$cell
       }
-      puts [format "eco: setup WNS %.1f ps after the undo" [sta::worst_slack -max]]
+      puts [format "eco: setup WNS %.1f ps after the undo" [worst_slack_ps max]]
       break
     }
     puts "eco: hold swaps pass $pass, $count endpoints under the margin, $pass_swaps cells slowed"
@@ -462,7 +483,7 @@ proc slvt_recover {limit min_slack} {
     return 0
   }
   set needed [expr {int(ceil(($share - $limit) / 100.0 * $::eco_logic_cells))}]
-  set setup_before [sta::worst_slack -max]
+  set setup_before [worst_slack_ps max]
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -496,8 +517,95 @@ proc slvt_recover {limit min_slack} {
     vt_swap_cell $inst [regsub {_SL$} $master _L]
     incr swapped
   }
-  set setup_after [sta::worst_slack -max]
+  set setup_after [worst_slack_ps max]
   puts [format "eco: %d SLVT cells with %.0f ps or more of setup slack swapped to LVT (%d needed, %d candidates); SLVT share %.2f%%, setup WNS %.1f ps before, %.1f ps after" \
     $swapped $min_slack $needed [llength $candidates] [slvt_share] $setup_before $setup_after]
   return $swapped
+}
+
+# Speed up the cells of setup misses by threshold swaps (R to L, L to SL), one step a cell
+# a pass, keeping a swap only where the cell's own setup slack rises and its hold slack keeps
+# the margin, and stopping short of the SLVT limit. The resizer's own threshold-swap move
+# drives the incremental global router, and on run r22's swaps trials its nets then lost
+# their wires (6,566, 661 and 588 nets); a swap by swapMaster alone keeps them.
+# Margins in ps; get_property gives pin slacks in ps, a path end its slack in seconds
+proc setup_swaps {setup_margin hold_margin slvt_limit passes} {
+  set swaps 0
+  set share [slvt_share]
+  set slvt_added 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $setup_margin]
+    if {![llength $ends]} {
+      break
+    }
+    # Read every path's cells by name before the first swap: a swap re-times the design
+    # and leaves the path objects dangling
+    set count [llength $ends]
+    set cells {}
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        lassign [db_inst_of_pin_name [get_full_name $pin]] inst mterm
+        if {$inst ne "NULL"} {
+          lappend cells [list $inst $mterm]
+        }
+      }
+    }
+    set setup_start [worst_slack_ps max]
+    set pass_swaps 0
+    set seen [dict create]
+    foreach cell $cells {
+      lassign $cell inst mterm
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      set iterm [$inst findITerm $mterm]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[swap_excluded $inst]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set flavours [vt_flavours $master]
+      set index [lsearch -exact $flavours $master]
+      if {$index < 0 || $index >= [llength $flavours] - 1} {
+        continue
+      }
+      set faster [lindex $flavours [expr {$index + 1}]]
+      set to_slvt [string match *_SL $faster]
+      if {$to_slvt && $share + 100.0 * ($slvt_added + 1) / $::eco_logic_cells > $slvt_limit} {
+        continue
+      }
+      set pin [sta_pin $inst $mterm]
+      if {$pin eq ""} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup >= $setup_margin} {
+        continue
+      }
+      vt_swap_cell $inst $faster
+      set pin [sta_pin $inst $mterm]
+      set setup_now [get_property $pin slack_max]
+      set hold_now [get_property $pin slack_min]
+      if {$setup_now eq "" || $setup_now < $setup + 0.3 || ($hold_now ne "" && $hold_now < $hold_margin)} {
+        vt_swap_cell $inst $master
+        continue
+      }
+      incr pass_swaps
+      if {$to_slvt} {
+        incr slvt_added
+      }
+    }
+    set setup_end [worst_slack_ps max]
+    puts [format "eco: setup swaps pass %d, %d endpoints under the margin, %d cells sped up, setup WNS %.1f to %.1f ps, SLVT share %.2f%%" \
+      $pass $count $pass_swaps $setup_start $setup_end [expr {$share + 100.0 * $slvt_added / $::eco_logic_cells}]]
+    incr swaps $pass_swaps
+    if {!$pass_swaps} {
+      break
+    }
+  }
+  return $swaps
 }

@@ -31,5 +31,14 @@ set eco_slvt_limit 24.5
 set eco_slvt_recover_slack 60
 
 # The swaps mode first recovers this many points of SLVT share below the limit, to make room
-# for swapping the drivers of slew misses to SLVT (447 pins over at SS on run r21's database)
+# for the setup swaps and for swapping the drivers of slew misses to SLVT (447 pins over at SS
+# on run r21's database)
 set eco_slvt_room 0.4
+
+# Passes of the swaps mode's own setup threshold swaps, one flavour step a cell a pass
+set eco_setup_swap_passes 4
+
+# Clock leaves whose sinks see more than this slew in ps at the slow corner are split. Sign-off
+# allows 60 ps at the typical corner, where run r22's clock pins read about 0.95 times their
+# slow-corner slew (91.1 against 95.8 ps on the worst pin).
+set eco_clock_slew_limit 58

@@ -1,0 +1,95 @@
+Run r23: why the ECO's model missed the routed slack, and a second ECO round that keeps every wire
+===================================================================================================
+
+Run r22's ECO modelled setup at -20.7 ps and hold at +8.0 ps; its routed and extracted
+database read -70.2 ps and -1.6 ps (final stage), with 447 slew misses at the slow corner and
+34 clock pins over the clock-pin slew limit at the typical corner (``signoff``). This record
+gives the probes that found the causes, the changes to the ECO stage, and the runs on them.
+The probe scripts are in ``runs/r23/``, exactly as run; each reads run r22's databases
+(``5_route.odb`` and its extraction ``5_route.spef``, ``6_final.odb`` and ``6_final.spef``,
+``5_2_eco.odb``) at the slow corner on 2 threads unless it says otherwise.
+
+Probes
+------
+
+1. **The full reroute does not lengthen the nets** (``netlen.py`` on ``5_route.odb`` and
+   ``5_2_eco.odb``). Of 146,489 signal nets in both, the routed length of nets over 5 um
+   changed by a median factor of 1.00 (mean 0.989); 31 of 51,006 grew by more than 20%.
+   The ECO route's full reroute is therefore not why slack fell.
+
+2. **The worst path is a net whose extraction the placement estimate understates**
+   (``slew_probe.tcl``). Run r22's worst setup path runs through ``_172343_``
+   (BUFx3, net ``_114014_``, 240 um, 11 pins), whose far load ``_173508_/A2`` sees
+   482.4 ps of slew on the extraction and 311.2 ps on the placement estimate. The net was
+   as long before the ECO (52.0 fF and 6.70 kOhm in ``5_route.spef``, 53.1 fF and
+   6.85 kOhm in ``6_final.spef``). The slow corner had 3,903 slew misses on the extraction
+   and 2,277 on the estimate.
+
+3. **Run first, repair_design repairs the extraction's misses** (``slew_probe2.tcl``: the
+   ECO's own sequence of locking, ``global_route -start_incremental``, estimate, extraction,
+   constraints). ``repair_design`` found 678 slew misses, inserted 1,251 buffers in 679
+   nets, and left 3 of the 3,903 misses; ``_173508_/A2`` fell to 81.7 ps. With the threshold
+   swaps run first, as in run r22's ECO (``slew_probe3.tcl``), the pin still read 463.7 ps
+   after the swaps, and ``repair_design`` then stopped with ``RSZ-0074`` ("Failed to build
+   tree from global routes ... found route to 1 pins, expected 2"). Run r22's ECO, on two
+   corners, did not stop there, but its ``repair_design`` found only 585 misses and left
+   ``_114014_`` unbuffered (``5_2_eco_placed.odb``: still driven by ``_172343_``, fanout 10).
+
+4. **sta::worst_slack read far below the paths after swaps** (``fresh.tcl``). The swaps
+   round's trial on run r22's routed ECO database (item "Second round" below) printed setup
+   WNS -439.4 ps and -1,100.6 ps from ``sta::worst_slack -max`` after its passes, and the
+   hold pass guard then undid a pass because setup read -884.1 ps. The path report in the
+   same session showed -54.88 ps as the worst setup path, and a new session on the written
+   database read -54.9 ps from both ``sta::worst_slack`` and the path search. The stage's
+   steps now judge their passes by a path search (``worst_slack_ps``).
+
+5. **The clock-pin slew misses sit on a few clock-gate leaves and the op branch**
+   (``clkslew.tcl`` on ``6_final.odb``). The worst clock pin reads 95.8 ps at the slow corner
+   against sign-off's 91.1 ps at the typical one. Of the 80 worst pins, 25 hang on one leaf
+   under lane 2's first clock gate (BUFx12, 31 sinks) and 8 on the op branch's last buffers
+   (BUFx16f, 6 to 9 sinks across the block). 426 clock pins read over 55 ps at the slow
+   corner. The leaves spread over a tile, so their wire sets the slew.
+
+6. **The flattened names keep their escapes in the database**. ``findInst`` found
+   ``u_engine.g_lane\[0\]...tile_q\[0\]\[110\]$_DFFE_PP_`` and not the same name without the
+   backslashes, which the timer's ``get_full_name`` returns (``split_probe.tcl``). The
+   stage's name lookup (``db_inst_of_pin_name``) took only the plain form, so the hold and
+   setup swap loops skipped every cell with a bracket in its name.
+
+Changes to the ECO stage
+------------------------
+
+* Full mode: ``repair_design`` runs before the threshold swaps, on the extraction.
+* Full mode: clock leaves whose sinks read over 58 ps at the slow corner get a twin buffer
+  beside the sinks over the limit, topped up to half the leaf with the nearest sinks
+  (``flow/eco_clock_leaves.tcl``), ahead of the branch balance and the port registers. On
+  ``6_final.odb`` it split 30 leaves (the op branch's four, 26 under clock gates); on the
+  placement estimate afterwards one leaf (channel_pair's) read over 58 ps
+  (``split_probe.tcl``).
+* Swaps mode (the second round, now in the chain to final as ``make eco-swaps``): it runs
+  no resizer command and starts no incremental global route. Its setup step is an own loop
+  (``setup_swaps``) of one threshold step a cell a pass, kept only where the cell's own slack
+  rises and its hold slack keeps the margin, under the SLVT limit.
+* Every pass judges WNS by a path search, and the name lookup tries the escaped form.
+
+Second round on run r22's routed ECO database (trial ``sw``)
+-----------------------------------------------------------
+
+Extraction of ``5_2_eco.odb`` (``flow/spef.tcl``, 75 s on 2 threads), then
+``ECO_REPAIR=swaps`` on it, 4 threads, before the last two changes above::
+
+  eco: before, setup WNS -70.2 ps, hold WNS -15.9 ps
+  eco: 12 clock cells swapped, setup WNS -70.2 ps, hold WNS -11.6 ps
+  eco: 2194 SLVT cells with 60 ps or more of setup slack swapped to LVT ...; SLVT share 24.10%
+  eco: setup swaps pass 1, 331 endpoints under the margin, 209 cells sped up, ...
+  eco: 51 slew drivers and 360 hold cells swapped; ... 238 slew misses
+  eco: 0 new or resized cells, 2818 threshold swaps in place
+  eco: every net keeps its wires
+
+A new session on the written database with the same extraction (``fresh.tcl``): setup
+-54.9 ps (lane 2 ``load_reload_q`` to ``tile_q[0][23]``, through ``_228681_``, BUFx3 driving
+45.4 fF and a far load with 141.3 ps of cell delay), hold -8.7 ps at the fast corner
+(``u_pilot_writer.beat_data_q[57]``) and 238 slew misses at the slow corner, against
+-70.2 ps and -15.9 ps before the round (sign-off read 447 slew misses at SS on this
+database). No net lost its wires. The round needs no route: its 4.6 minutes
+replace the second detailed route for what threshold swaps can reach.
