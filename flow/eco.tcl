@@ -115,7 +115,12 @@ set clock_swaps [clock_branch_balance [dict keys $port_branches] $eco_clock_bala
 puts [format "eco: %d clock cells swapped, setup WNS %.1f ps, hold WNS %.1f ps" \
   $clock_swaps [worst_slack_ps max] [worst_slack_ps min]]
 
-if {$::eco_swap_trials > 0} {
+# Take delay buffers out of the port branches that the swaps left late
+set trim_nets {}
+if {$eco_repair eq "full"} {
+  set trim_nets [clock_branch_trim [dict keys $port_branches] $eco_clock_trim_tolerance]
+}
+if {$::eco_swap_trials > 0 || [llength $trim_nets] > 0} {
   reread_extraction
 }
 
@@ -126,6 +131,15 @@ if {$eco_repair eq "full"} {
   set port_clock_nets [port_clock_eco $eco_port_window $clock_delay_buffer $delay_buffer_ps]
 } else {
   set port_clock_nets {}
+}
+
+# Give the late port registers leaf buffers of their own
+set port_leaf_nets {}
+if {$eco_repair eq "full"} {
+  set port_leaf_nets [port_leaf_split [port_registers] $eco_port_window]
+  if {[llength $port_leaf_nets] > 0} {
+    set ::port_clock_raised 1
+  }
 }
 
 # Estimate and read the extraction again after a clock pin was moved to another net,
@@ -276,7 +290,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-foreach net [concat $port_clock_nets $leaf_nets] {
+foreach net [concat $port_clock_nets $leaf_nets $trim_nets $port_leaf_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -139,3 +139,143 @@ proc clock_leaf_split {limit_ps} {
   }
   return $changed
 }
+
+# Take delay buffers out of a late port branch. The threshold swaps of the branch balance
+# move a branch by at most the difference between flavours: on run r22's route database the
+# eq branch stood +30.8 / +25.7 ps (slow / fast) off the mean, and +17.5 / +20.9 ps with all
+# three of its delay buffers in SLVT, which left its registers late and its outputs short of
+# setup (record "Run r23"). Each buffer's delay is read at its pins, and the number of
+# buffers taken out is the one that leaves the least offset at the worse corner. Returns the
+# nets that lost a buffer, to be routed again.
+proc clock_branch_trim {branches tolerance} {
+  set block [ord::get_db_block]
+  set means [clock_branch_means]
+  lassign [dict get $means all] mean_slow mean_fast
+  set nets {}
+  foreach branch $branches {
+    set tap_name clock_tap_$branch
+    if {![dict exists $means $tap_name]} {
+      continue
+    }
+    lassign [dict get $means $tap_name] slow fast count
+    set offset_slow [expr {$slow - $mean_slow}]
+    set offset_fast [expr {$fast - $mean_fast}]
+    set cost [expr {max(abs($offset_slow), abs($offset_fast))}]
+    if {$cost <= $tolerance || $offset_slow + $offset_fast <= 0} {
+      continue
+    }
+    set delays {}
+    foreach inst [clock_branch_cells [$block findInst $tap_name]] {
+      if {[string match clock_delay_* [$inst getName]]} {
+        set name [$inst getName]
+        lassign [clock_pin_arrival $name/A] in_slow in_fast
+        lassign [clock_pin_arrival $name/Y] out_slow out_fast
+        lappend delays [list $inst [expr {$out_slow - $in_slow}] [expr {$out_fast - $in_fast}]]
+      }
+    }
+    set best 0
+    set best_cost $cost
+    set shift_slow 0.0
+    set shift_fast 0.0
+    for {set k 1} {$k <= [llength $delays]} {incr k} {
+      lassign [lindex $delays [expr {$k - 1}]] inst delay_slow delay_fast
+      set shift_slow [expr {$shift_slow + $delay_slow}]
+      set shift_fast [expr {$shift_fast + $delay_fast}]
+      set trial [expr {max(abs($offset_slow - $shift_slow), abs($offset_fast - $shift_fast))}]
+      if {$trial < $best_cost - 1.0} {
+        set best $k
+        set best_cost $trial
+      }
+    }
+    set removed {}
+    foreach entry [lrange $delays 0 [expr {$best - 1}]] {
+      set inst [lindex $entry 0]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      lappend removed [$inst getName]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      lappend nets [$input getName]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    puts [format "eco: clock branch %s, %+.1f / %+.1f ps off the mean, %d of %d delay buffers taken out (%s), about %+.1f ps at the worse corner after" \
+      $branch $offset_slow $offset_fast $best [llength $delays] [join $removed {, }] [expr {$best ? $best_cost : $cost}]]
+  }
+  # A net that lost its driver to a later removal is gone; return those still there
+  set kept {}
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend kept $net
+    }
+  }
+  return $kept
+}
+
+# Give the port registers that arrive later than the window a twin of their leaf buffer of
+# their own, beside them. The delay buffers of the port-register step only delay early
+# registers; on run r22 the late ones were u_eq_feed.out_fifo_q[0][34] (+34.8 ps slow) and a
+# channel_pair SRAM read register (+33.2 ps fast), whose leaves carry 30 sinks. A twin that
+# drives a few registers switches them earlier. Returns the nets to route again.
+proc port_leaf_split {registers window} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  dict for {pin corners} [port_clock_offsets $registers] {
+    if {max([dict get $corners slow], [dict get $corners fast]) <= $window} {
+      continue
+    }
+    lassign [db_inst_of_pin_name $pin] inst mterm
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $mterm]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    dict lappend leaves [[$driver getInst] getName] $iterm
+  }
+  set nets {}
+  dict for {name moved} $leaves {
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set sinks 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {[llength $moved] >= $sinks} {
+      puts "eco: clock leaf $name drives only late port registers, left"
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $moved {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set twin_name ${name}_port
+    set twin [odb::dbInst_create $block [$buffer getMaster] $twin_name]
+    $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect $input
+    set twin_net [odb::dbNet_create $block ${twin_name}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    lappend nets $input $output $twin_net
+    puts "eco: clock leaf $name, [llength $moved] late port registers of $sinks sinks moved to $twin_name"
+  }
+  return $nets
+}

@@ -42,3 +42,7 @@ set eco_setup_swap_passes 4
 # allows 60 ps at the typical corner, where run r22's clock pins read about 0.95 times their
 # slow-corner slew (91.1 against 95.8 ps on the worst pin).
 set eco_clock_slew_limit 58
+
+# A late port branch still more than this many ps off the mean at its worse corner after the
+# threshold swaps loses delay buffers
+set eco_clock_trim_tolerance 10.0
