@@ -149,6 +149,17 @@ if {$::port_clock_raised > 0} {
   reread_extraction
 }
 
+# Read the constraints again once the tree has changed. The port budgets count from the
+# register nearest the mean clock arrival, picked when the constraints are read, and
+# sign-off picks it on the final tree; the leaf splits, swaps and trims above move both
+# that register and the mean.
+if {$eco_repair eq "full"} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+  puts [format "eco: constraints read again on the changed tree, setup WNS %.1f ps, hold WNS %.1f ps" \
+    [worst_slack_ps max] [worst_slack_ps min]]
+}
+
 # Repair slew and capacitance first, while every net but the port clock nets is timed on the
 # extraction. Run after the threshold swaps, as on run r22, repair_design buffered 586 nets but
 # left the lane-to-sequencer net _114014_ (240 um, 11 pins, 482 ps at its far loads on the
@@ -322,6 +333,10 @@ if {$eco_repair eq "swaps"} {
   }
   puts "eco: every net keeps its wires"
 }
+# Name the worst endpoints of the model, for comparison with the routed database
+puts "eco: worst endpoints on the ECO's timing"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 write_db $eco_out
 progress "wrote $eco_out"
 

@@ -93,3 +93,30 @@ A new session on the written database with the same extraction (``fresh.tcl``): 
 -70.2 ps and -15.9 ps before the round (sign-off read 447 slew misses at SS on this
 database). No net lost its wires. The round needs no route: its 4.6 minutes
 replace the second detailed route for what threshold swaps can reach.
+
+Full-mode ECO trials on run r22's route database
+------------------------------------------------
+
+Each trial ran ``flow/eco.tcl`` (full mode) on ``5_route.odb`` and ``5_route.spef`` of run
+r22 in a scratch folder of its own, with the code of the commit named, beside the ECO route
+of trial h2. The model is the ECO's own timing at its end (estimate for changed nets,
+extraction for the rest); none of these figures is a routed one.
+
+============  ======  =======  ====================================================  ==============  ============  ===============
+trial         commit  threads  ECO steps                                             setup model ps  hold model ps  new/resized
+============  ======  =======  ====================================================  ==============  ============  ===============
+h1            6b2f91b 12       run r22's order (swaps before repair_design)           +1.3            +8.0          2,555
+h2            89a8039 12       repair_design first (working tree before the commit)  +1.3            +8.0          2,686
+h3            89a8039 4        h2 and the clock-leaf split (24 leaves)                -9.3            +8.0          2,804
+h4            35baee3 12       h3, the eq and pilot trims, own leaves for late ports  -20.6           +8.0          2,726
+============  ======  =======  ====================================================  ==============  ============  ===============
+
+h1 stopped at the first try on an edit of ``flow/eco.tcl`` made while it ran (OpenROAD reads
+the script as it goes); it was run again from a worktree of its own, as were all later
+trials. Before repair every trial read setup -185.2 ps and hold -32.1 ps; the port-branch
+swaps took eq from +30.8 / +25.7 ps to about +18 / +21 ps (slow / fast) off the mean in each.
+h2 was routed (below). On h4 the trims took one delay buffer out of eq (+18.5 / +21.5 ps to
+an estimated +10.2 ps at the worse corner) and one out of pilot (+11.1 / +19.2 to +7.9 ps);
+the worst model endpoint was then eq_data[25] at -20.6 ps. The step for late port registers
+found only a delay buffer of the port-register step ("drives only late port registers"):
+the late registers hang straight off clock gates, which that step does not copy.

@@ -44,5 +44,8 @@ set eco_setup_swap_passes 4
 set eco_clock_slew_limit 58
 
 # A late port branch still more than this many ps off the mean at its worse corner after the
-# threshold swaps loses delay buffers
-set eco_clock_trim_tolerance 10.0
+# threshold swaps loses delay buffers. Off: on trial h4 (run r22's route database) taking one
+# buffer out of eq and one out of pilot left the model's setup at -20.6 ps (eq_data[25])
+# against -9.3 ps on trial h3 without it, and -21.4 ps with the constraints read again
+# (trial h5); the port-register step then delayed 17 port registers (record "Run r23").
+set eco_clock_trim_tolerance 1000.0
