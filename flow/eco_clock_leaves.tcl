@@ -217,8 +217,8 @@ proc clock_branch_trim {branches tolerance} {
   return $kept
 }
 
-# Give the port registers that arrive later than the window a twin of their leaf buffer of
-# their own, beside them. The delay buffers of the port-register step only delay early
+# Give the port registers that arrive later than the window a twin of their clock driver (a
+# leaf buffer or a clock gate, whose every input the twin shares) of their own, beside them. The delay buffers of the port-register step only delay early
 # registers; on run r22 the late ones were u_eq_feed.out_fifo_q[0][34] (+34.8 ps slow) and a
 # channel_pair SRAM read register (+33.2 ps fast), whose leaves carry 30 sinks. A twin that
 # drives a few registers switches them earlier. Returns the nets to route again.
@@ -235,7 +235,7 @@ proc port_leaf_split {registers window} {
     }
     set iterm [$inst findITerm $mterm]
     set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
       continue
     }
     dict lappend leaves [[$driver getInst] getName] $iterm
@@ -243,8 +243,16 @@ proc port_leaf_split {registers window} {
   set nets {}
   dict for {name moved} $leaves {
     set buffer [$block findInst $name]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
+    set output ""
+    set inputs {}
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output_mterm [[$iterm getMTerm] getName]
+        set output [$iterm getNet]
+      } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
     set sinks 0
     foreach iterm [$output getITerms] {
       if {[$iterm isInputSignal]} {
@@ -266,16 +274,21 @@ proc port_leaf_split {registers window} {
     set twin [odb::dbInst_create $block [$buffer getMaster] $twin_name]
     $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
     $twin setPlacementStatus PLACED
-    [$twin findITerm A] connect $input
+    foreach {mterm net} $inputs {
+      [$twin findITerm $mterm] connect $net
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend nets $net
+      }
+    }
     set twin_net [odb::dbNet_create $block ${twin_name}_net]
     $twin_net setSigType CLOCK
-    [$twin findITerm Y] connect $twin_net
+    [$twin findITerm $output_mterm] connect $twin_net
     foreach iterm $moved {
       $iterm disconnect
       $iterm connect $twin_net
     }
-    lappend nets $input $output $twin_net
-    puts "eco: clock leaf $name, [llength $moved] late port registers of $sinks sinks moved to $twin_name"
+    lappend nets $output $twin_net
+    puts "eco: clock driver $name ([[$buffer getMaster] getName]), [llength $moved] late port registers of $sinks sinks moved to $twin_name"
   }
   return $nets
 }

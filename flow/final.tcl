@@ -8,20 +8,23 @@ suppress_message STA 1212
 
 load_stage [stage_path FINAL_IN 5_2_eco.odb] {slow fast}
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
 # Write the database and DEF before extraction, which drops the router's patches
 progress "database, DEF and netlist"
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
-write_sdc -no_timestamp $build/6_final.sdc
 
-# Extract and report both corners
+# Extract, then read the constraints, as sign-off does: the port budgets count from the
+# register nearest the mean clock arrival, picked when the constraints are read. Read before
+# the extraction, on trial h2 the final stage timed hold at -12.9 ps where the ECO's second
+# round, reading them after, timed +1.8 ps on the same wires (record "Run r23").
 progress "extraction"
 read_extracted $build/6_final.spef {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $build/6_final.sdc
 progress "timing reports"
 report_worst_slack -max > $reports/final_wns.txt
 report_worst_slack -min >> $reports/final_wns.txt

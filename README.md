@@ -103,9 +103,9 @@ from `signoff run signoff/zeq.toml` is signed off.
 | `make ci` | the test command (11.1 minutes of steps at `THREADS=2` and `CI_JOBS=2` from a clean clone, run ci-local7 on 08b3dde), in two groups side by side: sign-off's lock, design, bench, coverage and mutant checks with the schedule, model, weak-channel, reset and mutant equivalence checks, and the flow through a global placement for wirelength alone (`make ci-place`) with `signoff run --early` and the floorplan and cell checks on that database. `THREADS` sets OpenROAD's threads and `CI_JOBS` sign-off's jobs (8 each by default) |
 | `make mutant-equivalence` | the proof that the two surviving mutants (the pilot writer's final index and the sigma reload) change no output |
 | `make place` | synthesis, floorplan with grid and scan, slice placement, placement and a trial global route into `build/zeq` |
-| `make signoff` | every stage to GDS (synthesis, floorplan, placement, clock tree, global route with repair, detailed route, extraction, ECO repair, ECO route, final) and the views, then `signoff run signoff/zeq.toml --record` with the own checks on the routed database beside it (`mk/signoff_steps.sh`) |
+| `make signoff` | every stage to GDS (synthesis, floorplan, placement, clock tree, global route with repair, detailed route, extraction, ECO repair, ECO route, extraction, threshold-swap ECO round, final) and the views, then `signoff run signoff/zeq.toml --record` with the own checks on the routed database beside it (`mk/signoff_steps.sh`) |
 | `make final BUILD=build/zeq-eco2 ECO_FROM=build/zeq` | a further ECO round: extraction, ECO repair, ECO route and final stage on the final database of another build folder (`make signoff` with the same variables judges it) |
-| `make eco-swaps` | a second ECO round by threshold swaps alone on the extraction of the routed ECO database (`build/zeq/5_5_eco_swaps.odb`); not in the chain to `final`, since on its last trial 661 nets lost their wires (record "Run r22") |
+| `make eco-swaps` | the second ECO round, by threshold swaps alone on the extraction of the routed ECO database (`build/zeq/5_5_eco_swaps.odb`, which `final` reads); it runs no resizer command, keeps every wire and needs no route, and it stops on any net without wires (record "Run r23") |
 | `make views` | the hand-off views in `build/zeq/views` (GDS, abstract LEF with the L, netlist, SDC per mode, SPEF, Liberty at SS and FF) and their readback with an SRAM in the notch |
 | `make power`, `make ir` | the workload's power on the final netlist and the static drop of each rail (estimates that rest on the SRAM abstract; run r18's final database: 93.1 mW, VDD 1.22%, VSS 0.92%) |
 | `make units` | the table of cells and flops by unit, from a synthesis that keeps the hierarchy |
