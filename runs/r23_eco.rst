@@ -120,3 +120,34 @@ an estimated +10.2 ps at the worse corner) and one out of pilot (+11.1 / +19.2 t
 the worst model endpoint was then eq_data[25] at -20.6 ps. The step for late port registers
 found only a delay buffer of the port-register step ("drives only late port registers"):
 the late registers hang straight off clock gates, which that step does not copy.
+
+Trial h2 routed: the ECO route, the swaps round and the final stage
+-------------------------------------------------------------------
+
+Trial h2's placed database (repair_design first, no leaf split) was routed by
+``flow/eco_route.tcl`` at 12 threads (10 for the router) from 09:09: 11,103 nets without
+wires, the wires of 137,942 more removed, 149,045 nets routed from their guides. Markers by
+pass: 65,895, 18,382, 14,955, 1,174, 365, 244, 190, 126, 52, 44, 42, 26, 26, 0 (14 passes,
+96.4 minutes of passes, peak 45.9 GB), no antenna violation; 5,959 s for the stage. Then, with
+the code of e65a54a (``runs/r23/post_route.sh``): extraction 77 s, swaps round 232 s,
+final 248 s::
+
+  eco: before, setup WNS -89.0 ps, hold WNS -1.5 ps
+  eco: 592 SLVT cells with 60 ps or more of setup slack swapped to LVT ...; SLVT share 24.10%
+  eco: setup swaps pass 1, 345 endpoints under the margin, 211 cells sped up, setup WNS -89.0 to -58.6 ps
+  eco: after threshold swaps, setup WNS -58.7 ps, hold WNS -1.5 ps, 205 slew and capacitance misses
+  eco: 38 slew drivers and 37 hold cells swapped; setup WNS -58.7 ps, hold WNS 1.8 ps, 69 slew misses
+  eco: 0 new or resized cells, 887 threshold swaps in place
+  eco: every net keeps its wires
+
+A new session on the final database and its extraction (``fresh.tcl``, constraints read
+after the extraction) read setup -58.7 ps (lane 1 ``x_q[19]``), hold +1.8 ps and 69 slew
+misses at the slow corner. The final stage itself printed hold -12.9 ps, because it read the
+constraints before its extraction; it now reads them after (93c6af0).
+
+So the ECO's model missed the routed setup by 90 ps (+1.3 against -89.0 ps), more than on
+run r22 (-20.7 against -70.2 ps), while hold came out within 10 ps of its model (+8.0 against
+-1.5 ps) and slew misses fell from 447 to 205 before the swaps round. The worst routed paths
+run inside the lanes (``x_q[19]``, ``tile_q[0][23]``); the model times the nets that repair
+changed on a placement estimate, which on probe 2 understated a routed net's far-load slew
+by a third. The swaps round recovers about 30 ps of it and no more by thresholds alone.
