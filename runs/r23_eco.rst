@@ -109,6 +109,8 @@ h1            6b2f91b 12       run r22's order (swaps before repair_design)     
 h2            89a8039 12       repair_design first (working tree before the commit)  +1.3            +8.0          2,686
 h3            89a8039 4        h2 and the clock-leaf split (24 leaves)                -9.3            +8.0          2,804
 h4            35baee3 12       h3, the eq and pilot trims, own leaves for late ports  -20.6           +8.0          2,726
+h5            e65a54a 12       h4 and the constraints read again (working tree)      -21.4           +8.0          2,736
+h6            e65a54a 12       h5 without the trims                                   -9.9            +8.0          2,850
 ============  ======  =======  ====================================================  ==============  ============  ===============
 
 h1 stopped at the first try on an edit of ``flow/eco.tcl`` made while it ran (OpenROAD reads
@@ -118,8 +120,9 @@ swaps took eq from +30.8 / +25.7 ps to about +18 / +21 ps (slow / fast) off the 
 h2 was routed (below). On h4 the trims took one delay buffer out of eq (+18.5 / +21.5 ps to
 an estimated +10.2 ps at the worse corner) and one out of pilot (+11.1 / +19.2 to +7.9 ps);
 the worst model endpoint was then eq_data[25] at -20.6 ps. The step for late port registers
-found only a delay buffer of the port-register step ("drives only late port registers"):
-the late registers hang straight off clock gates, which that step does not copy.
+(from 35baee3) moved 117 port registers later than 22 ps onto 11 copies of their leaf
+buffers, eight of them in the eq branch, on h4, h5 and h6 alike; it left the one driver
+that carries only late registers (a delay buffer of the port-register step).
 
 Trial h2 routed: the ECO route, the swaps round and the final stage
 -------------------------------------------------------------------
@@ -151,3 +154,59 @@ run r22 (-20.7 against -70.2 ps), while hold came out within 10 ps of its model 
 run inside the lanes (``x_q[19]``, ``tile_q[0][23]``); the model times the nets that repair
 changed on a placement estimate, which on probe 2 understated a routed net's far-load slew
 by a third. The swaps round recovers about 30 ps of it and no more by thresholds alone.
+
+
+Trial h6 routed, and sign-off on h2 and h6
+------------------------------------------
+
+Trial h6's placed database (the ECO of e65a54a: repair_design first, 24 clock leaves split,
+117 late port registers moved onto 11 copies of their leaf buffers, constraints read again,
+no trims; model worst endpoint op_ready -9.9 ps) was routed from 10:49 at 12 threads: 149,190
+nets from their guides, markers by pass 67,673, 18,808, 15,392, 1,368, 190, 113, 99, 28, 24,
+24, 23, 23, 0; 95.2 minutes of passes, peak 46.5 GB, no antenna violation, 5,894 s for the
+stage. The swaps round and final of 93c6af0 followed::
+
+  eco: before, setup WNS -74.0 ps, hold WNS -41.0 ps
+  eco: clock branch op   32 registers,  +45.7 /  +13.8 ps off the mean before,   +1.7 /   -0.9 ps after (5 swaps)
+  eco: setup swaps pass 1, 466 endpoints under the margin, 286 cells sped up, setup WNS -74.0 to -61.7 ps
+  eco: 44 slew drivers and 33 hold cells swapped; setup WNS -58.8 ps, hold WNS 0.8 ps, 72 slew misses
+  final: setup WNS -58.8 ps, hold WNS 0.8 ps
+
+``mk/signoff_steps.sh`` (``signoff run signoff/zeq.toml -D build=... -j 8 --record`` with the
+own checks beside it) on each final database, hand-run, not a clean ``make``:
+
+* h2 (2,433 s): SIGNOFF OPEN zeq (not signed off), 25 passed; open slack (setup/func/SS
+  -58.7 ps on 116 of 38,400 endpoints; hold passes at every corner, +0.7 ps), clocks
+  (clock-pin slew over 60 ps at TT on 29 pins, worst 92.7 ps) and electrical (slew on 69 pins
+  at SS, worst 424.6 ps, 3 at TT; capacitance 23.05 to 23.33 fF on ``_159783_/Y`` against
+  23.04). ``check_cells`` passes (SLVT 24.17%); ``check_port_clocks`` fails at the fast corner
+  (+31.6 ps, ``u_channel_pair.g_bank[1].u_sram.read_data_q[116]``; slow -19.2 to +28.1 ps).
+* h6 (2,499 s): SIGNOFF FAIL zeq (not signed off), 25 passed; failed: clocks, only on its
+  pending row ("nothing fails under the pending row zeq:clocks: remove the row"), which is
+  removed. Open: slack (setup/func/SS -58.8 ps on 157 endpoints, lane 0 ``load_reload_q`` to
+  ``g_tile[2].tile_q[0][85]``; hold/FF -0.4 ps on one endpoint from ``pil_data[14]``) and
+  electrical (slew on 72 pins at SS, worst 472.8 ps at ``_227695_/B1``, 7 at TT and FF;
+  capacitance 23.05 to 23.3 fF on ``_159783_/Y``). DRC, LVS, routing, IR, rtl, equivalence and
+  the bench pass. Every own check passes but the schedule: ``check_port_clocks`` (slow -19.8
+  to +29.7 ps, fast -14.2 to +22.7 ps), ``check_cells`` (SLVT 24.19%), ``check_slices``,
+  ``check_floorplan``, ``check_reset_x`` and ``check_scan_shift`` (1,375 s).
+
+The pending rows of the port window and the SLVT share named no step, so the steps reported
+them as failures rather than open items; both checks pass on h6 and the rows are gone.
+
+Trial h7 ran the ECO of 93c6af0 (late port registers under any clock driver, a clock gate
+included) on the same database at 4 threads to see the new step run: it moved the same 117
+registers onto the same 11 copies, all of them leaf buffers, and ended; it was not routed.
+
+What limits setup
+-----------------
+
+``path_probe.tcl`` on lane 1's ``x_q[19]``: on the ECO's model of h2 the worst path to it came
+from ``select_b_q[28]`` at -18.3 ps; routed, from ``select_a_q[24]`` at -58.7 ps, through 13
+cells of which nine are buffers that repair added (``wire*``, ``load_slew*``, ``rebuffer*``),
+with 46 ps between the launch clock (321.4 ps) and the capture clock (275.5 ps) and 59.5 ps of
+wire on the last net (30.5 fF). The lanes' paths cross their slice columns on long nets, and
+their registers sit on leaves 45 ps apart. Neither threshold swaps nor buffering on a
+placement estimate closes that. Not tried yet: delaying the capture clocks of the failing
+lane registers where their own paths have the slack (a clock-skew ECO in the full mode), and
+timing the ECO's changed nets on their global routes rather than on a placement estimate.

@@ -145,3 +145,13 @@ r22-views,d26a808,4,views,,,,,,,,"views at -j 3: func SDC 154 s, shift SDC 154 s
 r22-signoff,d26a808,4,signoff,-70.18,,-16.99,,0,,,"make signoff's steps (mk/signoff_steps.sh, signoff -j 8 --record): SIGNOFF OPEN zeq (not signed off), 25 passed; open slack, clocks, electrical (the figures of zeq-rr, whose database this is bit for bit); own checks: check_scan_shift, check_reset_x, check_floorplan, check_slices pass; check_cells fails (SLVT 25.58%), check_port_clocks fails (+34.8 ps slow, +33.2 ps fast); schedule open on its pending row. Stage wall times sum to 19343 s (5.37 h) without the ECO route killed at 04:46",2459,8
 ci-local19,c5d151a,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, machine otherwise idle: 10 passed, 0 failed; exit status 0",571,2
 ci-local20,229c67f,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, machine otherwise idle, after signoff/pending took r22's figures: 10 passed, 0 failed; exit status 0",574,2
+r23-h1-eco,6b2f91b,4,eco,1.3,,8.0,,,,,"trial h1: full-mode ECO of main's head on run r22's route database (scratch folder, not make), ECO timing; 2555 new or resized cells, 4504 nets to route; not routed",,12
+r23-h2-eco,89a8039,4,eco,1.3,,8.0,,,,,"trial h2: full-mode ECO with repair_design before the threshold swaps on run r22's route database (working tree before 89a8039, scratch folder): 3904 slew and capacitance misses to 3, 2686 new or resized cells, 4690 nets to route; ECO timing",555,12
+r23-h2-eco-route,89a8039,4,eco_route,,,,,0,,,"trial h2's ECO route from the guides (149045 nets): markers by pass 65895 18382 14955 1174 365 244 190 126 52 44 42 26 26 0, 96.4 min of passes, peak 45.9 GB on 10 threads, no antenna violation",5959,12
+r23-h2-swaps,e65a54a,4,eco_swaps,-58.7,,1.8,,,,,"trial h2's second ECO round by threshold swaps on the extraction of its routed ECO database (extraction 77 s): setup -89.0 to -58.7 ps, hold -1.5 to +1.8 ps, 69 slew misses at SS, 887 threshold swaps, every net kept its wires",232,12
+r23-h2-signoff,e65a54a,4,signoff,-58.67,-1.984,0.74,,0,20280,,"signoff run on trial h2's final database (mk/signoff_steps.sh, -j 8, not a clean make): SIGNOFF OPEN zeq (not signed off), 25 passed; open slack (setup/func/SS -58.7 ps on 116 of 38400 endpoints, lane 1 select_a_q[24] to x_q[19]; hold passes at every corner), clocks (clock-pin slew over 60 ps at TT on 29 pins, worst 92.7 ps), electrical (slew on 69 pins at SS, worst 424.6 ps, 3 at TT; capacitance 23.05 to 23.33 fF on _159783_/Y against 23.04); own checks: check_cells passes (SLVT 24.17%), check_slices, check_floorplan, check_reset_x, check_scan_shift pass; check_port_clocks fails at fast (+31.6 ps, channel_pair read_data_q[116]; slow -19.2 to +28.1 ps)",2433,8
+r23-h6-eco,e65a54a,4,eco,-9.9,,8.0,,,,,"trial h6: full-mode ECO of e65a54a (repair_design first, 24 clock leaves split, constraints read again, no trims) on run r22's route database; model's worst endpoint op_ready -9.9 ps; 2850 new or resized cells, 5015 nets to route",,12
+r23-h6-eco-route,e65a54a,4,eco_route,,,,,0,,,"trial h6's ECO route from the guides (149190 nets): markers by pass 67673 18808 15392 1368 190 113 99 28 24 24 23 23 0, 95.2 min of passes, peak 46.5 GB on 10 threads, no antenna violation",5894,12
+r23-h6-swaps,93c6af0,4,eco_swaps,-58.8,,0.8,,,,,"trial h6's swaps round: setup -74.0 to -58.8 ps, hold -41.0 to +0.8 ps (op branch +45.7 / +13.8 ps off the mean on the extraction, +1.7 / -0.9 after 5 swaps), 72 slew misses at SS, 976 threshold swaps; final stage (constraints read after the extraction): setup -58.8 ps, hold +0.8 ps",239,12
+ci-local21,57ca2e3,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, beside signoff -j 8 on trial h6: 10 passed, 0 failed; exit status 0",677,2
+r23-h6-signoff,93c6af0,4,signoff,-58.79,-3.0,-0.42,,0,20298,,"signoff run on trial h6's final database (mk/signoff_steps.sh, -j 8, not a clean make): SIGNOFF FAIL zeq (not signed off), 25 passed; failed: clocks, only because the zeq:clocks pending row had nothing left under it (clock-pin slew and port skew pass; the row is removed); open slack (setup/func/SS -58.8 ps on 157 of 38400 endpoints, lane 0 load_reload_q to tile_q[0][85]; hold/FF -0.4 ps on 1 endpoint from pil_data[14]), electrical (slew on 72 pins at SS, worst 472.8 ps, 7 at TT and FF; capacitance 23.05 to 23.3 fF on _159783_/Y against 23.04); drc, lvs, routing, ir, rtl, equiv, bench pass; own checks all pass but the schedule: check_port_clocks (slow -19.8 to +29.7 ps, fast -14.2 to +22.7 ps), check_cells (SLVT 24.19%), check_slices, check_floorplan, check_reset_x, check_scan_shift (1375 s)",2499,8
