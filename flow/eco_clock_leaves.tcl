@@ -33,6 +33,38 @@ proc clock_leaf_slews {limit_ps} {
   return $drivers
 }
 
+# Copy a clock driver (a buffer or a clock gate) as name, beside the given sink iterms, with
+# every input on the driver's nets, and move those sinks to the copy's own output net, which
+# is returned
+proc clock_driver_copy {driver name sinks} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $copy setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    set mterm [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      [$copy findITerm $mterm] connect $output_net
+    } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm $mterm] connect [$iterm getNet]
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  return $output_net
+}
+
 # Split each leaf over the limit between the buffer and a twin of it beside the sinks over
 # the limit
 proc clock_leaf_split {limit_ps} {
@@ -41,7 +73,6 @@ proc clock_leaf_split {limit_ps} {
   set drivers [clock_leaf_slews $limit_ps]
   dict for {name pins} $drivers {
     set buffer [$block findInst $name]
-    set input [[$buffer findITerm A] getNet]
     set output [[$buffer findITerm Y] getNet]
     set sinks {}
     foreach iterm [$output getITerms] {
@@ -114,25 +145,9 @@ proc clock_leaf_split {limit_ps} {
       }
       lappend far [lindex $entry 1]
     }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
     set twin_name ${name}_twin
-    set twin [odb::dbInst_create $block [$buffer getMaster] $twin_name]
-    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $twin setPlacementStatus PLACED
-    [$twin findITerm A] connect $input
-    set twin_net [odb::dbNet_create $block ${twin_name}_net]
-    $twin_net setSigType CLOCK
-    [$twin findITerm Y] connect $twin_net
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
+    clock_driver_copy $buffer $twin_name $far
+    set twin [$block findInst $twin_name]
     puts [format "eco: clock leaf %s (%s), %d pins over %.0f ps, %d of %d sinks moved to %s" \
       $name [[$buffer getMaster] getName] [llength $pins] $limit_ps [llength $far] [llength $sinks] $twin_name]
     lappend changed $twin $buffer
@@ -244,13 +259,9 @@ proc port_leaf_split {registers window} {
   dict for {name moved} $leaves {
     set buffer [$block findInst $name]
     set output ""
-    set inputs {}
     foreach iterm [$buffer getITerms] {
       if {[$iterm isOutputSignal]} {
-        set output_mterm [[$iterm getMTerm] getName]
         set output [$iterm getNet]
-      } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
       }
     }
     set sinks 0
@@ -263,31 +274,8 @@ proc port_leaf_split {registers window} {
       puts "eco: clock leaf $name drives only late port registers, left"
       continue
     }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $moved {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
     set twin_name ${name}_port
-    set twin [odb::dbInst_create $block [$buffer getMaster] $twin_name]
-    $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-    $twin setPlacementStatus PLACED
-    foreach {mterm net} $inputs {
-      [$twin findITerm $mterm] connect $net
-      if {[$net getSigType] eq "CLOCK"} {
-        lappend nets $net
-      }
-    }
-    set twin_net [odb::dbNet_create $block ${twin_name}_net]
-    $twin_net setSigType CLOCK
-    [$twin findITerm $output_mterm] connect $twin_net
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-    lappend nets $output $twin_net
+    lappend nets $output [clock_driver_copy $buffer $twin_name $moved]
     puts "eco: clock driver $name ([[$buffer getMaster] getName]), [llength $moved] late port registers of $sinks sinks moved to $twin_name"
   }
   return $nets

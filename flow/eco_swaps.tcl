@@ -311,6 +311,34 @@ proc keep_footprints {before} {
   return $kept
 }
 
+# The cells that drive the paths ending under a margin in ps, once each and in path order,
+# as {inst output-mterm}, leaving out those that no swap may touch. They are read by name
+# before any swap: a swap re-times the design and leaves the path objects dangling.
+proc path_cells {ends margin} {
+  set cells {}
+  set seen [dict create]
+  foreach end $ends {
+    if {[$end slack] * 1e12 >= $margin} {
+      continue
+    }
+    foreach pin [[$end path] pins] {
+      lassign [db_inst_of_pin_name [get_full_name $pin]] inst mterm
+      if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      set iterm [$inst findITerm $mterm]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {![swap_excluded $inst]} {
+        lappend cells [list $inst $mterm]
+      }
+    }
+  }
+  return $cells
+}
+
 # Slow down the data cells of hold misses by threshold swaps (SL to L, L to R) where the
 # setup slack through the cell keeps the margin
 # Margins in ps; get_property gives pin slacks in ps, a path end its slack in seconds
@@ -322,39 +350,14 @@ proc hold_swaps {hold_margin setup_margin passes} {
     if {![llength $ends]} {
       break
     }
-    # Read every path's pins by name before the first swap: a swap re-times the design
-    # and leaves the path objects dangling
     set count [llength $ends]
-    set cells {}
-    foreach end $ends {
-      if {[$end slack] * 1e12 >= $hold_margin} {
-        continue
-      }
-      foreach pin [[$end path] pins] {
-        lassign [db_inst_of_pin_name [get_full_name $pin]] inst mterm
-        if {$inst ne "NULL"} {
-          lappend cells [list $inst $mterm]
-        }
-      }
-    }
+    set cells [path_cells $ends $hold_margin]
     set pass_swaps 0
     set pass_cells {}
     set setup_start [worst_slack_ps max]
-    set seen [dict create]
     foreach cell $cells {
       lassign $cell inst mterm
-      if {[dict exists $seen [$inst getName]]} {
-        continue
-      }
-      set iterm [$inst findITerm $mterm]
-      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
-        continue
-      }
-      dict set seen [$inst getName] 1
       set master [[$inst getMaster] getName]
-      if {[swap_excluded $inst]} {
-        continue
-      }
       set flavours [vt_flavours $master]
       set index [lsearch -exact $flavours $master]
       if {$index <= 0} {
@@ -539,34 +542,12 @@ proc setup_swaps {setup_margin hold_margin slvt_limit passes} {
     if {![llength $ends]} {
       break
     }
-    # Read every path's cells by name before the first swap: a swap re-times the design
-    # and leaves the path objects dangling
     set count [llength $ends]
-    set cells {}
-    foreach end $ends {
-      foreach pin [[$end path] pins] {
-        lassign [db_inst_of_pin_name [get_full_name $pin]] inst mterm
-        if {$inst ne "NULL"} {
-          lappend cells [list $inst $mterm]
-        }
-      }
-    }
+    set cells [path_cells $ends $setup_margin]
     set setup_start [worst_slack_ps max]
     set pass_swaps 0
-    set seen [dict create]
     foreach cell $cells {
       lassign $cell inst mterm
-      if {[dict exists $seen [$inst getName]]} {
-        continue
-      }
-      set iterm [$inst findITerm $mterm]
-      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
-        continue
-      }
-      dict set seen [$inst getName] 1
-      if {[swap_excluded $inst]} {
-        continue
-      }
       set master [[$inst getMaster] getName]
       set flavours [vt_flavours $master]
       set index [lsearch -exact $flavours $master]
