@@ -210,3 +210,14 @@ their registers sit on leaves 45 ps apart. Neither threshold swaps nor buffering
 placement estimate closes that. Not tried yet: delaying the capture clocks of the failing
 lane registers where their own paths have the slack (a clock-skew ECO in the full mode), and
 timing the ECO's changed nets on their global routes rather than on a placement estimate.
+
+Refactor check
+--------------
+
+81f112d gives the two leaf steps one copy procedure and the two swap loops one path reader
+(``duplicates`` listed both as repeated). On the same inputs at 12 threads its full-mode ECO
+wrote a placed database bit for bit trial h6's (md5 ``03f9c9ae7562...``; 2,850 new or resized
+cells, 5,015 nets to route), and its swaps round on h6's routed ECO database wrote a database
+bit for bit the one of 93c6af0 (md5 ``92ff19eb2e4e...``; 976 threshold swaps, setup -58.8 ps,
+hold +0.8 ps). So main's head, given run r22's route database, repeats trial h6 exactly; the
+flow has not run from an empty folder since.

@@ -155,3 +155,6 @@ r23-h6-eco-route,e65a54a,4,eco_route,,,,,0,,,"trial h6's ECO route from the guid
 r23-h6-swaps,93c6af0,4,eco_swaps,-58.8,,0.8,,,,,"trial h6's swaps round: setup -74.0 to -58.8 ps, hold -41.0 to +0.8 ps (op branch +45.7 / +13.8 ps off the mean on the extraction, +1.7 / -0.9 after 5 swaps), 72 slew misses at SS, 976 threshold swaps; final stage (constraints read after the extraction): setup -58.8 ps, hold +0.8 ps",239,12
 ci-local21,57ca2e3,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, beside signoff -j 8 on trial h6: 10 passed, 0 failed; exit status 0",677,2
 r23-h6-signoff,93c6af0,4,signoff,-58.79,-3.0,-0.42,,0,20298,,"signoff run on trial h6's final database (mk/signoff_steps.sh, -j 8, not a clean make): SIGNOFF FAIL zeq (not signed off), 25 passed; failed: clocks, only because the zeq:clocks pending row had nothing left under it (clock-pin slew and port skew pass; the row is removed); open slack (setup/func/SS -58.8 ps on 157 of 38400 endpoints, lane 0 load_reload_q to tile_q[0][85]; hold/FF -0.4 ps on 1 endpoint from pil_data[14]), electrical (slew on 72 pins at SS, worst 472.8 ps, 7 at TT and FF; capacitance 23.05 to 23.3 fF on _159783_/Y against 23.04); drc, lvs, routing, ir, rtl, equiv, bench pass; own checks all pass but the schedule: check_port_clocks (slow -19.8 to +29.7 ps, fast -14.2 to +22.7 ps), check_cells (SLVT 24.19%), check_slices, check_floorplan, check_reset_x, check_scan_shift (1375 s)",2499,8
+ci-local22,fe0b869,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, beside an ECO trial: 10 passed, 0 failed; exit status 0 (signoff/pending with four rows)",610,2
+r23-v8-check,81f112d,4,eco,-9.9,,8.0,,,,,"refactor check: full-mode ECO of 81f112d on run r22's route database wrote trial h6's placed database bit for bit (md5 03f9c9ae7562); its swaps round on h6's routed ECO database wrote the same database as 93c6af0's (md5 92ff19eb2e4e)",,12
+ci-local23,81f112d,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, beside an ECO check: 10 passed, 0 failed; exit status 0",618,2
