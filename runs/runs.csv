@@ -158,3 +158,4 @@ r23-h6-signoff,93c6af0,4,signoff,-58.79,-3.0,-0.42,,0,20298,,"signoff run on tri
 ci-local22,fe0b869,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, beside an ECO trial: 10 passed, 0 failed; exit status 0 (signoff/pending with four rows)",610,2
 r23-v8-check,81f112d,4,eco,-9.9,,8.0,,,,,"refactor check: full-mode ECO of 81f112d on run r22's route database wrote trial h6's placed database bit for bit (md5 03f9c9ae7562); its swaps round on h6's routed ECO database wrote the same database as 93c6af0's (md5 92ff19eb2e4e)",,12
 ci-local23,81f112d,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, beside an ECO check: 10 passed, 0 failed; exit status 0",618,2
+ci-local24,c23558d,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, machine otherwise idle, after signoff/pending took run r23s figures: 10 passed, 0 failed; exit status 0",577,2
