@@ -507,7 +507,23 @@ module zeq_lane #(
   logic [16*ROWS-1:0]      write_entry_q;
   (* keep *) logic [3:0]   load_tile_q;
   (* keep *) logic [15:0]  load_entry_enable_q;
-  (* keep *) logic         load_reload_q;
+  // The reload flag in one copy for every four bit slices. One flag register drove the load
+  // enable and value of every tile entry along the lane's column, and on the routed database
+  // of run r23 its paths held 151 of the 157 worst setup endpoints (844 ps from the flag to
+  // a tile entry); each copy serves the slices around its own site. Each copy is a register
+  // of its own, because synthesis merged the bits of one kept vector into one flop.
+  localparam int RELOAD_COPIES = 8;
+  logic [RELOAD_COPIES-1:0] load_reload_q;
+
+  for (genvar copy = 0; copy < RELOAD_COPIES; copy++) begin : g_reload
+    (* keep *) logic reload_q;
+
+    always_ff @(posedge clk) begin
+      reload_q <= load_reload;
+    end
+
+    assign load_reload_q[copy] = reload_q;
+  end
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
@@ -521,7 +537,6 @@ module zeq_lane #(
         end
       end
     end
-    load_reload_q <= load_reload;
   end
 
   // Register each row's channel entry a cycle before the tile write, because
@@ -557,11 +572,7 @@ module zeq_lane #(
       for (genvar col = 0; col < 4; col++) begin : g_col
         if (row_of(slot) < 8) begin : g_row
           always_ff @(posedge tile_clk[t]) begin
-            if (load_entry_enable_q[4*t + col] && load_value_valid(slot)) begin
-              tile_q[slot][col] <= load_value(slot, col);
-            end else if (write_entry_q[16*slot + 4*t + col]) begin
-              tile_q[slot][col] <= result;
-            end
+            tile_q[slot][col] <= tile_next(slot, col, t, tile_q[slot][col]);
           end
           assign tile_entry[t][slot][col] = tile_q[slot][col];
         end else begin : g_none
@@ -572,9 +583,9 @@ module zeq_lane #(
   end
 
   // Form loader values for each row
-  function automatic logic load_value_valid(int slot);
+  function automatic logic load_value_valid(int slot, int copy);
     if (row_of(slot) < 4) begin
-      return !load_reload_q;
+      return !load_reload_q[copy];
     end
     return 1'b1;
   endfunction
@@ -585,19 +596,38 @@ module zeq_lane #(
     return 16'(sum >>> 2);
   endfunction
 
-  function automatic logic [31:0] load_value(int slot, int col);
+  function automatic logic [31:0] load_value(int slot, int col, int copy);
     logic [31:0] entry;
     entry = load_entry_q[slot];
     if (row_of(slot) < 4) begin
       return {round_by_four(entry[31:16]), round_by_four(entry[15:0])};
     end
-    if (load_reload_q) begin
+    if (load_reload_q[copy]) begin
       return entry;
     end
     if (row_of(slot) - 4 == col) begin
       return {16'd0, load_sigma};
     end
     return 32'd0;
+  endfunction
+
+  // An entry's next value, bit by bit, so that each bit reads the reload copy of its own
+  // group of slices: the load where the entry is loaded and the row takes the load, else
+  // the lane's result where the entry is written, else the held value
+  function automatic logic [31:0] tile_next(int slot, int col, int t, logic [31:0] held);
+    logic [31:0] next;
+    logic [31:0] value;
+    for (int b = 0; b < 32; b++) begin
+      value = load_value(slot, col, b / 4);
+      if (load_entry_enable_q[4*t + col] && load_value_valid(slot, b / 4)) begin
+        next[b] = value[b];
+      end else if (write_entry_q[16*slot + 4*t + col]) begin
+        next[b] = result[b];
+      end else begin
+        next[b] = held[b];
+      end
+    end
+    return next;
   endfunction
 
 endmodule
