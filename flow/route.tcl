@@ -1,4 +1,4 @@
-# Detailed route, antennas and fill
+# First detailed route, for the ECO's extraction, and fill
 
 source flow/load.tcl
 source flow/settings/route.tcl
@@ -38,7 +38,7 @@ set stage_folder [pwd]
 set marker_report [file normalize $reports/route_drc.rpt]
 cd $snapshots
 detailed_route -output_drc $marker_report -drc_report_iter_step 1 \
-  -droute_end_iter $detail_route_iterations -verbose 1
+  -droute_end_iter $first_route_iterations -verbose 1
 cd $stage_folder
 set_debug_level DRT snapshot 0
 set_debug_level DRT report 0
@@ -46,15 +46,11 @@ set_debug_level DRT report 0
 # Map the markers left by the last pass
 puts [exec python3 flow/markers.py $marker_report $reports/route_markers --boxes $reports/route_boxes.txt]
 
-# Check antennas on the routed wires, and repair any that the rules find
+# Count antennas on these wires for the record. They are repaired on the ECO route's
+# wires, which replace these.
 progress "antenna check"
 set antenna_violations [check_antennas -report_file $reports/route_antenna.rpt]
-if {$antenna_violations > 0} {
-  repair_antennas
-  detailed_route -output_drc $reports/route_drc_antenna.rpt -droute_end_iter $detail_route_iterations -verbose 1
-  set antenna_violations [check_antennas -report_file $reports/route_antenna.rpt]
-}
-puts "route: $antenna_violations antenna violations"
+puts "route: $antenna_violations antenna violations, left to the ECO route"
 set_thread_count $threads
 
 # Fill the rows
