@@ -169,7 +169,7 @@ if {$eco_repair eq "full"} {
 if {$eco_repair eq "full"} {
   progress "design repair"
   set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  repair_design {*}$eco_design_margins
+  repair_design
   puts [format "eco: design repair, %d slew and capacitance misses before, %d after, setup WNS %.1f ps" \
     $electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] [worst_slack_ps max]]
 }

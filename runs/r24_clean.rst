@@ -48,3 +48,16 @@ Changes
   function and written whole.
 * ``flow/route.tcl`` (f06a575): the first detailed route stops after its first pass;
   antennas on its wires are counted and left to the ECO route.
+
+3. **Design-repair margins made the ECO's model worse** (trial t1: the full-mode ECO of
+   71fa84a on run r22's route database, 3 threads, hand-run, stopped after writing its
+   placed database once the r24 route needed the memory). With ``-slew_margin 10
+   -cap_margin 5``, ``repair_design`` found 1,227 slew misses against 678 without, and
+   buffered 1,223 nets with 2,174 buffers against 679 nets and 1,252; the model's setup
+   read -149.1 ps after it (-185.2 ps without), -84.1 ps after the threshold swaps (-93.9
+   ps) and -33.5 ps at the end of the ECO (-9.9 ps on trial h6's ECO), with 6,582 nets to
+   route against 5,015. The margins were taken out again (9f16e27) and are not in run r24.
+   The slew misses that they aimed at: on trial h6's routed database (``slew_h6.tcl``) most
+   of the 72 misses at the slow corner lie 0.2 to 3% over the 320 ps limit, on nets of 70
+   to 160 um driven by flops (SDFHx1), BUFx2 and NAND2x1 cells; the worst (470.5 ps) is a
+   BUFx2 in the reload flag's fanout tree, which the copied flag removes.

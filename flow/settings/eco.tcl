@@ -5,13 +5,6 @@ set eco_setup_margin 5
 set eco_hold_margin 8
 set eco_setup_repair {-max_passes 100 -sequence "vt_swap,sizeup,swap,buffer,split" -verbose}
 
-# Margins in percent of the kit's slew and capacitance limits for the ECO's design repair.
-# Trial h6's routed database (run r23) kept 72 slew misses at the slow corner, most of them
-# 0.2 to 3% over the 320 ps limit on nets of 70 to 160 um driven by flops, BUFx2 and NAND2x1
-# cells, and one pin 1.1% over its capacitance limit; the ECO's repair had left them just
-# under the limits on its model, and the ECO route moved them over (record "Run r24").
-set eco_design_margins {-slew_margin 10 -cap_margin 5}
-
 # Port registers are brought within this many ps of the mean clock arrival, which leaves
 # 8 ps of the 30 ps window for the difference between the ECO's timing and sign-off's
 set eco_port_window 22.0
