@@ -55,9 +55,15 @@ proc swap_excluded {inst} {
 }
 
 # The timer's pin for an instance's pin, by the instance's name with its brackets escaped,
-# or "" where the timer has none
+# or "" where the timer has none. The database keeps the escapes of flattened names, and
+# escaped again such a name matched no pin: the slew swaps skipped every flop (trial s1 on
+# trial h6's database, record "Run r24").
 proc sta_pin {inst mterm} {
-  return [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/$mterm]
+  set name [$inst getName]
+  if {[string first "\\" $name] < 0} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
+  return [get_pins -quiet $name/$mterm]
 }
 
 # The database instance of a timer pin's full name, or "NULL" for a port
@@ -432,9 +438,31 @@ proc slew_violator_pins {path} {
   return [lsort -unique $pins]
 }
 
+# The setup slack in ps at a flop's data and scan inputs, the least of them, or "" for none
+proc flop_input_setup {inst} {
+  set worst ""
+  foreach mterm {D SI} {
+    if {[$inst findITerm $mterm] eq "NULL"} {
+      continue
+    }
+    set pin [sta_pin $inst $mterm]
+    if {$pin eq ""} {
+      continue
+    }
+    set value [get_property $pin slack_max]
+    if {$value ne "" && ($worst eq "" || $value < $worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
 # Speed up the drivers of slew misses by a threshold swap to the fastest flavour, while the
-# SLVT share stays under the limit and hold keeps its margin at the driver
-proc slew_swaps {path slvt_limit hold_margin} {
+# SLVT share stays under the limit and hold keeps its margin at the driver. A flop whose
+# output drives a miss is swapped too, where its own inputs keep their setup slack: about
+# half of the misses on trial h6's routed database were flop outputs 0.2 to 3% over the
+# limit (record "Run r24"). Clock gates and the clock network stay as they are.
+proc slew_swaps {path slvt_limit hold_margin {setup_margin 0}} {
   set swaps 0
   set seen [dict create]
   set share [slvt_share]
@@ -449,15 +477,24 @@ proc slew_swaps {path slvt_limit hold_margin} {
     }
     set inst [$driver_iterm getInst]
     set output [[$driver_iterm getMTerm] getName]
-    if {[dict exists $seen [$inst getName]] || [swap_excluded $inst] || [sta_pin $inst $output] eq ""} {
+    if {[dict exists $seen [$inst getName]] || [sta_pin $inst $output] eq ""} {
       continue
     }
     dict set seen [$inst getName] 1
     set master [[$inst getMaster] getName]
-    set fastest [lindex [vt_flavours $master] end]
-    if {$fastest eq $master || [regexp {^(SDF|DFF|ICG)} $master]} {
+    set flop [regexp {^(SDF|DFF)} $master]
+    if {$flop} {
+      if {[[$driver_iterm getNet] getSigType] eq "CLOCK" || [string match {clock*} [$inst getName]]} {
+        continue
+      }
+    } elseif {[swap_excluded $inst]} {
       continue
     }
+    set fastest [lindex [vt_flavours $master] end]
+    if {$fastest eq $master || [regexp {^ICG} $master]} {
+      continue
+    }
+    set setup_before [expr {$flop ? [flop_input_setup $inst] : ""}]
     if {$share + 100.0 * $swaps / $::eco_logic_cells >= $slvt_limit} {
       puts "eco: slew swaps stop short of the SLVT share of $slvt_limit%"
       return $swaps
@@ -468,6 +505,13 @@ proc slew_swaps {path slvt_limit hold_margin} {
     if {$hold ne "" && $hold < $hold_margin && $hold < $hold_before} {
       vt_swap_cell $inst $master
       continue
+    }
+    if {$setup_before ne ""} {
+      set setup [flop_input_setup $inst]
+      if {$setup ne "" && $setup < $setup_before - 0.3 && $setup < $setup_margin} {
+        vt_swap_cell $inst $master
+        continue
+      }
     }
     incr swaps
   }

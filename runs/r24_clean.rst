@@ -56,7 +56,7 @@ Changes
    buffered 1,223 nets with 2,174 buffers against 679 nets and 1,252; the model's setup
    read -149.1 ps after it (-185.2 ps without), -84.1 ps after the threshold swaps (-93.9
    ps) and -33.5 ps at the end of the ECO (-9.9 ps on trial h6's ECO), with 6,582 nets to
-   route against 5,015. The margins were taken out again (9f16e27) and are not in run r24.
+   route against 5,015. The margins were taken out again (6e19b69) and are not in run r24.
    The slew misses that they aimed at: on trial h6's routed database (``slew_h6.tcl``) most
    of the 72 misses at the slow corner lie 0.2 to 3% over the 320 ps limit, on nets of 70
    to 160 um driven by flops (SDFHx1), BUFx2 and NAND2x1 cells; the worst (470.5 ps) is a
