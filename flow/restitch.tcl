@@ -38,31 +38,132 @@ proc scan_loads {net} {
   return [list $found $cells]
 }
 
-# Find the pin on a net that leads towards a scan_out port
-proc tail_pin {net} {
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return $bterm
+# Whether a net leads only to a scan_out port, through buffers and inverters that drive
+# nothing else
+proc path_exclusive {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
     }
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} {
-      continue
+  set bterms [$net getBTerms]
+  if {[llength $loads] + [llength $bterms] != 1} {
+    return 0
+  }
+  if {[llength $bterms]} {
+    return [string match scan_out* [[lindex $bterms 0] getName]]
+  }
+  set iterm [lindex $loads 0]
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  return [expr {$output ne "NULL" && [path_exclusive $output]}]
+}
+
+# Find the pin that the chain's new last flop takes over on the path from a net towards
+# its scan_out port: the port itself, or the input of the first buffer from which the path
+# drives nothing but the port. A buffer on the path that also drives other logic stays on
+# its flop. Run r24's clock-tree stage moved such a buffer's input to the new last flop, and
+# lane 0's acc_im_q[0] and the pilot pair's write_data_q[125] then fed their loads from other
+# flops (signoff's equivalence check: 42 registers and 2 SRAM inputs differ, record "Run r24").
+# An inverter that also drives other logic cannot be left behind, since the port would then
+# see the opposite polarity, so the stage stops on one.
+proc tail_pin {net chain} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return $bterm
+      }
     }
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      continue
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "A"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [lsearch -index 0 [lindex [scan_loads $output] 0] port] < 0} {
+        continue
+      }
+      if {[path_exclusive $output]} {
+        return $iterm
+      }
+      if {[string match INV* [[$inst getMaster] getName]]} {
+        error "restitch: chain $chain: inverter [$inst getName] on the path to scan_out also drives other logic"
+      }
+      set next $output
+      break
     }
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && [lsearch -index 0 [lindex [scan_loads $output] 0] port] >= 0} {
-      return $iterm
+    if {$next eq ""} {
+      return ""
     }
+    set net $next
   }
   return ""
 }
 
+# The logic source of every input pin but the scan inputs, and of every output port but
+# scan_out: the driving pin, traced back through buffers and inverters, and the number of
+# inverters on the way mod 2. Restitching may change only scan inputs and the scan paths.
+proc logic_sources {} {
+  set block [ord::get_db_block]
+  set cache [dict create]
+  set sources [dict create]
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" && [$iterm getNet] ne "NULL"} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]" [$iterm getNet]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend sinks [$bterm getName] [$bterm getNet]
+    }
+  }
+  foreach {sink net} $sinks {
+    set start $net
+    if {![dict exists $cache $start]} {
+      set parity 0
+      set source ""
+      for {set depth 0} {$depth < 100} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          set bterms [$net getBTerms]
+          set source [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : "none"}]
+          break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|HB)} $master] || [$inst findITerm A] eq "NULL"} {
+          set source "[$inst getName]/[[$driver getMTerm] getName]"
+          break
+        }
+        if {[string match INV* $master]} {
+          set parity [expr {1 - $parity}]
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+      dict set cache $start "$source $parity"
+    }
+    dict set sources $sink [dict get $cache $start]
+  }
+  return $sources
+}
+
 # Trace each chain from its scan_in port
 progress "scan chain order by clock leaf"
+set sources_before [logic_sources]
 set path_cells {}
 set moved 0
 set runs_before 0
@@ -88,7 +189,7 @@ for {set chain 0} {$chain <= $fabric_chain} {incr chain} {
     lappend flops [$object getInst]
     set net [[[$object getInst] findITerm QN] getNet]
   }
-  set tail [tail_pin $net]
+  set tail [tail_pin $net $chain]
   if {$tail eq ""} {
     error "restitch: chain $chain has no path from its last flop to scan_out"
   }
@@ -162,3 +263,19 @@ while {$again} {
   set path_cells $kept
 }
 puts "restitch: $moved scan inputs moved, leaf changes along the chains $runs_before before and $runs_after after, $removed path buffers removed"
+
+# Check that no logic pin changed its source
+set sources_after [logic_sources]
+set changed 0
+dict for {sink source} $sources_before {
+  if {![dict exists $sources_after $sink] || [dict get $sources_after $sink] ne $source} {
+    if {$changed < 10} {
+      puts "restitch: [dict get $sources_before $sink] fed $sink before and [expr {[dict exists $sources_after $sink] ? [dict get $sources_after $sink] : "nothing"}] after"
+    }
+    incr changed
+  }
+}
+if {$changed || [dict size $sources_after] != [dict size $sources_before]} {
+  error "restitch: $changed logic pins changed their source"
+}
+puts "restitch: the sources of [dict size $sources_after] logic pins are unchanged"

@@ -34,13 +34,14 @@ foreach vt $vt_list {
 set detail_route_iterations 20
 
 # The first detailed route serves only the extraction that the ECO repairs on: the ECO
-# route routes every net again from its guides, and this route's wires go. It stops after
-# the first pass, which routes every net (run r22: 21 of its 98 minutes, 46,678 markers
-# left). On run r22's database that pass's extraction read setup -175.6 ps on 1,571
-# endpoints and 3,534 slew misses, against -185.2 ps, 1,706 and 3,903 after all 12
-# passes, and the nets' capacitance ratio to the full route's lay within 0.80 to 1.35 for
-# 90% of them (median 1.00), against 0.80 to 1.25 between the full route and the ECO
-# route (record "Run r24").
+# route routes every net again from its guides, and this route's wires go. The router's last
+# pass is numbered from 0, so 1 ends it after two passes: the first routes every net (run
+# r22: 21 of its 98 minutes, 46,678 markers left), the second repairs most markers (run
+# r24: 38,667 and 9,028 markers, 57 minutes in all). On run r22's database the first pass's
+# extraction read setup -175.6 ps on 1,571 endpoints and 3,534 slew misses, against
+# -185.2 ps, 1,706 and 3,903 after all 12 passes, and the nets' capacitance ratio to the
+# full route's lay within 0.80 to 1.35 for 90% of them (median 1.00), against 0.80 to 1.25
+# between the full route and the ECO route (record "Run r24").
 set first_route_iterations 1
 
 # Route in detail on fewer threads than the other stages, because the router's memory grows
