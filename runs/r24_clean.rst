@@ -61,3 +61,96 @@ Changes
    of the 72 misses at the slow corner lie 0.2 to 3% over the 320 ps limit, on nets of 70
    to 160 um driven by flops (SDFHx1), BUFx2 and NAND2x1 cells; the worst (470.5 ps) is a
    BUFx2 in the reload flag's fanout tree, which the copied flag removes.
+
+The run
+-------
+
+A new clone of f06a575 and an empty build folder, ``make signoff THREADS=12``, started
+2026-12-23 14:31 and ended 18:53 (stage times in ``runs/runs.csv``, rows r24-*). The ECO
+and swaps-round commits that followed (71fa84a, 6e19b69, 64961fa) were not in it.
+
+* Synthesis: 137,134 cells, 18,807 flops. Placement: setup -37.95 ps on placement
+  estimates (r22: -56.7 ps). Clock tree: -98.4 ps, hold +4.9 ps. Global route: no overflow.
+* First route, two passes (``-droute_end_iter 1`` ends after the pass numbered 1): 38,667
+  and then 9,028 markers, 54.1 minutes of routing, peak 44.3 GB; the stage took 3,443 s
+  against r22's 6,101.
+* ECO: on the first route's extraction setup read -88.1 ps and hold -30.5 ps before any
+  change (r22: -185.2 ps): the copied flag took the reload paths out of the worst list.
+  1,995 new or resized cells, 721 threshold swaps, 3,585 nets to route; its model ended
+  at setup +5.0 ps and hold +8.0 ps.
+* ECO route: every net from its guides, no marker after 12 passes (40,806, 9,187, 8,278,
+  340, 23, 12, 12, 2, 2, 2, 2, 0), 77.7 minutes, peak 45.4 GB, no antenna violation.
+* Swaps round on the routed database's extraction: setup -49.0 to -10.7 ps, hold -44.9 to
+  -10.3 ps, 59 slew misses left. Final: setup -10.73 ps, hold -10.32 ps on its extraction.
+* Stage times: 12,915 s from synthesis to the final database, the views at ``-j 3``, and
+  2,375 s of sign-off steps: about 4.3 hours, inside issue 12's 5 hours.
+
+``signoff`` (``mk/signoff_steps.sh``, ``-j 8 --record``)::
+
+    SIGNOFF FAIL zeq (not signed off): 20 passed; failed: gatesim, equiv, rtl, power, ir,
+    clocks; open: slack, electrical
+    fail registers: 42 of 18807 registers' next states differ from the synthesised netlist:
+    u_engine.u_reduce.sum_im_q[0], ...
+    fail macros: 2 of 834 macro inputs differ from the synthesised netlist:
+    u_pilot_pair.g_bank[1].u_sram.u_macro/wd_in[125], u_pilot_pair.g_bank[0].u_sram.u_macro/wd_in[125]
+    fail setup/func/SS: -0.010727 ns ... 9 of 38456 endpoints miss
+    fail hold/func/FF: -0.010318 ns, u_sequencer.port_opcode_q[3]$_DFF_P_/QN to
+    u_sequencer.port_opcode_q[0]$_DFF_P_/SI; 12 of 38450 endpoints miss
+    fail slew/func/SS: 59 pins over; worst _244045_/A2 0.454 ns (at most 0.32)
+    fail slew/func/TT: 61.429 ps (at most 60), ...g_tile[0].tile_q[1][29]$_DFFE_PP_/CLK; 5 of 18807 pins over
+
+DRC, LVS (traced), routing, the grid, parasitics, macros, sdc, exceptions, constrained,
+crossings, the bench, coverage and mutants passed. ``power`` and ``ir`` stopped because the
+workload fails on the final netlist. Own checks: ``check_port_clocks`` failed (clk port
+registers -16.6 to +41.1 ps from the mean at slow, -19.5 to +36.5 ps at fast); the schedule
+stays open; ``check_scan_shift`` (1,364 s), reset, floorplan, cells and slices passed.
+
+The netlist fault
+-----------------
+
+``nets_check.tcl`` found no net without a driver or with two drivers on the run's
+clock-tree, global-route, ECO and final databases, so the fault is a wrong connection.
+``signoff run --only equiv`` on the run's own databases, each taken as the final database
+(``bis_*`` folders, 2 jobs each): ``3_place.odb`` passes, ``4_cts.odb``,
+``5_1_global_route.odb`` and ``5_2_eco_placed.odb`` fail on the same 42 registers and 2
+SRAM inputs. ``tail_probe.tcl`` on the placement and clock-tree databases traced each
+scan_out port back to its chain's last flop: on the placement, scan_out[1] comes from lane
+0's ``acc_im_q[0]`` through ``wire18569``, whose output also feeds two cells of the
+reduction tree, and scan_out[15] from ``u_pilot_pair.write_data_q[125]`` through
+``wire17732``, which also feeds ``wd_in[125]`` of both pilot SRAMs; on the clock-tree
+database those buffers' inputs hang on ``active1_q`` and ``u_interp...word_q[55]``, the
+chains' new last flops. The restitching step moved the input of the first buffer towards
+the port, which was shared with logic; on run r22's netlist no chain ended on a shared
+buffer.
+
+The fix (7cb7efd): the tail step takes the first buffer from which the path drives only
+the port, and stops on a shared inverter; the stage compares the source of every logic pin
+(every input but SI of every cell but buffers and inverters, and every output port but
+scan_out, traced back through buffers and inverters with their parity) before and after
+restitching, and stops on any change. On r24's placement (trials s3 and s4, 6 threads):
+the old tail step with the new comparison stops on exactly the 4 pins of the two nets
+(``restitch_check_old_tail.txt``); the new step passes on 311,158 pins, and ``signoff run
+--only equiv`` on trial s3's clock-tree database passes, 6 of 6.
+
+Trials on the swaps round
+-------------------------
+
+* **s1** (64961fa, the swaps round on trial h6's routed ECO database, 4 threads): the
+  timer pin lookup escaped the brackets of names that the database keeps escaped, so it
+  matched no flop; with that fixed and flops allowed as slew drivers, 56 drivers were
+  swapped against 44 and the model kept 39 slew misses against 72; setup (-58.8 ps) and
+  hold (+0.8 ps) as before.
+* **s2** (64961fa on r24's routed ECO database, then final): 7 slew misses in the model
+  against 59; setup -10.7 ps and hold -10.3 ps as r24. Not judged by ``signoff``, since
+  the netlist carries the same fault.
+
+What is open
+------------
+
+Run r24 is the first clean run to end inside 5 hours, and its setup (-10.7 ps on 9
+endpoints) is the best routed figure so far; its verdict is void for function because of
+the restitching fault. Clean run r25 (7cb7efd, the fixed restitching and the swaps-round
+fix) started at 19:14 on 2026-12-23. Still open on r24's figures: hold (-10.3 ps at FF on
+12 endpoints, scan inputs and the reset synchronizer, after the ECO route; the model read
++8 ps), slew (59 pins at SS, worst 454 ps), 5 clock pins at 61.4 ps at TT, the port
+register window (+41.1 ps), and the schedule.

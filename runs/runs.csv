@@ -159,3 +159,21 @@ ci-local22,fe0b869,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, T
 r23-v8-check,81f112d,4,eco,-9.9,,8.0,,,,,"refactor check: full-mode ECO of 81f112d on run r22's route database wrote trial h6's placed database bit for bit (md5 03f9c9ae7562); its swaps round on h6's routed ECO database wrote the same database as 93c6af0's (md5 92ff19eb2e4e)",,12
 ci-local23,81f112d,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, beside an ECO check: 10 passed, 0 failed; exit status 0",618,2
 ci-local24,c23558d,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, machine otherwise idle, after signoff/pending took run r23s figures: 10 passed, 0 failed; exit status 0",577,2
+r24-synth,f06a575,4,synth,,,,,,17184.6,137134,"clean clone, empty build folder, make signoff THREADS=12 started 14:31; eight reload-flag copies a lane (18807 flops); probes and ECO trials beside it",170,12
+r24-floorplan,f06a575,4,floorplan,,,,,,,,"",116,12
+r24-place,f06a575,4,place,-37.95,,,,,,141890,"r22: -56.7 ps",1681,12
+r24-cts,f06a575,4,cts,-98.4,,4.94,,,,,"restitching fed two logic nets from the wrong flops (found after sign-off: equiv passes on 3_place.odb and fails on 4_cts.odb); fixed in 7cb7efd",369,12
+r24-groute,f06a575,4,global route and repair,,,,0,,,,"",617,12
+r24-route,f06a575,4,detailed route,,,,0,9028,,,"first route of two passes (droute_end_iter 1), 10 threads, jemalloc: markers 38667 then 9028, 54.1 min of routing, peak 44.3 GB; serves the ECO's extraction only",3443,10
+r24-spef,f06a575,4,extraction,,,,,,,,"5_route.odb",82,12
+r24-eco,f06a575,4,ECO repair,-88.1,,-30.5,,,,,"before the ECO on the extraction (r22: -185.2 ps): 1995 new or resized cells, 721 threshold swaps, 3585 nets to route; model after: setup +5.0 ps, hold +8.0 ps",801,12
+r24-eco-route,f06a575,4,ECO route,,,,,0,,,"full reroute from guides, markers by pass 40806 9187 8278 340 23 12 12 2 2 2 2 0, 77.7 min of routing, peak 45.4 GB, no antenna violation",4866,12
+r24-spef-eco,f06a575,4,extraction,,,,,,,,"5_2_eco.odb",90,12
+r24-eco-swaps,f06a575,4,swaps round,-10.7,,-10.3,,,,,"on the routed ECO database's extraction: setup -49.0 to -10.7 ps, hold -44.9 to -10.3 ps, 59 slew misses left, 152 threshold swaps",371,12
+r24-final,f06a575,4,final,-10.73,-0.061,-10.32,,,,,"flow timing on its own extraction",308,12
+r24-views,f06a575,4,views,,,,,,,,"views at -j 3: func SDC 154 s, shift SDC 155 s, LEF 16 s, SS Liberty 86 s, FF Liberty 89 s, readback 17 s",,12
+r24-signoff,f06a575,4,signoff,-10.727,,-10.318,,0,19919,,"make signoff's steps (signoff -j 8 --record, 2375 s): SIGNOFF FAIL zeq, 20 passed; failed gatesim, equiv, rtl, power, ir (restitching fault), clocks (5 pins 61.4 ps at TT); open slack and electrical (59 slew pins at SS); own checks: schedule and check_port_clocks (+41.1 ps) fail, check_scan_shift (1364 s), reset, floorplan, cells and slices pass",2375,8
+r24-t1,71fa84a,4,eco,-33.5,,,,,,,"trial t1 on r22's route database, 3 threads, hand-run: full ECO with repair_design -slew_margin 10 -cap_margin 5: 1223 nets buffered against 679, model setup -33.5 ps against -9.9 (h6); margins taken out (6e19b69)",,3
+r24-s1,64961fa,4,swaps round,-58.8,,0.8,,,,,"trial s1: swaps round of 64961fa on trial h6's routed ECO database, 4 threads, hand-run: 56 slew drivers swapped (flops now found), 39 slew misses in the model against 72",,4
+r24-s2,64961fa,4,swaps round,-10.7,,-10.3,,,,,"trial s2: swaps round of 64961fa on r24's routed ECO database, 4 threads, then final (6 threads), hand-run: 7 slew misses in the model against 59; setup and hold as r24; not signed off (same faulty netlist)",,4
+r24-s3,7cb7efd,4,cts,-98.4,,4.9,,,,,"trial s3: clock-tree stage of the fixed restitching on r24's placement, 6 threads: the sources of 311158 logic pins unchanged; signoff --only equiv on its 4_cts.odb: PASS, 6 of 6; trial s4 (old tail step with the new check) stops on 4 changed pins",,6

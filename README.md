@@ -20,9 +20,22 @@ whose vertical M7 wiring (cyan) carries their traffic to the reduction tree,
 and the empty notch where the FFT's SRAM bank sits. M8 and M9 (the grid's top
 straps) are left out.
 
-**Status: not signed off.** The RTL is frozen (commit f989eeb, with the two
-timing changes of 9de742c that a clock-tree report gave as their reason) and
-the outline with it. Run r18 (record "Run r18: chains along the clock leaves
+**Status: not signed off.** Clean run r24 (record "Run r24: a clean run with
+the reload flag copied and a one-pass first route"; a new clone of f06a575 and
+an empty folder, `make signoff THREADS=12`, 2026-12-23) is the first clean run
+to end inside 5 hours: about 4.3 hours of stage time, with a first detailed
+route of two passes (57 minutes) that serves only the ECO's extraction. The
+lanes now copy their reload flag once for every four bit slices (10cf835),
+which took the pre-ECO setup from -185.2 to -88.1 ps; after the ECO, the ECO
+route (no marker, 77.7 minutes) and the swaps round, `signoff` read setup
+-10.7 ps on 9 endpoints, hold -10.3 ps at FF on 12, slew over the limit on 59
+pins at SS and clock-pin slew 61.4 ps on 5 pins at TT, and gave **SIGNOFF FAIL
+zeq, 20 checks passed**, failing equiv, rtl, gatesim, power and ir as well:
+the clock-tree stage's scan restitching had moved two buffers that fed logic
+onto other flops. That fault is fixed and checked in the stage (7cb7efd), and
+clean run r25 at 7cb7efd started on 2026-12-23 at 19:14; no run with the fix
+has reached a verdict yet. The outline is frozen; the RTL changed after the
+freeze (f989eeb) by 9de742c, 4e50164 and the reload copies. Run r18 (record "Run r18: chains along the clock leaves
 and a lighter M2") rebuilt the design from an empty build folder and is the
 first run whose detailed route ended: no marker after 8 passes in 80.6
 minutes on 10 threads, no antenna violation. `signoff` judged that routed
@@ -49,21 +62,21 @@ Run r23 (record "Run r23: why the ECO's model missed the routed slack, and a sec
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | not met: `signoff` on the final database after the ECO, setup/func/SS -72.35 ps on 234 of 38,414 endpoints (lane 1 `select_b_q[15]` to `x_q[11]`); before the ECO -144.74 ps on 2,430; -14.3 ps on global-route parasitics | r18, 416a06f; r21 (029b3a0, routed, before any ECO): `signoff` setup/func/SS -185.2 ps on 1,603 endpoints (lane 2 `load_reload_q` through its fanout tree to the tile enables, launched 62.7 ps later than captured), -43.6 ps on global-route parasitics after repair; after the ECO, routed again from scratch (scratch build `zeq-rr`, 13bf4a5, not `make`): `signoff` -70.2 ps on 218 endpoints; clean run r22 (d26a808, `make signoff`): the same final database bit for bit, the same figure; trial h6 (run r23, ECO of e65a54a and swaps round and final of 93c6af0 on r22's route database, hand-run): `signoff` -58.8 ps on 157 endpoints (lane 0 `load_reload_q` to `tile_q[0][85]`); trial h2 (run r23, e65a54a): -58.7 ps on 116 |
-| hold | no negative slack at either corner | not met: `signoff` after the ECO, -2.6 ps (SS), -5.6 ps (TT), -14.5 ps (FF) on 2 to 4 endpoints (lane 3 `select_r_q[15]` to `u_seq.loader_reload_q`); 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes, 231 in the ECO | r18, 416a06f; r21 (029b3a0, before any ECO): -14.5 (SS), -24.0 (TT), -32.7 ps (FF) from `pil_data[35]`; after the ECO and full reroute (`zeq-rr`): -3.9 (SS), -11.1 (TT), -17.0 ps (FF) on 340 endpoints from the `pil_data` and `smp_data` inputs, the same on clean run r22 (d26a808); cause: the ECO picked the port-budget register on estimated wires (record "Run r22"); trial h6 (run r23, ECO of e65a54a, swaps round and final of 93c6af0, hand-run): -0.4 ps at FF on one endpoint (`pil_data[14]`); trial h2 (run r23, ECO of 89a8039's working tree, swaps round and final of e65a54a): met at every corner (+0.7 ps) |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | clean run r24 (f06a575, `make signoff`, 2026-12-23; its netlist carries the restitching fault): `signoff` setup/func/SS -10.7 ps on 9 of 38,456 endpoints (lane 2 `shifted_re_q[18]` to `g_tile[3].tile_q[0][106]`), -88.1 ps on the first route's extraction before the ECO. Earlier: not met: `signoff` on the final database after the ECO, setup/func/SS -72.35 ps on 234 of 38,414 endpoints (lane 1 `select_b_q[15]` to `x_q[11]`); before the ECO -144.74 ps on 2,430; -14.3 ps on global-route parasitics | r18, 416a06f; r21 (029b3a0, routed, before any ECO): `signoff` setup/func/SS -185.2 ps on 1,603 endpoints (lane 2 `load_reload_q` through its fanout tree to the tile enables, launched 62.7 ps later than captured), -43.6 ps on global-route parasitics after repair; after the ECO, routed again from scratch (scratch build `zeq-rr`, 13bf4a5, not `make`): `signoff` -70.2 ps on 218 endpoints; clean run r22 (d26a808, `make signoff`): the same final database bit for bit, the same figure; trial h6 (run r23, ECO of e65a54a and swaps round and final of 93c6af0 on r22's route database, hand-run): `signoff` -58.8 ps on 157 endpoints (lane 0 `load_reload_q` to `tile_q[0][85]`); trial h2 (run r23, e65a54a): -58.7 ps on 116 |
+| hold | no negative slack at either corner | clean run r24 (f06a575, `make signoff`): -10.3 ps at FF on 12 endpoints (`port_opcode_q[3]` to `port_opcode_q[0]/SI`), -6.0 ps at TT, -4.1 ps at SS (the reset synchronizer), where the ECO's model read +8 ps before the ECO route. Earlier: not met: `signoff` after the ECO, -2.6 ps (SS), -5.6 ps (TT), -14.5 ps (FF) on 2 to 4 endpoints (lane 3 `select_r_q[15]` to `u_seq.loader_reload_q`); 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes, 231 in the ECO | r18, 416a06f; r21 (029b3a0, before any ECO): -14.5 (SS), -24.0 (TT), -32.7 ps (FF) from `pil_data[35]`; after the ECO and full reroute (`zeq-rr`): -3.9 (SS), -11.1 (TT), -17.0 ps (FF) on 340 endpoints from the `pil_data` and `smp_data` inputs, the same on clean run r22 (d26a808); cause: the ECO picked the port-budget register on estimated wires (record "Run r22"); trial h6 (run r23, ECO of e65a54a, swaps round and final of 93c6af0, hand-run): -0.4 ps at FF on one endpoint (`pil_data[14]`); trial h2 (run r23, ECO of 89a8039's working tree, swaps round and final of e65a54a): met at every corner (+0.7 ps) |
 | fabric clock | 2.0 ns, 60 ps uncertainty | met: hclk setup WNS +394.9 ps, hold +8.4 ps on the final database's extraction (flow timing); no hclk path among `signoff`'s slack misses | r18, 416a06f |
 | port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | met: `signoff` on the final database, sdc, constrained and exceptions pass in both modes; the port paths are timed within the slack check, whose misses are all inside the block | r18, 416a06f |
-| skew at port registers | within 30 ps of the mean at both corners | not met by the project's 30 ps window: `check_port_clocks` on r21's ECO'd and rerouted database (13bf4a5, 2026-12-23, SPEF of its final stage) puts the clk port registers at -23.9 to +34.8 ps from the mean at slow and -23.3 to +33.2 ps at fast (late ones: `u_eq_feed.out_fifo_q[0][34]`, `u_channel_pair.g_bank[1].u_sram.read_data_q[116]`; the ECO delays only early ones), hclk within 9.9 ps; `signoff`'s own port-skew item, with its wider limit, passes on that database; before the ECO `signoff` measured 67.8 ps at SS on 5 of 981 registers (r21, 029b3a0); last met by the 30 ps window on r18: -27.0 to +9.9 ps (slow) and -22.1 to +18.5 ps (fast) | r21, 13bf4a5 and 029b3a0; r18, 416a06f; clean run r22, d26a808: the same figures (`check_port_clocks` in `make signoff`); met on trial h6 (run r23, 93c6af0, hand-run): -19.8 to +29.7 ps slow, -14.2 to +22.7 ps fast (`check_port_clocks` in `mk/signoff_steps.sh`); trial h2 (run r23, e65a54a): +31.6 ps fast |
+| skew at port registers | within 30 ps of the mean at both corners | clean run r24 (f06a575, `make signoff`): not met, -16.6 to +41.1 ps slow, -19.5 to +36.5 ps fast (`check_port_clocks`). Earlier: not met by the project's 30 ps window: `check_port_clocks` on r21's ECO'd and rerouted database (13bf4a5, 2026-12-23, SPEF of its final stage) puts the clk port registers at -23.9 to +34.8 ps from the mean at slow and -23.3 to +33.2 ps at fast (late ones: `u_eq_feed.out_fifo_q[0][34]`, `u_channel_pair.g_bank[1].u_sram.read_data_q[116]`; the ECO delays only early ones), hclk within 9.9 ps; `signoff`'s own port-skew item, with its wider limit, passes on that database; before the ECO `signoff` measured 67.8 ps at SS on 5 of 981 registers (r21, 029b3a0); last met by the 30 ps window on r18: -27.0 to +9.9 ps (slow) and -22.1 to +18.5 ps (fast) | r21, 13bf4a5 and 029b3a0; r18, 416a06f; clean run r22, d26a808: the same figures (`check_port_clocks` in `make signoff`); met on trial h6 (run r23, 93c6af0, hand-run): -19.8 to +29.7 ps slow, -14.2 to +22.7 ps fast (`check_port_clocks` in `mk/signoff_steps.sh`); trial h2 (run r23, e65a54a): +31.6 ps fast |
 | clock insertion | at most 330 ps mean at the slow corner (specification, Clock tree) | met: mean clk arrival of all 18,640 registers 315.0 ps slow, 210.0 ps fast on the final database (`check_port_clocks`); r21 before any ECO: 299.5 ps slow, 200.6 ps fast over 18,633 registers, skew 103.4 ps slow (`scripts/report_clock_tree.tcl` on the route's final database) | r18, 416a06f; r21, 029b3a0 |
 | slot time | at most 500 us | met: 378.7 us (`chunk_cycles` 8,321), `signoff`'s bench on the final run; r21 after the ECO and full reroute: 378.7 us (`chunk_cycles` 8,321), `signoff`'s bench | r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
 | column step | at most 20 cycles from tile read to tile write | met with 4 lanes: 20 cycles (`model/schedule.py` in the sign-off steps) | r18, 416a06f |
 | weight set (plan) | 64 cycles with 4 lanes | not met: 73.2 cycles (`model/schedule.py` in the sign-off steps); the same on ci-local15 and on trial h6's sign-off steps (run r23, 93c6af0, 2026-12-23) | r18, 416a06f; ci-local15, 250e665 (2026-12-23) |
 | utilization | at most 48% of the area left by macros, halos and the notch | 44.3% placed (r21: 44.7%) | r18, ff4dc15; r21, 561a598 |
 | outline | L, frozen at RTL freeze | 290.304 x 254.880 um, 73,992.7 um2 bounding box (specification, Frozen outline) | f989eeb |
-| SLVT share | at most 25% of cells | not met on r21's ECO'd and rerouted database: 25.58% (37,721 of 147,460 cells, `check_cells`); 23.8% synthesized, 24.4% after repair on global routes, 24.6% after the ECO's repair on r18 (own check); r21: 23.4% synthesized; the ECO now recovers SLVT cells with 60 ps of slack to LVT, 24.10% on a trial on that database (ECO timing, not `make`) | r18, d382e1f and e191b6b; r21, 561a598 and 13bf4a5; clean run r22, d26a808: 25.58% (`check_cells` in `make signoff`); trial x2, 9200a96; met on trials h2 and h6 (run r23, e65a54a and 93c6af0, hand-run): 24.17% and 24.19% (`check_cells`) |
+| SLVT share | at most 25% of cells | met on clean run r24 (f06a575, `make signoff`): 23.26% (34,135 cells, `check_cells`). Earlier: not met on r21's ECO'd and rerouted database: 25.58% (37,721 of 147,460 cells, `check_cells`); 23.8% synthesized, 24.4% after repair on global routes, 24.6% after the ECO's repair on r18 (own check); r21: 23.4% synthesized; the ECO now recovers SLVT cells with 60 ps of slack to LVT, 24.10% on a trial on that database (ECO timing, not `make`) | r18, d382e1f and e191b6b; r21, 561a598 and 13bf4a5; clean run r22, d26a808: 25.58% (`check_cells` in `make signoff`); trial x2, 9200a96; met on trials h2 and h6 (run r23, e65a54a and 93c6af0, hand-run): 24.17% and 24.19% (`check_cells`) |
 | slice sites | every tile and lane pipeline register at its scripted site | 8,980 lane registers at their sites on the final database (`check_slices`) | r18, 416a06f |
 | scan | full scan, 16 core chains and one fabric chain, shift at 100 MHz | the shift simulation passes all 17 chains on the routed final netlist (1,618 s); the floorplan and scan check traces all 17 | r18, 416a06f |
-| cells (estimate) | about 52,000 as placed | 135,175 synthesized, 140,516 placed, 146,693 after the global-route repair, 148,260 after the ECO; table by unit in the specification (Planned size); r21: 135,822 synthesized, 141,812 placed | r18, ff4dc15 to e191b6b; r21, 561a598 |
+| cells (estimate) | about 52,000 as placed | clean run r24 (f06a575): 137,134 synthesized, 141,890 placed. Earlier: 135,175 synthesized, 140,516 placed, 146,693 after the global-route repair, 148,260 after the ECO; table by unit in the specification (Planned size); r21: 135,822 synthesized, 141,812 placed | r18, ff4dc15 to e191b6b; r21, 561a598 |
 | global route | no overflow | met on r21 (029b3a0): 0 overflowed edges with 5% of M4 to M7 kept back (15% gave 107 edges after 30 passes at the slice columns' east edge, 561a598); met on r18 and r19 at 15%; not met on r20 (b0ec68a, 199 edges at 10 passes); the stage stops a run on overflow (48b7b76) | r18, d382e1f; r19, 851f320; r20, b0ec68a; r21, 561a598 and 029b3a0 |
 | lanes | 3 or 4 | 4: the 3-lane schedule misses the slot time (515 us) | r01, 4e8076b |
 | bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | met: 16 of 16 items; 99.44% and 98.47%; 29 of 30 and 19 of 20 (`signoff` on the final run) | r18, 416a06f |
@@ -71,7 +84,7 @@ Run r23 (record "Run r23: why the ECO's model missed the routed slack, and a sec
 | weak-channel weights | float MMSE with sigma^2 = `NOISE_VAR` | met: worst channel -39.0 dB or better against a -20 dB limit (`model/evm.py`) | ci-local7, 08b3dde |
 | static IR drop | 3% per rail with 4 mW a SRAM | met: `signoff` on the final database with the workload's activity (111.7 mW with 4 mW for each SRAM; estimate, since the SRAMs rest on their abstract): VDD 8.56 mV (1.22%), VSS 6.42 mV (0.92%); r21 after the ECO and full reroute: VDD 7.50 mV (1.07%), VSS 6.39 mV (0.91%) at 112.4 mW (estimate) | r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
 | routing, antennas, power, DRC, LVS | M1 to M7 signals, M8 and M9 power; no router marker | met on the final database: detailed route and ECO route without markers, no antenna violation; `signoff` drc (156 of 780 windows drawn), lvs, routing, grid and placement pass; r21 after the ECO and full reroute: no router marker, no antenna violation, `signoff` drc (156 of 780 windows), lvs, routing and grid pass | r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
-| slew, capacitance | the kit's limits at every corner | not met: after the ECO slew over 320 ps on 219 pins at SS (worst 577 ps) and 5 at TT, capacitance 23.05 and 23.22 fF on one pin (limit 23.04); before the ECO 3,953 pins; clock-pin slew over 60 ps at TT on 74 pins, on the leaves that carry the SRAM clocks | r18, 416a06f; r21 (029b3a0, before any ECO): 3,903 pins at SS (worst 658.8 ps), capacitance 24.06 fF on one pin; after the ECO and full reroute (`zeq-rr`, not `make`): slew on 447 pins at SS (worst 560.8 ps), capacitance passes, clock-pin slew over 60 ps at TT on 34 pins (worst 91.1 ps); clean run r22 (d26a808, `make signoff`): the same; trial h6 (run r23, 93c6af0, hand-run): slew on 72 pins at SS (worst 472.8 ps), 7 at TT and FF, capacitance 23.05 to 23.3 fF on `_159783_/Y` (limit 23.04), clock-pin slew passes; trial h2 (run r23, e65a54a): 69 pins at SS, 29 clock pins over 60 ps at TT |
+| slew, capacitance | the kit's limits at every corner | clean run r24 (f06a575, `make signoff`): slew over 320 ps on 59 pins at SS (worst 454 ps), 5 at TT, capacitance met; clock-pin slew 61.4 ps on 5 pins at TT. Earlier: not met: after the ECO slew over 320 ps on 219 pins at SS (worst 577 ps) and 5 at TT, capacitance 23.05 and 23.22 fF on one pin (limit 23.04); before the ECO 3,953 pins; clock-pin slew over 60 ps at TT on 74 pins, on the leaves that carry the SRAM clocks | r18, 416a06f; r21 (029b3a0, before any ECO): 3,903 pins at SS (worst 658.8 ps), capacitance 24.06 fF on one pin; after the ECO and full reroute (`zeq-rr`, not `make`): slew on 447 pins at SS (worst 560.8 ps), capacitance passes, clock-pin slew over 60 ps at TT on 34 pins (worst 91.1 ps); clean run r22 (d26a808, `make signoff`): the same; trial h6 (run r23, 93c6af0, hand-run): slew on 72 pins at SS (worst 472.8 ps), 7 at TT and FF, capacitance 23.05 to 23.3 fF on `_159783_/Y` (limit 23.04), clock-pin slew passes; trial h2 (run r23, e65a54a): 69 pins at SS, 29 clock pins over 60 ps at TT |
 | netlist against RTL | the final netlist equals the RTL | met on r21's routed netlist (029b3a0, before any ECO, synthesis keeping register names): `rtl` passes with 14 of 58,768 compare points resting on 20,000 random cycles rather than a proof; `equiv` and `gatesim` (24 of 24) pass; on r18's netlist (names from before 27d3b11) `rtl` paired 7,226 registers' next states as different | r21, 029b3a0; r18, d382e1f |
 
 Closed as of 2026-12-23, each on the run and commit its table row names:
@@ -84,13 +97,15 @@ trial h6 (run r23, 2026-12-23: the ECO of e65a54a, the swaps round and final
 of 93c6af0, hand-run on r22's route database, not a clean run), and
 gone from `signoff/pending`: the clock-pin slew and `signoff`'s clock checks,
 the project's port-register window (+29.7 ps slow, +22.7 ps fast against
-30 ps) and the SLVT share (24.19%). Open, the four rows of `signoff/pending`:
-setup and hold at 889 ps (trial h6: -58.8 ps setup on 157 endpoints, -0.4 ps
-hold at FF on one), slew and capacitance (trial h6: 72 pins at SS; 23.3 fF
-against 23.04 on one pin), the weight-set schedule (73.2 cycles against 64, trial h6's
-sign-off steps), and a clean `make signoff` that passes within 5 hours (none since r22, and the
-flow has changed). Capacitance, met on r21 and r22, misses again by 0.26 fF on
-trials h2 and h6 (run r23, e65a54a and 93c6af0). The block is not signed off, and v1.0 is not tagged.
+30 ps) and the SLVT share (24.19%). Open, the six rows of `signoff/pending`, each with clean run r24's figure
+(f06a575, `make signoff`, 2026-12-23): setup and hold at 889 ps (-10.7 ps setup
+on 9 endpoints, -10.3 ps hold at FF on 12), slew (59 pins at SS; capacitance
+met), clock-pin slew (5 pins at 61.4 ps at TT), the port-register window
+(+41.1 ps against 30), the weight-set schedule (73.2 cycles against 64), and a
+clean `make signoff` that passes within 5 hours (r24 ran in 4.3 hours and
+failed, also on equiv, rtl, gatesim, power and ir through the restitching
+fault that 7cb7efd fixes; run r25 at 7cb7efd had not ended when this was
+written). The block is not signed off, and v1.0 is not tagged.
 
 Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 27 ps setup uncertainty, with parasitics estimated from placement or global
@@ -110,7 +125,7 @@ from `signoff run signoff/zeq.toml` is signed off.
 | `make ci` | the test command (11.1 minutes of steps at `THREADS=2` and `CI_JOBS=2` from a clean clone, run ci-local7 on 08b3dde), in two groups side by side: sign-off's lock, design, bench, coverage and mutant checks with the schedule, model, weak-channel, reset and mutant equivalence checks, and the flow through a global placement for wirelength alone (`make ci-place`) with `signoff run --early` and the floorplan and cell checks on that database. `THREADS` sets OpenROAD's threads and `CI_JOBS` sign-off's jobs (8 each by default) |
 | `make mutant-equivalence` | the proof that the two surviving mutants (the pilot writer's final index and the sigma reload) change no output |
 | `make place` | synthesis, floorplan with grid and scan, slice placement, placement and a trial global route into `build/zeq` |
-| `make signoff` | every stage to GDS (synthesis, floorplan, placement, clock tree, global route with repair, detailed route, extraction, ECO repair, ECO route, extraction, threshold-swap ECO round, final) and the views, then `signoff run signoff/zeq.toml --record` with the own checks on the routed database beside it (`mk/signoff_steps.sh`) |
+| `make signoff` | every stage to GDS (synthesis, floorplan, placement, clock tree, global route with repair, a first detailed route of two passes for the ECO's extraction, extraction, ECO repair, ECO route, extraction, threshold-swap ECO round, final) and the views, then `signoff run signoff/zeq.toml --record` with the own checks on the routed database beside it (`mk/signoff_steps.sh`) |
 | `make final BUILD=build/zeq-eco2 ECO_FROM=build/zeq` | a further ECO round: extraction, ECO repair, ECO route and final stage on the final database of another build folder (`make signoff` with the same variables judges it) |
 | `make eco-swaps` | the second ECO round, by threshold swaps alone on the extraction of the routed ECO database (`build/zeq/5_5_eco_swaps.odb`, which `final` reads); it runs no resizer command, keeps every wire and needs no route, and it stops on any net without wires (record "Run r23") |
 | `make views` | the hand-off views in `build/zeq/views` (GDS, abstract LEF with the L, netlist, SDC per mode, SPEF, Liberty at SS and FF) and their readback with an SRAM in the notch |
