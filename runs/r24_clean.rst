@@ -154,3 +154,15 @@ fix) started at 19:14 on 2026-12-23. Still open on r24's figures: hold (-10.3 ps
 12 endpoints, scan inputs and the reset synchronizer, after the ECO route; the model read
 +8 ps), slew (59 pins at SS, worst 454 ps), 5 clock pins at 61.4 ps at TT, the port
 register window (+41.1 ps), and the schedule.
+
+The hold misses (``hold_probe.tcl`` on r24's final database and extraction, 3 threads):
+the worst two at the fast corner capture at ``u_sequencer.port_opcode_q[0]`` (SI) and
+``u_reset_sync.stage_q[1]`` (D), both port registers on the op branch whose clocks the ECO
+changed: their clock runs through ``clkbuf_2_2__f_clock_tap_op_net_twin``, the ECO's twin of
+a slow leaf (47.5 ps at the fast corner driving 22.2 fF), and then through an
+``eco_port_clock_*`` BUFx2 (18.3 ps) that the ECO's port-window step added to delay early
+port registers. They arrive at 223.5 ps against 173.4 and 176.3 ps at their launching flops,
+and the ECO repaired hold on these clock nets' placement estimates (+8 ps in its model).
+Not yet done: timing the ECO's new clock nets on their global routes before its hold
+repair, or a hold margin for paths whose capture clock passes through cells that the ECO
+added.
