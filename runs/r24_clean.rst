@@ -166,3 +166,15 @@ and the ECO repaired hold on these clock nets' placement estimates (+8 ps in its
 Not yet done: timing the ECO's new clock nets on their global routes before its hold
 repair, or a hold margin for paths whose capture clock passes through cells that the ECO
 added.
+
+Trial h1, a hold-only ECO round whose changed nets alone are routed again
+(``hold_eco_trial.tcl`` and ``hold_eco_route_trial.tcl``, hand-run on r24's final database
+and extraction, 4 and 10 threads, 2026-12-23): ``repair_timing -hold`` at the ECO's 8 ps
+margin found 228 endpoints under it, inserted 36 hold buffers and changed 147 cells in all;
+the model read hold +8.0 ps and setup -10.7 ps; 291 nets lost their wires and no unchanged
+cell moved. The detailed route of those nets alone took 19.5 minutes for its first pass
+(peak 45.0 GB, 499 markers after it), as long as a full route's first pass: the router
+visits every region whatever the number of nets, which answers issue 12's question on ECO
+routing for this design. Its second pass was stopped after about 8 minutes, because run
+r25's route had started beside it and the machine held 13 GB in swap; the trial reached
+no routed database and no routed hold figure.

@@ -178,3 +178,4 @@ r24-s1,64961fa,4,swaps round,-58.8,,0.8,,,,,"trial s1: swaps round of 64961fa on
 r24-s2,64961fa,4,swaps round,-10.7,,-10.3,,,,,"trial s2: swaps round of 64961fa on r24's routed ECO database, 4 threads, then final (6 threads), hand-run: 7 slew misses in the model against 59; setup and hold as r24; not signed off (same faulty netlist)",,4
 r24-s3,7cb7efd,4,cts,-98.4,,4.9,,,,,"trial s3: clock-tree stage of the fixed restitching on r24's placement, 6 threads: the sources of 311158 logic pins unchanged; signoff --only equiv on its 4_cts.odb: PASS, 6 of 6; trial s4 (old tail step with the new check) stops on 4 changed pins",,6
 ci-local25,4c34162,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, beside clean run r25's placement: 10 passed, 0 failed",639,2
+r24-h1,0046f98,4,hold ECO,-10.7,,8.0,,499,,,"trial h1 on r24's final database: repair_timing -hold (36 hold buffers, 147 cells changed, 291 nets to route); incremental detailed route pass 0 19.5 min, peak 45.0 GB, 499 markers; pass 1 stopped after about 8 min beside r25's route (13 GB swap); no routed figure",1170,10
