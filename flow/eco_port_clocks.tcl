@@ -77,6 +77,7 @@ proc port_clock_eco {window buffer step_ps} {
   set delayed 0
   set raised 0
   set raises {}
+  set delays [dict create]
   dict for {pin corners} $offsets {
     set slow [dict get $corners slow]
     set fast [dict get $corners fast]
@@ -101,12 +102,15 @@ proc port_clock_eco {window buffer step_ps} {
       }
       lassign [$inst getLocation] x y
       dict set nets [$iterm getNet] 1
+      set buffers {}
       for {set i 0} {$i < $best} {incr i} {
         set buffer_name eco_port_clock_${delayed}_$i
         insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
           -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $buffer_name -net_name ${buffer_name}_clk
         dict set nets [$iterm getNet] 1
+        lappend buffers $buffer_name
       }
+      dict set delays $pin $buffers
       incr delayed
     } elseif {$::eco_port_raise} {
       # Raise: connect the clock pin to the input net of its leaf buffer, when the
@@ -136,6 +140,52 @@ proc port_clock_eco {window buffer step_ps} {
     }
   }
 
+  # Take back the last delay buffer of a register that the buffers made late beyond the
+  # window, one buffer a round. On run r24's database the step delayed 14 early registers,
+  # the port registers then spread to +36.8 ps slow, and the leaves behind eco_port_clock_1,
+  # _4, _5 and _6 drove only late ones; sign-off read the port window at +41.1 ps, and its
+  # worst hold misses (-10.3 ps at FF) capture at u_sequencer.port_opcode_q[0] and
+  # u_reset_sync.stage_q[1] behind eco_port_clock_5 and _1 (record "Run r24").
+  set undone 0
+  for {set round 0} {$round < 4 && [dict size $delays]} {incr round} {
+    set offsets_now [port_clock_offsets $registers]
+    set taken 0
+    dict for {pin buffers} $delays {
+      if {![llength $buffers] || ![dict exists $offsets_now $pin]} {
+        continue
+      }
+      set slow [dict get $offsets_now $pin slow]
+      set fast [dict get $offsets_now $pin fast]
+      if {$slow <= $window && $fast <= $window} {
+        continue
+      }
+      # The last buffer drives the clock pin; insert_buffer appends a number to its name
+      set clock_iterm [[sta::sta_to_db_inst [[get_pins $pin] instance]] findITerm CLK]
+      set output_net [$clock_iterm getNet]
+      set buffer_inst [[$output_net getFirstOutput] getInst]
+      if {![string match eco_port_clock_* [$buffer_inst getName]]} {
+        error "eco: $pin is driven by [$buffer_inst getName], not by its delay buffer"
+      }
+      set input_net [[$buffer_inst findITerm A] getNet]
+      puts [format "eco: %s at %+.1f / %+.1f ps after its delay, %s taken out" $pin $slow $fast [$buffer_inst getName]]
+      $clock_iterm disconnect
+      $clock_iterm connect $input_net
+      dict unset nets $output_net
+      odb::dbInst_destroy $buffer_inst
+      odb::dbNet_destroy $output_net
+      dict set nets $input_net 1
+      dict set delays $pin [lrange $buffers 0 end-1]
+      incr taken
+      incr undone
+    }
+    if {!$taken} {
+      break
+    }
+    # The rewired clock nets wait for parasitics, which the next timing and repair need
+    reread_extraction
+  }
+  set ::port_clock_undone $undone
+
   # Raise after every delay buffer is in, because the resizer refuses to insert a buffer
   # while a net that was rewired by hand waits for its parasitics (EST-0104)
   foreach {iterm parent} $raises {
@@ -147,6 +197,6 @@ proc port_clock_eco {window buffer step_ps} {
   }
   set ::port_clock_raised $raised
   set after [port_clock_offsets $registers]
-  puts "eco: $delayed port registers delayed, $raised raised one level; [port_clock_span $after] from the mean after"
+  puts "eco: $delayed port registers delayed, $undone delay buffers taken back, $raised raised one level; [port_clock_span $after] from the mean after"
   return [dict keys $nets]
 }

@@ -178,3 +178,17 @@ visits every region whatever the number of nets, which answers issue 12's questi
 routing for this design. Its second pass was stopped after about 8 minutes, because run
 r25's route had started beside it and the machine held 13 GB in swap; the trial reached
 no routed database and no routed hold figure.
+
+Trial t2, the port step's overshoot (the full-mode ECO of the commit after ba?, see below,
+on r24's route database, 6 threads, hand-run, 2026-12-23): the port-register step delays
+early port registers with BUFx2 cells on their clock pins, and on r24 it left the leaves
+behind ``eco_port_clock_1``, ``_4``, ``_5`` and ``_6`` driving only late registers; those
+include ``port_symbols_q[2]`` (the port window's +41.1 ps in ``signoff``) and the capture
+registers of the two worst hold misses. Clean run r25's ECO did the same (port registers
+-42.4 to +23.7 ps slow before the step, up to +34.4 ps after). The step now measures each
+delayed register again and takes its last delay buffer back while it stands late beyond
+the window. On trial t2 it took back 4 buffers: ``u_reset_sync.stage_q[1]`` (+24.1 / -12.1
+ps slow / fast after its delay), ``port_opcode_q[2]`` (+24.5 / -11.8), ``port_opcode_q[0]``
+(+24.2 / -12.0) and ``port_symbols_q[2]`` (+36.8 / -1.4); the port registers then stood at
+-23.8 to +25.0 ps slow and -27.5 to +28.9 ps fast (r24: -11.3 to +36.8 and -17.1 to +28.9).
+Not yet through a routed run.

@@ -179,3 +179,11 @@ r24-s2,64961fa,4,swaps round,-10.7,,-10.3,,,,,"trial s2: swaps round of 64961fa 
 r24-s3,7cb7efd,4,cts,-98.4,,4.9,,,,,"trial s3: clock-tree stage of the fixed restitching on r24's placement, 6 threads: the sources of 311158 logic pins unchanged; signoff --only equiv on its 4_cts.odb: PASS, 6 of 6; trial s4 (old tail step with the new check) stops on 4 changed pins",,6
 ci-local25,4c34162,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, beside clean run r25's placement: 10 passed, 0 failed",639,2
 r24-h1,0046f98,4,hold ECO,-10.7,,8.0,,499,,,"trial h1 on r24's final database: repair_timing -hold (36 hold buffers, 147 cells changed, 291 nets to route); incremental detailed route pass 0 19.5 min, peak 45.0 GB, 499 markers; pass 1 stopped after about 8 min beside r25's route (13 GB swap); no routed figure",1170,10
+r25-synth,7cb7efd,4,synth,,,,,,,,"clean clone, empty build folder, make signoff THREADS=12 started 19:14; trials beside it",165,12
+r25-floorplan,7cb7efd,4,floorplan,,,,,,,,"",109,12
+r25-place,7cb7efd,4,place,-37.95,,,,,,,"as r24",1706,12
+r25-cts,7cb7efd,4,cts,-98.4,,4.9,,,,,"restitching check: the sources of 311158 logic pins unchanged; a hold-ECO trial route beside it",542,12
+r25-groute,7cb7efd,4,global route and repair,,,,0,,,,"",625,12
+r25-route,7cb7efd,4,detailed route,,,,0,9219,,,"first route of two passes: markers 38973 then 9219; 13 GB in swap for a while beside trial h1's route",2997,10
+r25-spef,7cb7efd,4,extraction,,,,,,,,"",81,12
+r25-eco,7cb7efd,4,ECO repair,-88.3,,-33.8,,,,,"before the ECO on the extraction; 1962 new or resized cells, 597 threshold swaps, 3529 nets to route; the port step spread the port registers to +34.4 ps slow (+23.7 before); make stopped at 21:23 in the ECO route, which could not end before the session's end",759,12
