@@ -179,7 +179,7 @@ routing for this design. Its second pass was stopped after about 8 minutes, beca
 r25's route had started beside it and the machine held 13 GB in swap; the trial reached
 no routed database and no routed hold figure.
 
-Trial t2, the port step's overshoot (the full-mode ECO of the commit after ba?, see below,
+Trial t2, the port step's overshoot (the full-mode ECO of the port-step change, committed with this record,
 on r24's route database, 6 threads, hand-run, 2026-12-23): the port-register step delays
 early port registers with BUFx2 cells on their clock pins, and on r24 it left the leaves
 behind ``eco_port_clock_1``, ``_4``, ``_5`` and ``_6`` driving only late registers; those
