@@ -33,7 +33,8 @@ pins at SS and clock-pin slew 61.4 ps on 5 pins at TT, and gave **SIGNOFF FAIL
 zeq, 20 checks passed**, failing equiv, rtl, gatesim, power and ir as well:
 the clock-tree stage's scan restitching had moved two buffers that fed logic
 onto other flops. That fault is fixed and checked in the stage (7cb7efd), and
-clean run r25 at 7cb7efd started on 2026-12-23 at 19:14; no run with the fix
+clean run r25 at 7cb7efd started on 2026-12-23 at 19:14 and was stopped at
+21:23 in its ECO route, at the end of the session's time; no run with the fix
 has reached a verdict yet. The outline is frozen; the RTL changed after the
 freeze (f989eeb) by 9de742c, 4e50164 and the reload copies. Run r18 (record "Run r18: chains along the clock leaves
 and a lighter M2") rebuilt the design from an empty build folder and is the
@@ -104,8 +105,10 @@ met), clock-pin slew (5 pins at 61.4 ps at TT), the port-register window
 (+41.1 ps against 30), the weight-set schedule (73.2 cycles against 64), and a
 clean `make signoff` that passes within 5 hours (r24 ran in 4.3 hours and
 failed, also on equiv, rtl, gatesim, power and ir through the restitching
-fault that 7cb7efd fixes; run r25 at 7cb7efd had not ended when this was
-written). The block is not signed off, and v1.0 is not tagged.
+fault that 7cb7efd fixes; run r25 at 7cb7efd was stopped in its ECO route).
+The ECO's port step now takes back delay buffers that leave a port register
+late (06802e8, trial t2 on r24's route database: -23.8 to +25.0 ps slow), not
+yet through a routed run. The block is not signed off, and v1.0 is not tagged.
 
 Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 27 ps setup uncertainty, with parasitics estimated from placement or global
