@@ -191,4 +191,5 @@ the window. On trial t2 it took back 4 buffers: ``u_reset_sync.stage_q[1]`` (+24
 ps slow / fast after its delay), ``port_opcode_q[2]`` (+24.5 / -11.8), ``port_opcode_q[0]``
 (+24.2 / -12.0) and ``port_symbols_q[2]`` (+36.8 / -1.4); the port registers then stood at
 -23.8 to +25.0 ps slow and -27.5 to +28.9 ps fast (r24: -11.3 to +36.8 and -17.1 to +28.9).
-Not yet through a routed run.
+Its model then read setup +5.2 ps and hold +8.0 ps, as r24's ECO did. Not yet through a
+routed run.

@@ -187,3 +187,5 @@ r25-groute,7cb7efd,4,global route and repair,,,,0,,,,"",625,12
 r25-route,7cb7efd,4,detailed route,,,,0,9219,,,"first route of two passes: markers 38973 then 9219; 13 GB in swap for a while beside trial h1's route",2997,10
 r25-spef,7cb7efd,4,extraction,,,,,,,,"",81,12
 r25-eco,7cb7efd,4,ECO repair,-88.3,,-33.8,,,,,"before the ECO on the extraction; 1962 new or resized cells, 597 threshold swaps, 3529 nets to route; the port step spread the port registers to +34.4 ps slow (+23.7 before); make stopped at 21:23 in the ECO route, which could not end before the session's end",759,12
+ci-local26,eb85aa6,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, beside trial t2's ECO: 10 passed, 0 failed",617,2
+r24-t2,06802e8,4,eco,5.2,,8.0,,,,,"trial t2: full ECO of the port step's take-back on r24's route database, 6 threads, hand-run: 4 delay buffers taken back, port registers -23.8 to +25.0 ps slow, -27.5 to +28.9 ps fast; model setup +5.2 ps, hold +8.0 ps; 1989 new or resized cells, 3578 nets to route; not routed",,6
