@@ -10,21 +10,22 @@ LOAD, NORM, DOT, UPDATE, RELOAD, FWD_SCALE, FWD_MAC, BACK_SCALE, BACK_MAC, END =
 KIND_NAMES = ["load", "norm", "dot", "update", "reload", "fwd scale", "fwd mac",
               "back scale", "back mac", "end"]
 
-# Tile program: (kind, column j or layer l, target column k, waits for earlier steps)
-PROGRAM = [(LOAD, 0, 0, True)]
+# Tile program: (kind, column j or layer l, target column k, waits on the wait
+# counter, counter value at which it may issue)
+PROGRAM = [(LOAD, 0, 0, True, 0)]
 for j in range(4):
-    PROGRAM.append((NORM, j, 0, True))
+    PROGRAM.append((NORM, j, 0, True, 2 * (3 - j) if j else 0))
     for k in range(j + 1, 4):
-        PROGRAM.append((DOT, j, k, k == j + 1))
+        PROGRAM.append((DOT, j, k, k == j + 1, 0))
     for k in range(j + 1, 4):
-        PROGRAM.append((UPDATE, j, k, k == j + 1))
-PROGRAM.append((RELOAD, 3, 0, True))
-PROGRAM.append((FWD_SCALE, 0, 0, True))
+        PROGRAM.append((UPDATE, j, k, k == j + 1, 2 * (2 - j)))
+PROGRAM.append((RELOAD, 3, 0, True, 0))
+PROGRAM.append((FWD_SCALE, 0, 0, True, 0))
 for l in range(1, 4):
-    PROGRAM += [(FWD_MAC, l, 0, True), (FWD_SCALE, l, 0, True)]
-PROGRAM.append((BACK_SCALE, 3, 0, True))
+    PROGRAM += [(FWD_MAC, l, 0, True, 0), (FWD_SCALE, l, 0, True, 0)]
+PROGRAM.append((BACK_SCALE, 3, 0, True, 0))
 for l in range(2, -1, -1):
-    PROGRAM += [(BACK_MAC, l, 0, True), (BACK_SCALE, l, 0, True)]
+    PROGRAM += [(BACK_MAC, l, 0, True, 0), (BACK_SCALE, l, 0, True, 0)]
 
 # Pipeline of the four-lane build, in cycles
 ISSUE_TO_READ = 2
@@ -60,15 +61,20 @@ class Build:
         return self.solve_slots
 
     def done(self, kind, col):
-        # Cycles from a grant until the tile's next waiting step may be granted
+        # Cycles from a grant until the tile's next waiting step may be granted.
+        # The next pass reads rows 4 to 7 first, in the order in which the
+        # reflector and update passes write them, so it may start one row
+        # before the last write.
         if kind in (LOAD, RELOAD):
             return LOAD_DONE
         if kind == NORM:
-            return self.rows if col == 3 else self.reflect_start + self.rows - 1 + READ_TO_WRITE + 1 - ISSUE_TO_READ
+            if col == 3:
+                return self.rows
+            return self.reflect_start + self.rows - 1 + READ_TO_WRITE + 1 - ISSUE_TO_READ - (self.rows - 1)
         if kind == DOT:
             return self.rows - 1 + COEFF_AFTER_LAST_READ
         if kind == UPDATE:
-            return self.rows + READ_TO_WRITE
+            return self.rows + READ_TO_WRITE - (self.rows - 1)
         return self.length(kind, col) + READ_TO_WRITE
 
     def column_step(self):
@@ -127,21 +133,21 @@ def simulate_weights(build, count, trace=None):
         for tile in tiles:
             step = tile["step"]
             if step == 0:
-                kinds.append((LOAD, 0, 0, True))
+                kinds.append((LOAD, 0, 0, True, 0))
             elif step == len(PROGRAM):
-                kinds.append((END, 0, 0, True))
+                kinds.append((END, 0, 0, True, 0))
             else:
                 kinds.append(PROGRAM[step])
         ready = []
         spans = []
         for t, tile in enumerate(tiles):
-            kind, col, _, waits = kinds[t]
+            kind, col, _, waits, allowance = kinds[t]
             bits = span(2, build.length(kind, col)) if kind not in (LOAD, RELOAD, END) else 0
             if kind == NORM and col != 3:
                 bits |= reflect_span
             spans.append(bits)
             ready.append(tile["busy"] and kind not in (LOAD, RELOAD, END)
-                         and (not waits or tile["wait"] == 0)
+                         and (not waits or tile["wait"] <= allowance)
                          and (bits & booked) == 0
                          and (kind != NORM or norm_history & forbid == 0))
 
@@ -168,7 +174,7 @@ def simulate_weights(build, count, trace=None):
         finish = [tile["busy"] and kinds[t][0] == END and tile["wait"] == 0
                   for t, tile in enumerate(tiles)]
         for t, tile in enumerate(tiles):
-            kind, col, _, _ = kinds[t]
+            kind, col, _, _, _ = kinds[t]
             if grant == t:
                 if kind == NORM and col != 3:
                     column_steps.append(build.column_step())
@@ -300,7 +306,7 @@ def main():
     total, column = simulate_weights(build, args.subcarriers, trace)
     half, _ = simulate_weights(build, args.subcarriers // 2)
     steady = (total - half) / (args.subcarriers - args.subcarriers // 2)
-    lane_cycles = sum(build.length(kind, col) for kind, col, _, _ in PROGRAM
+    lane_cycles = sum(build.length(kind, col) for kind, col, _, _, _ in PROGRAM
                       if kind not in (LOAD, RELOAD)) + 3 * build.rows
     print(f"LANES 4: WEIGHTS of {args.subcarriers} subcarriers takes {total} cycles")
     print(f"LANES 4: {steady:.1f} cycles per weight set in steady state "

@@ -132,10 +132,13 @@ module zeq_column_seq #(
   // scalar unit's registers and its rsqrt input are never shared
   localparam logic [10:0] NORM_FORBID = 11'b110_0000_1111;
   localparam int DONE_LOAD = 7;
-  localparam int DONE_NORM = 2 * ROWS + 16;
+  // The next pass reads rows 4 to 7 first, in the order in which the reflector
+  // and update passes write them, so it may start ROWS - 1 cycles before the
+  // last row is written
+  localparam int DONE_NORM = ROWS + 17;
   localparam int DONE_LAST_NORM = ROWS;
   localparam int DONE_DOT = ROWS + 10;
-  localparam int DONE_UPDATE = ROWS + 6;
+  localparam int DONE_UPDATE = 7;
   localparam int DONE_SCALE = SOLVE_SLOTS + 6;
   localparam int LAST_STEP = 31;
 
@@ -182,11 +185,24 @@ module zeq_column_seq #(
     endcase
   endfunction
 
-  // Steps that wait for every earlier step of their tile
+  // Steps that wait on their wait counter
   function automatic logic step_waits(logic [4:0] step);
     case (step)
       5'd3, 5'd4, 5'd6, 5'd7, 5'd10, 5'd12: return 1'b0;
       default: return 1'b1;
+    endcase
+  endfunction
+
+  // Counter value at which a waiting step may issue. The leading update of a
+  // column depends on the first dot before it, and a norm pass on the first
+  // update before it. Each later dot or update holds the lane for ROWS cycles,
+  // so the counter, which follows the last one, may be ROWS cycles higher for
+  // each.
+  function automatic logic [2:0] step_allowance(logic [4:0] step);
+    case (step)
+      5'd5, 5'd8: return 3'(2 * ROWS);
+      5'd11, 5'd13: return 3'(ROWS);
+      default: return 3'd0;
     endcase
   endfunction
 
@@ -293,7 +309,7 @@ module zeq_column_seq #(
   logic [5:0]  tile_sub_q [4];
   logic [5:0]  tile_step_q [4];
   logic [4:0]  tile_wait_q [4];
-  logic        tile_idle_q [4];
+  logic        tile_clear_q [4];
   logic [1:0]  head_q;
   logic [1:0]  next_tile_q;
 
@@ -346,6 +362,7 @@ module zeq_column_seq #(
   logic                 tile_waits_q [4];
   logic                 tile_issuable_q [4];
   logic                 tile_reflects_q [4];
+  logic [2:0]           tile_allowance_q [4];
 
   // Find ready tile steps
   logic [3:0]           tile_kind [4];
@@ -358,8 +375,7 @@ module zeq_column_seq #(
       tile_kind[t] = tile_kind_q[t];
       tile_col[t] = tile_col_q[t];
       tile_span[t] = tile_span_q[t];
-      tile_ready[t] = tile_busy_q[t] && tile_issuable_q[t]
-                      && (!tile_waits_q[t] || tile_idle_q[t])
+      tile_ready[t] = tile_busy_q[t] && tile_issuable_q[t] && tile_clear_q[t]
                       && (tile_span_q[t] & booked_q) == '0
                       && (tile_kind_q[t] != K_NORM || (norm_history_q & NORM_FORBID) == '0);
     end
@@ -394,7 +410,7 @@ module zeq_column_seq #(
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      reload_ready[t] = tile_busy_q[t] && tile_kind[t] == K_RELOAD && tile_idle_q[t];
+      reload_ready[t] = tile_busy_q[t] && tile_kind[t] == K_RELOAD && tile_clear_q[t];
     end
   end
 
@@ -424,7 +440,7 @@ module zeq_column_seq #(
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      tile_finish[t] = tile_busy_q[t] && tile_kind[t] == K_END && tile_idle_q[t];
+      tile_finish[t] = tile_busy_q[t] && tile_kind[t] == K_END && tile_clear_q[t];
     end
   end
 
@@ -443,7 +459,7 @@ module zeq_column_seq #(
 
   // Decode the incremented step in parallel with the grant, and pick the
   // decoded step once the grant is known
-  localparam int DECODE_BITS = 4 + 2 + 2 + BOOK_BITS + DONE_BITS + 3;
+  localparam int DECODE_BITS = 4 + 2 + 2 + BOOK_BITS + DONE_BITS + 3 + 3;
 
   function automatic logic [DECODE_BITS-1:0] decode_step(logic [5:0] step);
     logic [3:0] kind;
@@ -453,7 +469,8 @@ module zeq_column_seq #(
     return {kind, col, step_target(step[4:0]), span_of(step),
             DONE_BITS'(step_done(kind, col)), step_waits(step[4:0]),
             kind != K_LOAD && kind != K_RELOAD && kind != K_END,
-            kind == K_NORM && col != 2'd3};
+            kind == K_NORM && col != 2'd3,
+            step_allowance(step[4:0])};
   endfunction
 
   localparam logic [DECODE_BITS-1:0] DECODE_IDLE = decode_step(6'd0);
@@ -469,17 +486,27 @@ module zeq_column_seq #(
     end
   end
 
-  // Keep a flag for a wait of zero, computed for each candidate wait in
-  // parallel with the grant
+  // Test a step's wait counter against its allowance
+  function automatic logic wait_clear(logic waits, logic [2:0] allowance, logic [4:0] wait_value);
+    return !waits || wait_value <= 5'(allowance);
+  endfunction
+
+  // Keep a flag for a counter within its step's allowance, computed for each
+  // candidate wait in parallel with the grant
   logic [4:0] tile_grant_wait [4];
   logic [4:0] tile_load_wait [4];
   logic [4:0] tile_count_wait [4];
+  logic       tile_next_clear [4];
+  logic       tile_hold_clear [4];
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       tile_grant_wait[t] = wait_after_done(tile_wait_q[t], tile_done_q[t]);
       tile_load_wait[t] = wait_after(tile_wait_q[t], DONE_LOAD);
       tile_count_wait[t] = (tile_wait_q[t] == 5'd0) ? 5'd0 : tile_wait_q[t] - 5'd1;
+      tile_next_clear[t] = wait_clear(step_waits(tile_next_step[t][4:0]), step_allowance(tile_next_step[t][4:0]),
+                                      tile_grant_wait[t]);
+      tile_hold_clear[t] = wait_clear(tile_waits_q[t], tile_allowance_q[t], tile_count_wait[t]);
     end
   end
 
@@ -489,22 +516,22 @@ module zeq_column_seq #(
         tile_busy_q[t] <= 1'b0;
         tile_step_q[t] <= 6'd0;
         tile_wait_q[t] <= 5'd0;
-        tile_idle_q[t] <= 1'b1;
+        tile_clear_q[t] <= 1'b1;
       end else if (tile_grant && grant_tile == 2'(t)) begin
         tile_step_q[t] <= tile_next_step[t];
         tile_wait_q[t] <= tile_grant_wait[t];
-        tile_idle_q[t] <= tile_grant_wait[t] == 5'd0;
+        tile_clear_q[t] <= tile_next_clear[t];
       end else if (loader_grant && loader_tile == 2'(t)) begin
         tile_busy_q[t] <= 1'b1;
         tile_step_q[t] <= loader_reload ? tile_next_step[t] : 6'd1;
         tile_wait_q[t] <= tile_load_wait[t];
-        tile_idle_q[t] <= tile_load_wait[t] == 5'd0;
+        tile_clear_q[t] <= tile_load_wait[t] == 5'd0;
       end else if (tile_finish[t]) begin
         tile_busy_q[t] <= 1'b0;
         tile_step_q[t] <= 6'd0;
-      end else if (!tile_idle_q[t]) begin
+      end else if (tile_wait_q[t] != 5'd0) begin
         tile_wait_q[t] <= tile_count_wait[t];
-        tile_idle_q[t] <= tile_count_wait[t] == 5'd0;
+        tile_clear_q[t] <= tile_hold_clear[t];
       end
     end
   end
@@ -513,16 +540,16 @@ module zeq_column_seq #(
     for (int t = 0; t < 4; t++) begin
       if (!rst_n) begin
         {tile_kind_q[t], tile_col_q[t], tile_target_q[t], tile_span_q[t], tile_done_q[t], tile_waits_q[t],
-         tile_issuable_q[t], tile_reflects_q[t]} <= DECODE_IDLE;
+         tile_issuable_q[t], tile_reflects_q[t], tile_allowance_q[t]} <= DECODE_IDLE;
       end else if ((tile_grant && grant_tile == 2'(t)) || (loader_grant && loader_tile == 2'(t) && loader_reload)) begin
         {tile_kind_q[t], tile_col_q[t], tile_target_q[t], tile_span_q[t], tile_done_q[t], tile_waits_q[t],
-         tile_issuable_q[t], tile_reflects_q[t]} <= tile_next_decode[t];
+         tile_issuable_q[t], tile_reflects_q[t], tile_allowance_q[t]} <= tile_next_decode[t];
       end else if (loader_grant && loader_tile == 2'(t)) begin
         {tile_kind_q[t], tile_col_q[t], tile_target_q[t], tile_span_q[t], tile_done_q[t], tile_waits_q[t],
-         tile_issuable_q[t], tile_reflects_q[t]} <= DECODE_FIRST;
+         tile_issuable_q[t], tile_reflects_q[t], tile_allowance_q[t]} <= DECODE_FIRST;
       end else if (tile_finish[t]) begin
         {tile_kind_q[t], tile_col_q[t], tile_target_q[t], tile_span_q[t], tile_done_q[t], tile_waits_q[t],
-         tile_issuable_q[t], tile_reflects_q[t]} <= DECODE_IDLE;
+         tile_issuable_q[t], tile_reflects_q[t], tile_allowance_q[t]} <= DECODE_IDLE;
       end
     end
   end
