@@ -9,23 +9,31 @@ import sys
 LOAD, NORM, DOT, UPDATE, RELOAD, FWD_SCALE, FWD_MAC, BACK_SCALE, BACK_MAC, END = range(10)
 KIND_NAMES = ["load", "norm", "dot", "update", "reload", "fwd scale", "fwd mac",
               "back scale", "back mac", "end"]
+SOLVE_KINDS = (FWD_SCALE, FWD_MAC, BACK_SCALE, BACK_MAC)
 
-# Tile program: (kind, column j or layer l, target column k, waits on the wait
-# counter, counter value at which it may issue)
-PROGRAM = [(LOAD, 0, 0, True, 0)]
-for j in range(4):
+# Tile program: (kind, column j, layer l or first word, target column k or last
+# word, waits on its counter, counter value at which it may issue). Solve steps
+# and the end count on a counter of their own.
+PROGRAM = [(LOAD, 0, 3, False, 0)]
+for j in range(3):
     PROGRAM.append((NORM, j, 0, True, 2 * (3 - j) if j else 0))
     for k in range(j + 1, 4):
         PROGRAM.append((DOT, j, k, k == j + 1, 0))
     for k in range(j + 1, 4):
         PROGRAM.append((UPDATE, j, k, k == j + 1, 2 * (2 - j)))
-PROGRAM.append((RELOAD, 3, 0, True, 0))
+PROGRAM.append((RELOAD, 0, 2, False, 0))
 PROGRAM.append((FWD_SCALE, 0, 0, True, 0))
+PROGRAM.append((NORM, 3, 0, True, 0))
+PROGRAM.append((RELOAD, 3, 3, False, 0))
 for l in range(1, 4):
-    PROGRAM += [(FWD_MAC, l, 0, True, 0), (FWD_SCALE, l, 0, True, 0)]
+    PROGRAM += [(FWD_MAC, l, 0, True, l - 1), (FWD_SCALE, l, 0, True, 0)]
 PROGRAM.append((BACK_SCALE, 3, 0, True, 0))
 for l in range(2, -1, -1):
     PROGRAM += [(BACK_MAC, l, 0, True, 0), (BACK_SCALE, l, 0, True, 0)]
+
+# A tile ends 3 cycles after its last back scale, so that the next load's first
+# write, 6 cycles after the end, comes after that scale's write
+END_STEP = (END, 3, 3, True, 4)
 
 # Pipeline of the four-lane build, in cycles
 ISSUE_TO_READ = 2
@@ -33,8 +41,13 @@ READ_TO_WRITE = 6
 TREE_AFTER_LAST_READ = 6
 RSQRT_LATENCY = 5
 COEFF_AFTER_LAST_READ = 11
-LOADER_CYCLES = 4
-LOAD_DONE = 7
+# Norm 0 reads only column 0, the load's first word
+LOAD_DONE = 4
+# Reload word c, written 5 + c cycles after the loader's grant, may be read by a
+# step granted 4 + c cycles after it
+LANDED_AFTER = 4
+# The packed three-lane schedule reloads all four words at once
+RELOAD_DONE = 7
 # Distances at which a norm pass may not follow another
 NORM_FORBID = (1, 2, 3, 4, 10, 11)
 EQ_START = 4
@@ -61,12 +74,10 @@ class Build:
         return self.solve_slots
 
     def done(self, kind, col):
-        # Cycles from a grant until the tile's next waiting step may be granted.
-        # The next pass reads rows 4 to 7 first, in the order in which the
-        # reflector and update passes write them, so it may start one row
+        # Cycles from a grant until a step that waits on the same counter may be
+        # granted. The next pass reads rows 4 to 7 first, in the order in which
+        # the reflector and update passes write them, so it may start one row
         # before the last write.
-        if kind in (LOAD, RELOAD):
-            return LOAD_DONE
         if kind == NORM:
             if col == 3:
                 return self.rows
@@ -100,7 +111,8 @@ class Build:
 
 def simulate_weights(build, count, trace=None):
     """Cycle model of the sequencer's issue logic for one WEIGHTS operation."""
-    tiles = [{"busy": False, "step": 0, "wait": 0, "sub": 0} for _ in range(4)]
+    tiles = [{"busy": False, "step": 0, "wait": 0, "solve_wait": 0, "landed": [False] * 4, "sub": 0}
+             for _ in range(4)]
     head = 0
     next_tile = 0
     next_sub = 0
@@ -109,6 +121,7 @@ def simulate_weights(build, count, trace=None):
     norm_history = 0
     forbid = sum(1 << (distance - 1) for distance in NORM_FORBID)
     loader_busy = 0
+    landing = {}
     sigma_ready = SIGMA_CYCLES
     drain = 0
     column_steps = []
@@ -119,6 +132,12 @@ def simulate_weights(build, count, trace=None):
         for index in range(first, first + length):
             bits |= 1 << index
         return bits
+
+    def counter(tile, kind):
+        return tile["solve_wait"] if kind in SOLVE_KINDS + (END,) else tile["wait"]
+
+    def count_down(value):
+        return max(value - 1, 0)
 
     reflect_span = span(build.reflect_start, build.rows)
     cycle = 0
@@ -132,24 +151,21 @@ def simulate_weights(build, count, trace=None):
         kinds = []
         for tile in tiles:
             step = tile["step"]
-            if step == 0:
-                kinds.append((LOAD, 0, 0, True, 0))
-            elif step == len(PROGRAM):
-                kinds.append((END, 0, 0, True, 0))
-            else:
-                kinds.append(PROGRAM[step])
+            kinds.append(END_STEP if step == len(PROGRAM) else PROGRAM[step])
+        clear = []
         ready = []
         spans = []
         for t, tile in enumerate(tiles):
             kind, col, _, waits, allowance = kinds[t]
+            clear.append(not waits or counter(tile, kind) <= allowance)
             bits = span(2, build.length(kind, col)) if kind not in (LOAD, RELOAD, END) else 0
             if kind == NORM and col != 3:
                 bits |= reflect_span
             spans.append(bits)
-            ready.append(tile["busy"] and kind not in (LOAD, RELOAD, END)
-                         and (not waits or tile["wait"] <= allowance)
+            ready.append(tile["busy"] and kind not in (LOAD, RELOAD, END) and clear[t]
                          and (bits & booked) == 0
-                         and (kind != NORM or norm_history & forbid == 0))
+                         and (kind != NORM or norm_history & forbid == 0)
+                         and (kind not in SOLVE_KINDS or tile["landed"][col]))
 
         # Lane grant from the oldest tile
         grant = None
@@ -164,35 +180,49 @@ def simulate_weights(build, count, trace=None):
         if loader_busy == 0:
             for offset in range(4):
                 t = (head + offset) % 4
-                if tiles[t]["busy"] and kinds[t][0] == RELOAD and tiles[t]["wait"] == 0:
+                if tiles[t]["busy"] and kinds[t][0] == RELOAD:
                     loader = (t, True)
                     break
             if loader is None and active_sigma and next_sub != count and not tiles[next_tile]["busy"]:
                 loader = (next_tile, False)
 
         # State updates
-        finish = [tile["busy"] and kinds[t][0] == END and tile["wait"] == 0
-                  for t, tile in enumerate(tiles)]
+        finish = [tile["busy"] and kinds[t][0] == END and clear[t] for t, tile in enumerate(tiles)]
         for t, tile in enumerate(tiles):
             kind, col, _, _, _ = kinds[t]
+            wait = count_down(tile["wait"])
+            solve_wait = count_down(tile["solve_wait"])
             if grant == t:
                 if kind == NORM and col != 3:
                     column_steps.append(build.column_step())
                 if trace is not None:
                     trace.append((cycle, t, tile["sub"], KIND_NAMES[kind], col))
                 tile["step"] += 1
-                tile["wait"] = max(max(tile["wait"] - 1, 0), build.done(kind, col) - 1)
+                if kind in SOLVE_KINDS:
+                    solve_wait = max(solve_wait, build.done(kind, col) - 1)
+                else:
+                    wait = max(wait, build.done(kind, col) - 1)
             elif loader is not None and loader[0] == t:
+                if trace is not None:
+                    trace.append((cycle, t, tile["sub"] if loader[1] else next_sub,
+                                  KIND_NAMES[RELOAD if loader[1] else LOAD], col if loader[1] else 0))
                 tile["busy"] = True
-                tile["step"] = tile["step"] + 1 if loader[1] else 1
-                tile["wait"] = max(max(tile["wait"] - 1, 0), LOAD_DONE - 1)
-                if not loader[1]:
+                if loader[1]:
+                    tile["step"] += 1
+                    for word in range(col, kinds[t][2] + 1):
+                        landing.setdefault(cycle + LANDED_AFTER - 1 + word - col, []).append((t, word))
+                else:
+                    tile["step"] = 1
                     tile["sub"] = next_sub
+                    tile["landed"] = [False] * 4
+                    wait = max(wait, LOAD_DONE - 1)
             elif finish[t]:
                 tile["busy"] = False
                 tile["step"] = 0
-            elif tile["wait"]:
-                tile["wait"] -= 1
+            tile["wait"] = wait
+            tile["solve_wait"] = solve_wait
+        for t, word in landing.pop(cycle, []):
+            tiles[t]["landed"][word] = True
         if finish[head]:
             head = (head + 1) % 4
         if loader is not None and not loader[1]:
@@ -205,7 +235,11 @@ def simulate_weights(build, count, trace=None):
         norm_history = (norm_history << 1) & ((1 << max(NORM_FORBID)) - 1)
         if grant is not None and kinds[grant][0] == NORM:
             norm_history |= 1
-        loader_busy = LOADER_CYCLES - 1 if loader is not None else max(loader_busy - 1, 0)
+        if loader is not None:
+            first, last = (kinds[loader[0]][1], kinds[loader[0]][2]) if loader[1] else (0, 3)
+            loader_busy = last - first
+        else:
+            loader_busy = max(loader_busy - 1, 0)
         finished += sum(finish)
         if active_sigma and finished == count:
             if drain == DRAIN_CYCLES - 1:
@@ -234,7 +268,7 @@ def packed_steps(lanes=3):
             for k in range(j + 1, 4):
                 steps.append(("update", True, rows * lanes, 1 if k < 3 else READ_TO_WRITE + 1))
         else:
-            steps.append(("norm", True, rows * lanes, LOAD_DONE + rows))
+            steps.append(("norm", True, rows * lanes, RELOAD_DONE + rows))
     for l in range(4):
         if l:
             steps.append(("fwd mac", False, 4 * l, READ_TO_WRITE + 2))

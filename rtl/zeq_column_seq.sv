@@ -131,7 +131,6 @@ module zeq_column_seq #(
   // Norm passes may not follow each other at these distances, so that the
   // scalar unit's registers and its rsqrt input are never shared
   localparam logic [10:0] NORM_FORBID = 11'b110_0000_1111;
-  localparam int DONE_LOAD = 7;
   // The next pass reads rows 4 to 7 first, in the order in which the reflector
   // and update passes write them, so it may start ROWS - 1 cycles before the
   // last row is written
@@ -140,7 +139,15 @@ module zeq_column_seq #(
   localparam int DONE_DOT = ROWS + 10;
   localparam int DONE_UPDATE = 7;
   localparam int DONE_SCALE = SOLVE_SLOTS + 6;
-  localparam int LAST_STEP = 31;
+  // Norm 0 reads only column 0, the first word of the load
+  localparam int DONE_LOAD = 4;
+  // A reload leaves the wait counters alone, because each solve step checks
+  // that the reloaded word of its own column has landed
+  localparam int DONE_RELOAD = 1;
+  // End a tile 3 cycles after its last back scale. The next load writes its
+  // first word 6 cycles after the end, so after that scale's write.
+  localparam logic [2:0] END_ALLOWANCE = 3'd4;
+  localparam int LAST_STEP = 32;
 
   // Numeric constants of the solves
   localparam logic [3:0] FWD_ALIGN = 4'd13;
@@ -152,56 +159,65 @@ module zeq_column_seq #(
   localparam logic [4:0] BACK_SHIFT = 5'd4;
 
   // Tile program
-  function automatic logic [3:0] step_kind(logic [4:0] step);
+  function automatic logic [3:0] step_kind(logic [5:0] step);
     case (step)
-      5'd0: return K_LOAD;
-      5'd1, 5'd8, 5'd13, 5'd16: return K_NORM;
-      5'd2, 5'd3, 5'd4, 5'd9, 5'd10, 5'd14: return K_DOT;
-      5'd5, 5'd6, 5'd7, 5'd11, 5'd12, 5'd15: return K_UPDATE;
-      5'd17: return K_RELOAD;
-      5'd18, 5'd20, 5'd22, 5'd24: return K_FWD_SCALE;
-      5'd19, 5'd21, 5'd23: return K_FWD_MAC;
-      5'd25, 5'd27, 5'd29, 5'd31: return K_BACK_SCALE;
+      6'd0: return K_LOAD;
+      6'd1, 6'd8, 6'd13, 6'd18: return K_NORM;
+      6'd2, 6'd3, 6'd4, 6'd9, 6'd10, 6'd14: return K_DOT;
+      6'd5, 6'd6, 6'd7, 6'd11, 6'd12, 6'd15: return K_UPDATE;
+      6'd16, 6'd19: return K_RELOAD;
+      6'd17, 6'd21, 6'd23, 6'd25: return K_FWD_SCALE;
+      6'd20, 6'd22, 6'd24: return K_FWD_MAC;
+      6'd26, 6'd28, 6'd30, 6'd32: return K_BACK_SCALE;
       default: return K_BACK_MAC;
     endcase
   endfunction
 
-  // Column j of a norm or update step, layer l of a solve step
-  function automatic logic [1:0] step_col(logic [4:0] step);
+  // Column j of a norm or update step, layer l of a solve step, first word of a reload
+  function automatic logic [1:0] step_col(logic [5:0] step);
     case (step)
-      5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd18, 5'd30, 5'd31: return 2'd0;
-      5'd8, 5'd9, 5'd10, 5'd11, 5'd12, 5'd19, 5'd20, 5'd28, 5'd29: return 2'd1;
-      5'd13, 5'd14, 5'd15, 5'd21, 5'd22, 5'd26, 5'd27: return 2'd2;
+      6'd1, 6'd2, 6'd3, 6'd4, 6'd5, 6'd6, 6'd7, 6'd16, 6'd17, 6'd31, 6'd32: return 2'd0;
+      6'd8, 6'd9, 6'd10, 6'd11, 6'd12, 6'd20, 6'd21, 6'd29, 6'd30: return 2'd1;
+      6'd13, 6'd14, 6'd15, 6'd22, 6'd23, 6'd27, 6'd28: return 2'd2;
       default: return 2'd3;
     endcase
   endfunction
 
-  // Column k of an update step
-  function automatic logic [1:0] step_target(logic [4:0] step);
+  // Column k of an update step, last word of a reload
+  function automatic logic [1:0] step_target(logic [5:0] step);
     case (step)
-      5'd2, 5'd5: return 2'd1;
-      5'd3, 5'd6, 5'd9, 5'd11: return 2'd2;
+      6'd2, 6'd5: return 2'd1;
+      6'd3, 6'd6, 6'd9, 6'd11, 6'd16: return 2'd2;
       default: return 2'd3;
     endcase
   endfunction
 
   // Steps that wait on their wait counter
-  function automatic logic step_waits(logic [4:0] step);
+  function automatic logic step_waits(logic [5:0] step);
     case (step)
-      5'd3, 5'd4, 5'd6, 5'd7, 5'd10, 5'd12: return 1'b0;
+      6'd3, 6'd4, 6'd6, 6'd7, 6'd10, 6'd12, 6'd16, 6'd19: return 1'b0;
       default: return 1'b1;
     endcase
+  endfunction
+
+  // Steps that wait on the solve counter and on their reloaded column
+  function automatic logic step_solves(logic [5:0] step);
+    return step == 6'd17 || step >= 6'd20;
   endfunction
 
   // Counter value at which a waiting step may issue. The leading update of a
   // column depends on the first dot before it, and a norm pass on the first
   // update before it. Each later dot or update holds the lane for ROWS cycles,
   // so the counter, which follows the last one, may be ROWS cycles higher for
-  // each.
-  function automatic logic [2:0] step_allowance(logic [4:0] step);
+  // each. A forward multiply-accumulate reads the column of the scale before it
+  // as its last product, l - 1 cycles after its first.
+  function automatic logic [2:0] step_allowance(logic [5:0] step);
     case (step)
-      5'd5, 5'd8: return 3'(2 * ROWS);
-      5'd11, 5'd13: return 3'(ROWS);
+      6'd5, 6'd8: return 3'(2 * ROWS);
+      6'd11, 6'd13: return 3'(ROWS);
+      6'd22: return 3'd1;
+      6'd24: return 3'd2;
+      6'(LAST_STEP + 1): return END_ALLOWANCE;
       default: return 3'd0;
     endcase
   endfunction
@@ -218,7 +234,8 @@ module zeq_column_seq #(
 
   function automatic int step_done(logic [3:0] kind, logic [1:0] col);
     case (kind)
-      K_LOAD, K_RELOAD: return DONE_LOAD;
+      K_LOAD: return DONE_LOAD;
+      K_RELOAD: return DONE_RELOAD;
       K_NORM: return (col == 2'd3) ? DONE_LAST_NORM : DONE_NORM;
       K_DOT: return DONE_DOT;
       K_UPDATE: return DONE_UPDATE;
@@ -304,12 +321,14 @@ module zeq_column_seq #(
     end
   end
 
-  // Tile state
+  // Tile state, with one wait counter for the reduction and one for the solves
   logic        tile_busy_q [4];
   logic [5:0]  tile_sub_q [4];
   logic [5:0]  tile_step_q [4];
   logic [4:0]  tile_wait_q [4];
+  logic [4:0]  tile_solve_wait_q [4];
   logic        tile_clear_q [4];
+  logic [3:0]  tile_landed_q [4];
   logic [1:0]  head_q;
   logic [1:0]  next_tile_q;
 
@@ -342,13 +361,13 @@ module zeq_column_seq #(
     if (step == 6'(LAST_STEP + 1)) begin
       return K_END;
     end
-    return step_kind(step[4:0]);
+    return step_kind(step);
   endfunction
 
   function automatic logic [BOOK_BITS-1:0] span_of(logic [5:0] step);
     logic [BOOK_BITS-1:0] bits;
-    bits = span(2, step_length(kind_of(step), step_col(step[4:0])));
-    if (kind_of(step) == K_NORM && step_col(step[4:0]) != 2'd3) begin
+    bits = span(2, step_length(kind_of(step), step_col(step)));
+    if (kind_of(step) == K_NORM && step_col(step) != 2'd3) begin
       bits = bits | REFLECT_SPAN;
     end
     return bits;
@@ -363,6 +382,7 @@ module zeq_column_seq #(
   logic                 tile_issuable_q [4];
   logic                 tile_reflects_q [4];
   logic [2:0]           tile_allowance_q [4];
+  logic                 tile_solves_q [4];
 
   // Find ready tile steps
   logic [3:0]           tile_kind [4];
@@ -377,7 +397,8 @@ module zeq_column_seq #(
       tile_span[t] = tile_span_q[t];
       tile_ready[t] = tile_busy_q[t] && tile_issuable_q[t] && tile_clear_q[t]
                       && (tile_span_q[t] & booked_q) == '0
-                      && (tile_kind_q[t] != K_NORM || (norm_history_q & NORM_FORBID) == '0);
+                      && (tile_kind_q[t] != K_NORM || (norm_history_q & NORM_FORBID) == '0)
+                      && (!tile_solves_q[t] || tile_landed_q[t][tile_col_q[t]]);
     end
   end
 
@@ -405,12 +426,14 @@ module zeq_column_seq #(
   logic       loader_grant;
   logic       loader_reload;
   logic [1:0] loader_tile;
+  logic [1:0] loader_first;
+  logic [1:0] loader_last;
   logic [3:0] reload_ready;
   logic       assign_ready;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      reload_ready[t] = tile_busy_q[t] && tile_kind[t] == K_RELOAD && tile_clear_q[t];
+      reload_ready[t] = tile_busy_q[t] && tile_kind[t] == K_RELOAD;
     end
   end
 
@@ -434,6 +457,10 @@ module zeq_column_seq #(
       end
     end
   end
+
+  // Take a reload's words from its step, and all four words for a new subcarrier
+  assign loader_first = loader_reload ? tile_col_q[loader_tile] : 2'd0;
+  assign loader_last = loader_reload ? tile_target_q[loader_tile] : 2'd3;
 
   // Advance tile programs
   logic [3:0] tile_finish;
@@ -459,18 +486,18 @@ module zeq_column_seq #(
 
   // Decode the incremented step in parallel with the grant, and pick the
   // decoded step once the grant is known
-  localparam int DECODE_BITS = 4 + 2 + 2 + BOOK_BITS + DONE_BITS + 3 + 3;
+  localparam int DECODE_BITS = 4 + 2 + 2 + BOOK_BITS + DONE_BITS + 3 + 3 + 1;
 
   function automatic logic [DECODE_BITS-1:0] decode_step(logic [5:0] step);
     logic [3:0] kind;
     logic [1:0] col;
     kind = kind_of(step);
-    col = step_col(step[4:0]);
-    return {kind, col, step_target(step[4:0]), span_of(step),
-            DONE_BITS'(step_done(kind, col)), step_waits(step[4:0]),
+    col = step_col(step);
+    return {kind, col, step_target(step), span_of(step),
+            DONE_BITS'(step_done(kind, col)), step_waits(step),
             kind != K_LOAD && kind != K_RELOAD && kind != K_END,
             kind == K_NORM && col != 2'd3,
-            step_allowance(step[4:0])};
+            step_allowance(step), step_solves(step)};
   endfunction
 
   localparam logic [DECODE_BITS-1:0] DECODE_IDLE = decode_step(6'd0);
@@ -487,26 +514,36 @@ module zeq_column_seq #(
   end
 
   // Test a step's wait counter against its allowance
-  function automatic logic wait_clear(logic waits, logic [2:0] allowance, logic [4:0] wait_value);
-    return !waits || wait_value <= 5'(allowance);
+  function automatic logic wait_clear(logic waits, logic solves, logic [2:0] allowance, logic [4:0] wait_value,
+                                      logic [4:0] solve_value);
+    return !waits || ((solves ? solve_value : wait_value) <= 5'(allowance));
   endfunction
 
   // Keep a flag for a counter within its step's allowance, computed for each
-  // candidate wait in parallel with the grant
+  // candidate wait in parallel with the grant. A granted step loads the done
+  // count into its own counter, and a reload into neither.
+  logic [3:0] tile_advance;
   logic [4:0] tile_grant_wait [4];
+  logic [4:0] tile_grant_solve_wait [4];
   logic [4:0] tile_load_wait [4];
   logic [4:0] tile_count_wait [4];
+  logic [4:0] tile_solve_count_wait [4];
   logic       tile_next_clear [4];
   logic       tile_hold_clear [4];
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      tile_grant_wait[t] = wait_after_done(tile_wait_q[t], tile_done_q[t]);
-      tile_load_wait[t] = wait_after(tile_wait_q[t], DONE_LOAD);
+      tile_advance[t] = (tile_grant && grant_tile == 2'(t)) || (loader_grant && loader_reload && loader_tile == 2'(t));
       tile_count_wait[t] = (tile_wait_q[t] == 5'd0) ? 5'd0 : tile_wait_q[t] - 5'd1;
-      tile_next_clear[t] = wait_clear(step_waits(tile_next_step[t][4:0]), step_allowance(tile_next_step[t][4:0]),
-                                      tile_grant_wait[t]);
-      tile_hold_clear[t] = wait_clear(tile_waits_q[t], tile_allowance_q[t], tile_count_wait[t]);
+      tile_solve_count_wait[t] = (tile_solve_wait_q[t] == 5'd0) ? 5'd0 : tile_solve_wait_q[t] - 5'd1;
+      tile_grant_wait[t] = tile_solves_q[t] ? tile_count_wait[t] : wait_after_done(tile_wait_q[t], tile_done_q[t]);
+      tile_grant_solve_wait[t] = tile_solves_q[t] ? wait_after_done(tile_solve_wait_q[t], tile_done_q[t])
+                                                  : tile_solve_count_wait[t];
+      tile_load_wait[t] = wait_after(tile_wait_q[t], DONE_LOAD);
+      tile_next_clear[t] = wait_clear(step_waits(tile_next_step[t]), step_solves(tile_next_step[t]),
+                                      step_allowance(tile_next_step[t]), tile_grant_wait[t], tile_grant_solve_wait[t]);
+      tile_hold_clear[t] = wait_clear(tile_waits_q[t], tile_solves_q[t], tile_allowance_q[t], tile_count_wait[t],
+                                      tile_solve_count_wait[t]);
     end
   end
 
@@ -515,22 +552,37 @@ module zeq_column_seq #(
       if (!rst_n) begin
         tile_busy_q[t] <= 1'b0;
         tile_step_q[t] <= 6'd0;
-        tile_wait_q[t] <= 5'd0;
-        tile_clear_q[t] <= 1'b1;
-      end else if (tile_grant && grant_tile == 2'(t)) begin
+      end else if (tile_advance[t]) begin
         tile_step_q[t] <= tile_next_step[t];
-        tile_wait_q[t] <= tile_grant_wait[t];
-        tile_clear_q[t] <= tile_next_clear[t];
       end else if (loader_grant && loader_tile == 2'(t)) begin
         tile_busy_q[t] <= 1'b1;
-        tile_step_q[t] <= loader_reload ? tile_next_step[t] : 6'd1;
-        tile_wait_q[t] <= tile_load_wait[t];
-        tile_clear_q[t] <= tile_load_wait[t] == 5'd0;
+        tile_step_q[t] <= 6'd1;
       end else if (tile_finish[t]) begin
         tile_busy_q[t] <= 1'b0;
         tile_step_q[t] <= 6'd0;
-      end else if (tile_wait_q[t] != 5'd0) begin
+      end
+    end
+  end
+
+  // Count the waits
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      if (!rst_n) begin
+        tile_wait_q[t] <= 5'd0;
+        tile_solve_wait_q[t] <= 5'd0;
+        tile_clear_q[t] <= 1'b1;
+      end else if (tile_advance[t]) begin
+        tile_wait_q[t] <= tile_grant_wait[t];
+        tile_solve_wait_q[t] <= tile_grant_solve_wait[t];
+        tile_clear_q[t] <= tile_next_clear[t];
+      end else if (loader_grant && loader_tile == 2'(t)) begin
+        // Norm 0 of the new subcarrier waits for the load's first word
+        tile_wait_q[t] <= tile_load_wait[t];
+        tile_solve_wait_q[t] <= tile_solve_count_wait[t];
+        tile_clear_q[t] <= 1'b0;
+      end else begin
         tile_wait_q[t] <= tile_count_wait[t];
+        tile_solve_wait_q[t] <= tile_solve_count_wait[t];
         tile_clear_q[t] <= tile_hold_clear[t];
       end
     end
@@ -540,16 +592,16 @@ module zeq_column_seq #(
     for (int t = 0; t < 4; t++) begin
       if (!rst_n) begin
         {tile_kind_q[t], tile_col_q[t], tile_target_q[t], tile_span_q[t], tile_done_q[t], tile_waits_q[t],
-         tile_issuable_q[t], tile_reflects_q[t], tile_allowance_q[t]} <= DECODE_IDLE;
-      end else if ((tile_grant && grant_tile == 2'(t)) || (loader_grant && loader_tile == 2'(t) && loader_reload)) begin
+         tile_issuable_q[t], tile_reflects_q[t], tile_allowance_q[t], tile_solves_q[t]} <= DECODE_IDLE;
+      end else if (tile_advance[t]) begin
         {tile_kind_q[t], tile_col_q[t], tile_target_q[t], tile_span_q[t], tile_done_q[t], tile_waits_q[t],
-         tile_issuable_q[t], tile_reflects_q[t], tile_allowance_q[t]} <= tile_next_decode[t];
+         tile_issuable_q[t], tile_reflects_q[t], tile_allowance_q[t], tile_solves_q[t]} <= tile_next_decode[t];
       end else if (loader_grant && loader_tile == 2'(t)) begin
         {tile_kind_q[t], tile_col_q[t], tile_target_q[t], tile_span_q[t], tile_done_q[t], tile_waits_q[t],
-         tile_issuable_q[t], tile_reflects_q[t], tile_allowance_q[t]} <= DECODE_FIRST;
+         tile_issuable_q[t], tile_reflects_q[t], tile_allowance_q[t], tile_solves_q[t]} <= DECODE_FIRST;
       end else if (tile_finish[t]) begin
         {tile_kind_q[t], tile_col_q[t], tile_target_q[t], tile_span_q[t], tile_done_q[t], tile_waits_q[t],
-         tile_issuable_q[t], tile_reflects_q[t], tile_allowance_q[t]} <= DECODE_IDLE;
+         tile_issuable_q[t], tile_reflects_q[t], tile_allowance_q[t], tile_solves_q[t]} <= DECODE_IDLE;
       end
     end
   end
@@ -583,7 +635,7 @@ module zeq_column_seq #(
       end
       norm_history_q <= {norm_history_q[9:0], tile_grant && tile_kind[grant_tile] == K_NORM};
       if (loader_grant) begin
-        loader_busy_q <= 2'd3;
+        loader_busy_q <= loader_last - loader_first;
       end else if (loader_busy_q != 2'd0) begin
         loader_busy_q <= loader_busy_q - 2'd1;
       end
@@ -624,11 +676,12 @@ module zeq_column_seq #(
   assign wt_busy = active_q;
   assign wt_done = all_finished && drain_q == 3'd4;
 
-  // Read four channel words per load
+  // Read the channel words of a load or reload
   logic       loader_reload_q;
   logic [1:0] loader_tile_q;
   logic [5:0] loader_sub_q;
   logic [1:0] loader_col_q;
+  logic [1:0] loader_last_q;
   logic       loader_reading_q;
   logic [2:0] load_valid_q;
   logic       load_reload_q [3];
@@ -640,7 +693,7 @@ module zeq_column_seq #(
       loader_reading_q <= 1'b0;
     end else if (loader_grant) begin
       loader_reading_q <= 1'b1;
-    end else if (loader_col_q == 2'd3) begin
+    end else if (loader_col_q == loader_last_q) begin
       loader_reading_q <= 1'b0;
     end
   end
@@ -650,7 +703,8 @@ module zeq_column_seq #(
       loader_reload_q <= loader_reload;
       loader_tile_q <= loader_tile;
       loader_sub_q <= loader_reload ? tile_sub_q[loader_tile] : next_sub_q[5:0];
-      loader_col_q <= 2'd0;
+      loader_col_q <= loader_first;
+      loader_last_q <= loader_last;
     end else if (loader_reading_q) begin
       loader_col_q <= loader_col_q + 2'd1;
     end
@@ -676,6 +730,18 @@ module zeq_column_seq #(
       load_reload_q[step] <= load_reload_q[step-1];
       load_tile_q[step] <= load_tile_q[step-1];
       load_col_q[step] <= load_col_q[step-1];
+    end
+  end
+
+  // Mark a reloaded column two cycles before its tile write, because a step
+  // granted in the next cycle reads the column two cycles after its grant
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      if (loader_grant && !loader_reload && loader_tile == 2'(t)) begin
+        tile_landed_q[t] <= 4'd0;
+      end else if (load_valid_q[1] && load_reload_q[1] && load_tile_q[1] == 2'(t)) begin
+        tile_landed_q[t][load_col_q[1]] <= 1'b1;
+      end
     end
   end
 
