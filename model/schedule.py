@@ -167,12 +167,15 @@ def simulate_weights(build, count, trace=None):
                          and (kind != NORM or norm_history & forbid == 0)
                          and (kind not in SOLVE_KINDS or tile["landed"][col]))
 
-        # Lane grant from the oldest tile
+        # Lane grant: a norm pass first, then any step, each from the oldest tile
         grant = None
-        for offset in range(4):
-            t = (head + offset) % 4
-            if ready[t]:
-                grant = t
+        for group in (True, False):
+            for offset in range(4):
+                t = (head + offset) % 4
+                if ready[t] and (kinds[t][0] == NORM or not group):
+                    grant = t
+                    break
+            if grant is not None:
                 break
 
         # Loader grant: reload first, then the next subcarrier

@@ -388,6 +388,7 @@ module zeq_column_seq #(
   logic [3:0]           tile_kind [4];
   logic [1:0]           tile_col [4];
   logic [3:0]           tile_ready;
+  logic [3:0]           tile_norm_ready;
   logic [BOOK_BITS-1:0] tile_span [4];
 
   always_comb begin
@@ -399,21 +400,25 @@ module zeq_column_seq #(
                       && (tile_span_q[t] & booked_q) == '0
                       && (tile_kind_q[t] != K_NORM || (norm_history_q & NORM_FORBID) == '0)
                       && (!tile_solves_q[t] || tile_landed_q[t][tile_col_q[t]]);
+      tile_norm_ready[t] = tile_ready[t] && tile_kind_q[t] == K_NORM;
     end
   end
 
-  // Grant the equalizer, then the oldest tile
+  // Grant the equalizer, then a norm pass, then any step, each from the oldest
+  // tile. Norm passes go first because each one starts a tile's longest wait.
   logic       tile_grant;
   logic [1:0] grant_tile;
+  logic [3:0] grant_ready;
 
   assign eq_grant = eq_request && (EQ_SPAN & booked_q) == '0;
+  assign grant_ready = (tile_norm_ready != 4'd0) ? tile_norm_ready : tile_ready;
 
   always_comb begin
     tile_grant = 1'b0;
     grant_tile = head_q;
     if (!eq_grant) begin
       for (int offset = 3; offset >= 0; offset--) begin
-        if (tile_ready[2'(head_q + 2'(offset))]) begin
+        if (grant_ready[2'(head_q + 2'(offset))]) begin
           tile_grant = 1'b1;
           grant_tile = 2'(head_q + 2'(offset));
         end
