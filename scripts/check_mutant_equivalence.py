@@ -34,7 +34,7 @@ MUTANTS = {
                 "      bank_q <= bank;\n"
                 "      index_q <= 8'd0;\n"),
     },
-    "103": {
+    "105": {
         "what": "u_engine.u_seq.active_sigma_q stuck at 0 in the condition of sigma_q",
         "file": "zeq_column_seq.sv",
         "old": SIGMA_LOAD,
@@ -202,7 +202,7 @@ def prove(work):
 
 def main():
     parser = argparse.ArgumentParser(description="Prove that surviving mutants change no output")
-    parser.add_argument("mutants", nargs="*", default=["15", "103"],
+    parser.add_argument("mutants", nargs="*", default=["15", "105"],
                         help=f"mutants to prove, from {', '.join(MUTANTS)}")
     arguments = parser.parse_args()
 
