@@ -166,11 +166,12 @@ Triangular solves
 ~~~~~~~~~~~~~~~~~
 
 The sequencer reloads H from the channel bank into rows 4 to 7 (Q1.15, not
-rounded), so lane a holds row a of H, which is antenna column a of H^H. Lane a
-solves R^H z = conj(H[a][.]) and R w = z, and w is column a of W. Entry R_kl
-is broadcast on the bus from lane k, and conj(q_l) from the scalar unit.
-Every intermediate is written back to row a + 4, column l. The forward solve
-works on conj(z)::
+rounded), columns 0 to 2 once update (2, 3) has read them and column 3 after
+its norm pass, so lane a holds row a of H, which is antenna column a of H^H.
+Lane a solves R^H z = conj(H[a][.]) and R w = z, and w is column a of W.
+Entry R_kl is broadcast on the bus from lane k, and conj(q_l) from the scalar
+unit. Every intermediate is written back to row a + 4, column l. The forward
+solve works on conj(z)::
 
     z_0 = sat16(rnd(H[a][0] conj(q_0), 2 + e_0))
     t_l = sat16(rnd(H[a][l] 2^13 - sum_{k<l} z_k R_kl, 15))      l = 1, 2, 3
@@ -240,57 +241,118 @@ Weight-set schedule, four lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Up to four subcarriers are in flight, one per tile. Each tile runs the same
-32-step program, and the sequencer issues at most one lane step a cycle.
+33-step program in order, and the sequencer issues at most one lane step a
+cycle. A weight set uses 58 lane cycles. The program reduces columns 0 to 2,
+reloads H words 0 to 2 into rows 4 to 7, runs the forward scale of layer 0,
+the norm pass of column 3 and the reload of word 3, and then the rest of the
+forward solve and the back solve. Rows 4 to 7 of column c are last read by
+update (c, 3) for c <= 2 and by the norm pass for c = 3, so each part of the
+reload follows the step that frees its columns. The forward scale of layer 0
+needs only column 0 and q_0, so it runs ahead of the norm pass of column 3. A
+reload writes rows 4 to 7 alone, and the channel bank is not written during a
+WEIGHTS, so both parts load the words that the first load read.
+
+Each tile has two wait counters, one for the load and the reduction steps and
+one for the solve steps. A granted step raises its counter to its done count
+less one, if that is higher, and both counters count down by one a cycle. A
+reload raises neither. A waiting step issues once its counter is at most its
+allowance. The dot and update passes after the first of each column do not
+wait, because in-order issue keeps them behind the first.
 
 .. list-table::
    :header-rows: 1
 
    * - steps
      - lane cycles
-     - next dependent step may issue after
+     - counter
+     - done count
    * - load H and sigma I (channel bank, no lane)
      - 0
-     - 7 cycles
+     - reduction
+     - 4
    * - norm pass of column j, with its booked reflector pass
      - 2 + 2
-     - 20 cycles (2 for column 3)
+     - reduction
+     - 19 (2 for column 3)
    * - dot passes of column j, one per k > j
      - 2 each
-     - 12 cycles after the last
+     - reduction
+     - 12
    * - update passes of column j, one per k > j
      - 2 each
-     - 8 cycles after the last
-   * - reload H into rows 4 to 7 (channel bank, no lane)
+     - reduction
+     - 7
+   * - reload of words 0 to 2, and of word 3 (channel bank, no lane)
      - 0
-     - 7 cycles
-   * - forward and back solve steps, multiply-accumulate of L products
+     - none
+     - none
+   * - forward and back multiply-accumulate of L products
      - L
-     - L + 6 cycles
+     - solve
+     - L + 6
    * - forward and back scale steps
      - 1
-     - 7 cycles
+     - solve
+     - 7
 
-A weight set uses 58 lane cycles. The sequencer grants a pending equalizer
-subcarrier first, and otherwise the next step of the oldest tile whose
-earlier steps are complete and whose read cycles are free. A norm pass is
-not granted 1 to 4, 10 or 11 cycles after another. This keeps the rsqrt unit
-at one operation a cycle and lets each register of the scalar unit hold one
-norm step at a time (the leading entry is kept per tile). Counted from the
-last read of the norm pass, \|x_j\|^2 enters the rsqrt unit after 4 cycles
-and n after 5, and the tau term after 15, because the products g, x_j g and
-u_p g each take a Booth stage and an add stage. A load or reload writes
-each tile column a cycle after the channel word arrives, because every lane
-registers its entries of the word first, and a lane registers its results
-again before they form a weight word. The channel bank read port serves one
-load or reload of four words at a time, reloads first.
+.. list-table::
+   :header-rows: 1
+
+   * - waiting step
+     - allowance
+   * - update (j, j + 1)
+     - 2 (2 - j)
+   * - norm pass of column c > 0
+     - 2 (3 - c)
+   * - forward multiply-accumulate of layer l
+     - l - 1
+   * - end of the program
+     - 4
+   * - every other waiting step
+     - 0
+
+A pass reads rows 4 to 7 first and rows 0 to 3 a cycle later, in the order in
+which the reflector and update passes write them, so the next pass may start
+a cycle before the last row is written. That gives the done counts of 19 and
+7. An allowance lets a step issue before the last step on its counter is done,
+where the step depends only on an earlier one. Update (j, j + 1) needs only
+the coefficient of dot (j, j + 1). The 2 - j dots after that one each hold the
+lane for 2 cycles, and the counter follows the last of them, so a counter of
+2 (2 - j) or less means that the coefficient is ready. The norm pass of column
+c reads the column that update (c - 1, c) wrote, and 3 - c updates follow
+that one. A forward multiply-accumulate of layer l reads the column of the
+scale before it as its last product, l - 1 cycles after its first. A tile
+ends 3 cycles after its last back scale and takes its next subcarrier a cycle
+later at the earliest, so the load's first write comes after that scale's
+write. Norm 0 reads only column 0, the first word of the load.
+
+A solve step also needs the reloaded word of its layer's column. Each tile
+keeps a landed flag for each column, which is cleared when the tile takes a
+new subcarrier and set two cycles before the word's tile write, the distance
+from a grant to the step's first read. A solve step is granted only while the
+flag of its column is set.
+
+The sequencer grants a pending equalizer subcarrier first, then a ready norm
+pass, then any ready step, each from the oldest tile. A step is ready when
+its wait is over and its read cycles are free. Norm passes go first because
+each one starts the longest wait of its tile's program. A norm pass is not
+granted 1 to 4, 10 or 11 cycles after another. This keeps the rsqrt unit at
+one operation a cycle and lets each register of the scalar unit hold one norm
+step at a time (the leading entry is kept per tile). Counted from the last
+read of the norm pass, \|x_j\|^2 enters the rsqrt unit after 4 cycles and n
+after 5, and the tau term after 15, because the products g, x_j g and u_p g
+each take a Booth stage and an add stage. A load or reload writes each tile
+column a cycle after the channel word arrives, because every lane registers
+its entries of the word first, and a lane registers its results again before
+they form a weight word. The channel bank read port serves one burst at a
+time, reloads first: four words for a load, and three or one for a reload.
 
 ``model/schedule.py`` simulates this issue logic cycle by cycle. It gives
-4,754 cycles for a WEIGHTS of 64 subcarriers and 73.2 cycles per weight set
-in steady state. That is above the planned 64 cycles. The slot time still
-holds. A chunk of 64 subcarriers with 14 symbols needs about
-64 x 73.2 + 14 x 64 x 4 = 8,269 lane cycles, and the testbench's workload run
-measured 8,436 cycles between chunks, so
-slot_us = 8,436 x 51.1875 x 0.889 / 1000 = 384 us.
+4,217 cycles for a WEIGHTS of 64 subcarriers and 64.0 cycles per weight set
+in steady state, the planned figure. A chunk of 64 subcarriers with 14
+symbols needs about 64 x 64 + 14 x 64 x 4 = 7,680 lane cycles, and the
+testbench's workload run measured 7,787 cycles between chunks, so
+slot_us = 7,787 x 51.1875 x 0.889 / 1000 = 354 us.
 
 Three-lane build
 ~~~~~~~~~~~~~~~~

@@ -556,8 +556,6 @@ with a figure also stands in the project's list of open items
 - The SRAM arcs, power and IR drop are estimates (see SRAM model).
 - ``hresetn`` must wait the 16 ``clk`` cycles of Resets and power-up. The
   design was not changed for it.
-- A weight set takes 73.2 cycles against the planned 64. The slot time is
-  still met (378.6 us of 500 us, from the testbench's sustained workload).
 - The slice has 140,516 cells placed in run r18, about 2.7 times the
   requirements' estimate of 52,000, which is why the outline is
   290.304 x 254.880 um and not the first estimate of 205 x 180 um.

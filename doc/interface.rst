@@ -418,8 +418,8 @@ Throughput
 
 With four lanes the plan gives a weight set 64 cycles and an equalized
 subcarrier 4, so a chunk of 64 subcarriers with 14 symbols takes 7,680 cycles
-when the streams never stall. The sequencer's schedule takes more cycles a
-weight set than the plan, and the README gives the measured chunk time. The
+when the streams never stall. The sequencer's schedule gives a weight set
+64 cycles in steady state, and the README gives the measured chunk time. The
 testbench measures the steady-state cycles between the last
 equalized beats of two consecutive full chunks, taken where the link carries
 the next chunk's WEIGHTS between them, so that the interval holds one chunk of
