@@ -348,11 +348,13 @@ they form a weight word. The channel bank read port serves one burst at a
 time, reloads first: four words for a load, and three or one for a reload.
 
 ``model/schedule.py`` simulates this issue logic cycle by cycle. It gives
-4,217 cycles for a WEIGHTS of 64 subcarriers and 64.0 cycles per weight set
+4,221 cycles for a WEIGHTS of 64 subcarriers and 64.0 cycles per weight set
 in steady state, the planned figure. A chunk of 64 subcarriers with 14
 symbols needs about 64 x 64 + 14 x 64 x 4 = 7,680 lane cycles, and the
-testbench's workload run measured 7,787 cycles between chunks, so
-slot_us = 7,787 x 51.1875 x 0.889 / 1000 = 354 us.
+testbench's workload run measured 7,791 cycles between chunks, so
+slot_us = 7,791 x 51.1875 x 0.889 / 1000 = 354 us. A WEIGHTS ends 9 cycles
+after its last tile finishes, so that its last weight word is written before
+the next WEIGHTS can switch the weight bank.
 
 Three-lane build
 ~~~~~~~~~~~~~~~~

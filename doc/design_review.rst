@@ -240,3 +240,48 @@ a model that shares this conversion, ``model/evm.py`` now also compares the
 model's weights with floating-point MMSE weights on weak channels, where the
 noise rows dominate, and fails when sigma^2 is used in place of sigma.
 
+
+Review of the weight-set schedule
+---------------------------------
+
+The sequencer's schedule was changed so that a weight set takes 64 cycles in
+steady state, against 73.2 before (finer waits on the tile's wait counter, a
+reload split around the last column step, a second wait counter for the
+solves, and a grant that prefers a ready norm pass). The change was reviewed
+by a reader who had no part in it. The reader replayed every tile-entry and
+scalar-register access of 39 bench runs against program order (126,239
+grants, none out of order), including chunks of 1 to 13 subcarriers,
+back-to-back WEIGHTS, zero columns at ``NOISE_VAR`` 0 and a core reset in the
+middle of a WEIGHTS, and found no result that changed. Two faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - With bit 1 of tile 3's decoded wait allowance held at 0, updates
+       (1, 2), norm 2 and the third forward multiply-accumulate wait their
+       full done count. A lone WEIGHTS of 64 subcarriers then takes 4,317
+       cycles instead of 4,217 and the chunk 7,887 instead of 7,787, and
+       every bench run still passes.
+     - minor
+     - The bench measures the weight-set time against the specified 64
+       cycles.
+     - WEIGHT_TIMING_TEST
+   * - T2
+     - The last back scale of a WEIGHTS is granted at cycle B. With a drain
+       of 5 cycles, ``wt_done`` came at B + 8, and the next WEIGHTS could
+       switch the weight bank at B + 10, the cycle in which the last weight
+       word is written. It was correct, with no cycle to spare, so a start
+       one cycle earlier in either unit would write the word to the wrong
+       bank.
+     - minor
+     - The drain is 9 cycles, which gives back the 4 cycles of margin that
+       the schedule had before the change, at 4 cycles a WEIGHTS and none a
+       weight set.
+     - every bench run, and the CI step ``schedule``

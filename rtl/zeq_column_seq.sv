@@ -251,7 +251,7 @@ module zeq_column_seq #(
   logic [6:0]  count_q;
   logic [6:0]  next_sub_q;
   logic [6:0]  finished_q;
-  logic [2:0]  drain_q;
+  logic [3:0]  drain_q;
   logic        all_finished;
 
   // Take the rounded root of NOISE_VAR * 2^10
@@ -647,21 +647,23 @@ module zeq_column_seq #(
     end
   end
 
-  // Finish the operation
+  // Finish the operation. The drain holds wt_done until 12 cycles after the last back
+  // scale, so that the weight pair's last write lands 2 cycles before the next WEIGHTS
+  // can switch its bank; with a drain of 5 the two met in the same cycle.
   assign all_finished = active_q && active_sigma_q && finished_q == count_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q <= 1'b0;
-      drain_q <= 3'd0;
+      drain_q <= 4'd0;
     end else if (wt_start) begin
       active_q <= 1'b1;
-      drain_q <= 3'd0;
+      drain_q <= 4'd0;
     end else if (all_finished) begin
-      if (drain_q == 3'd4) begin
+      if (drain_q == 4'd8) begin
         active_q <= 1'b0;
       end
-      drain_q <= drain_q + 3'd1;
+      drain_q <= drain_q + 4'd1;
     end
   end
 
@@ -679,7 +681,7 @@ module zeq_column_seq #(
   end
 
   assign wt_busy = active_q;
-  assign wt_done = all_finished && drain_q == 3'd4;
+  assign wt_done = all_finished && drain_q == 4'd8;
 
   // Read the channel words of a load or reload
   logic       loader_reload_q;
