@@ -418,9 +418,17 @@ Throughput
 
 With four lanes the plan gives a weight set 64 cycles and an equalized
 subcarrier 4, so a chunk of 64 subcarriers with 14 symbols takes 7,680 cycles
-when the streams never stall. The sequencer's schedule gives a weight set
-64 cycles in steady state, and the README gives the measured chunk time. The
+when the streams never stall. The README gives the measured chunk time. The
 testbench measures the steady-state cycles between the last
 equalized beats of two consecutive full chunks, taken where the link carries
 the next chunk's WEIGHTS between them, so that the interval holds one chunk of
 weight sets and one of equalization.
+
+A weight set must take at most 64 cycles in steady state. For ``N`` a
+multiple of 4 from 32 to 64, ``model/schedule.py`` gives a WEIGHTS of ``N``
+subcarriers ``64N + 121`` cycles from its start to its completion, and the
+121 cycles of start-up and drain do not change with ``N``. You can therefore
+measure the weight-set time as the difference between a WEIGHTS of 64 and one
+of 32 subcarriers on the same banks, each sent alone and timed from its
+transfer on the link to the first equalized beat of a one-symbol EQUALIZE
+sent right behind it. The difference must be at most 32 x 64 = 2,048 cycles.
