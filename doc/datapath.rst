@@ -349,10 +349,11 @@ time, reloads first: four words for a load, and three or one for a reload.
 
 ``model/schedule.py`` simulates this issue logic cycle by cycle. It gives
 4,217 cycles for a WEIGHTS of 64 subcarriers and 64.0 cycles per weight set
-in steady state, the planned figure. A chunk of 64 subcarriers with 14
-symbols needs about 64 x 64 + 14 x 64 x 4 = 7,680 lane cycles, and the
-testbench's workload run measured 7,787 cycles between chunks, so
-slot_us = 7,787 x 51.1875 x 0.889 / 1000 = 354 us.
+in steady state, the planned figure. The testbench measures the same 2,048
+cycles between a lone WEIGHTS of 64 subcarriers and one of 32. A chunk of 64
+subcarriers with 14 symbols needs about 64 x 64 + 14 x 64 x 4 = 7,680 lane
+cycles, and the testbench's workload run measured 7,787 cycles between
+chunks, so slot_us = 7,787 x 51.1875 x 0.889 / 1000 = 354 us.
 
 Three-lane build
 ~~~~~~~~~~~~~~~~

@@ -1360,6 +1360,70 @@ module zeq_tb;
       @(posedge clk);
     check_case_end();
     note($sformatf("case %s: lone PILOT, INTERP, WEIGHTS and EQUALIZE done", case_name));
+    time_weight_sets(ops_mem[weights_op], ops_mem[equalize_op], first_sample, chunk_size);
+  endtask
+
+  // Time a WEIGHTS of the full chunk and of half of it on the same banks, each from its transfer to the first beat of a
+  // one-symbol EQUALIZE sent right behind it, so that the fixed latencies cancel in the difference
+  task automatic time_weight_sets(input logic [63:0] weights, input logic [63:0] equalize, input int first_sample,
+                                  input int full_size);
+    localparam int WEIGHT_SET_CYCLES = 64;
+    int sizes [2];
+    longint took [2];
+    longint accepted;
+    longint difference;
+    int beats_before;
+    int size;
+    if (full_size != 64)
+      fail($sformatf("case %s: weight sets are timed on a last chunk of 64 subcarriers, not %0d", case_name, full_size));
+    if (expect_count + full_size > MAX_EXPECT || sample_count + full_size > MAX_SAMPLES)
+      fail($sformatf("case %s leaves no spare entries for a symbol of %0d beats", case_name, full_size));
+    set_gaps(1'b0);
+    sizes = '{full_size, full_size / 2};
+    note($sformatf("phase weight-set time: WEIGHTS of %0d and %0d subcarriers", sizes[0], sizes[1]));
+    foreach (sizes[run]) begin
+      size = sizes[run];
+      ahb_write(ADDR_CHUNK_SIZE, size);
+      wait_status(32'h1 << CFG_PENDING, 32'h0, 4000, "CFG_PENDING = 0 after a CHUNK_SIZE write");
+
+      // Offer the first N beats of the symbol from spare entries, with last moved to beat N-1
+      for (int i = 0; i < size; i++) begin
+        sample_mem[sample_count + i] = {i == size - 1, sample_mem[first_sample + i][127:0]};
+        expect_mem[expect_count + i] = {i == size - 1, expect_mem[first_sample + i][127:0]};
+        sample_order.push_back(sample_count + i);
+        expect_order.push_back(expect_count + i);
+      end
+      eq_tags.push_back(equalize[15:0]);
+      eq_symbols.push_back(1);
+      eq_size.push_back(size);
+      eq_chunk.push_back(eq_chunk[eq_chunk.size() - 1]);
+      eq_sample_first.push_back(first_sample);
+
+      // Send WEIGHTS and EQUALIZE back to back and count cycles up to the first equalized beat
+      beats_before = beats_checked;
+      op_queue.push_back(weights);
+      op_queue.push_back({equalize[63:20], 4'd0, equalize[15:0]});
+      wait (op_fire);
+      @(posedge clk);
+      accepted = cycle;
+      while (beats_checked == beats_before)
+        @(posedge clk);
+      took[run] = cycle - accepted;
+      while (expect_order.size() != 0)
+        @(posedge clk);
+      wait_idle(4000, "WEIGHTS and EQUALIZE");
+      note($sformatf("case %s: WEIGHTS of %0d subcarriers, first equalized beat %0d cycles after its transfer", case_name, size,
+                     took[run]));
+    end
+    check_case_end();
+
+    // Check the cycles that the extra subcarriers added
+    difference = took[0] - took[1];
+    note($sformatf("case %s: %0d more subcarriers took %0d more cycles, %0.2f cycles per weight set, at most %0d allowed", case_name,
+                   sizes[0] - sizes[1], difference, real'(difference) / real'(sizes[0] - sizes[1]), WEIGHT_SET_CYCLES));
+    if (difference > WEIGHT_SET_CYCLES * (sizes[0] - sizes[1]))
+      fail($sformatf("case %s: a weight set took %0.2f cycles in steady state, more than %0d", case_name,
+                     real'(difference) / real'(sizes[0] - sizes[1]), WEIGHT_SET_CYCLES));
   endtask
 
   // Run cases without gaps
