@@ -272,7 +272,7 @@ middle of a WEIGHTS, and found no result that changed. Two faults were shown.
      - minor
      - The bench measures the weight-set time against the specified 64
        cycles.
-     - WEIGHT_TIMING_TEST
+     - bench run ``test=stress,case=workload,seed=9,lone``
    * - T2
      - The last back scale of a WEIGHTS is granted at cycle B. With a drain
        of 5 cycles, ``wt_done`` came at B + 8, and the next WEIGHTS could
