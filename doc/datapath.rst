@@ -376,4 +376,7 @@ placement finds 93 cycles per weight set, above the planned 87, because the
 dependent chain of one weight set is then longer than four periods. Three
 rows per pass also make the norm step 21 cycles even when the rsqrt result
 is forwarded to the bus one cycle early, one above the limit. The packed
-schedule exists only in the model.
+schedule exists only in the model. ``model/schedule.py`` judges the lane count
+that the build uses (``LANES``, 4 unless set) and reports the other count's
+figures without failing on them, so ``LANES=3 python3 model/schedule.py``
+fails on these two misses.

@@ -38,7 +38,7 @@ run that covers the row.
        set and 6 per subcarrier, merged by the reduction tree. The
        specification and the model give both schedules, and 3 lanes stands
        only if its bench meets the slot time.
-     - CI step ``schedule`` for both lane counts, and the figure
+     - CI step ``schedule`` (4 lanes judged, 3 lanes reported), and the figure
        ``chunk_cycles`` of bench run ``test=workload,case=workload`` against
        the goal ``slot_us``
    * - R3

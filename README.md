@@ -231,12 +231,19 @@ Each miss with a figure also stands in `signoff/pending`.
   instead of 7,869. The chains keep their flops and ports. The hold buffers
   left end on functional D pins (541), SRAM write data (512) and scan inputs
   (198), among others.
-- **The weight set takes 73.2 cycles** against the plan's 64. The slot time is
-  still met (378.6 us of 500). The 3-lane packed schedule takes 93 cycles
-  against 87 and a 21-cycle column step. The 3-lane RTL was synthesized once
-  after the datapath timing changes (117,348 cells), a reading of it found
-  the lane read selects too narrow for three row slots (fixed in a1a0c4e),
-  and it has never been simulated.
+- **The weight set took 73.2 cycles** against the plan's 64 up to run r26
+  (4c74200). Merge a35e806 changes the sequencer's schedule (finer waits, a
+  split reload, a solve wait counter and a grant that prefers norm passes,
+  record "Weight-set schedule study") to 64.0 cycles in `model/schedule.py`,
+  with the RTL's grants equal to the model's, 7,791 cycles between chunks
+  (354.5 us a slot) and a bench test that holds a weight set to 64 cycles. It
+  has no margin: the figure sits exactly on the plan's 64, and the change has
+  not yet been through synthesis or a routed run. The 3-lane packed schedule
+  takes 93 cycles against 87 and a 21-cycle column step; the schedule check
+  reports these and judges only the built 4 lanes. The 3-lane RTL was
+  synthesized once after the datapath timing changes (117,348 cells), a
+  reading of it found the lane read selects too narrow for three row slots
+  (fixed in a1a0c4e), and it has never been simulated.
 - **The design is about 2.7 times the requirements' estimate of 52,000 placed
   cells** (140,371 placed in r13a). The specification's Planned size section
   gives the cells and flops by unit (the four lanes 56%, the scalar unit
