@@ -69,9 +69,9 @@ Run r23 (record "Run r23: why the ECO's model missed the routed slack, and a sec
 | port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | met: `signoff` on the final database, sdc, constrained and exceptions pass in both modes; the port paths are timed within the slack check, whose misses are all inside the block | r18, 416a06f |
 | skew at port registers | within 30 ps of the mean at both corners | clean run r24 (f06a575, `make signoff`): not met, -16.6 to +41.1 ps slow, -19.5 to +36.5 ps fast (`check_port_clocks`). Earlier: not met by the project's 30 ps window: `check_port_clocks` on r21's ECO'd and rerouted database (13bf4a5, 2026-12-23, SPEF of its final stage) puts the clk port registers at -23.9 to +34.8 ps from the mean at slow and -23.3 to +33.2 ps at fast (late ones: `u_eq_feed.out_fifo_q[0][34]`, `u_channel_pair.g_bank[1].u_sram.read_data_q[116]`; the ECO delays only early ones), hclk within 9.9 ps; `signoff`'s own port-skew item, with its wider limit, passes on that database; before the ECO `signoff` measured 67.8 ps at SS on 5 of 981 registers (r21, 029b3a0); last met by the 30 ps window on r18: -27.0 to +9.9 ps (slow) and -22.1 to +18.5 ps (fast) | r21, 13bf4a5 and 029b3a0; r18, 416a06f; clean run r22, d26a808: the same figures (`check_port_clocks` in `make signoff`); met on trial h6 (run r23, 93c6af0, hand-run): -19.8 to +29.7 ps slow, -14.2 to +22.7 ps fast (`check_port_clocks` in `mk/signoff_steps.sh`); trial h2 (run r23, e65a54a): +31.6 ps fast |
 | clock insertion | at most 330 ps mean at the slow corner (specification, Clock tree) | met: mean clk arrival of all 18,640 registers 315.0 ps slow, 210.0 ps fast on the final database (`check_port_clocks`); r21 before any ECO: 299.5 ps slow, 200.6 ps fast over 18,633 registers, skew 103.4 ps slow (`scripts/report_clock_tree.tcl` on the route's final database) | r18, 416a06f; r21, 029b3a0 |
-| slot time | at most 500 us | met: 378.7 us (`chunk_cycles` 8,321), `signoff`'s bench on the final run; r21 after the ECO and full reroute: 378.7 us (`chunk_cycles` 8,321), `signoff`'s bench | r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
+| slot time | at most 500 us | met: 354.5 us (`chunk_cycles` 7,791) on `signoff`'s bench at a35e806 (the new weight-set schedule, RTL only, `signoff --only design,bench`, 2026-12-24); 378.7 us (`chunk_cycles` 8,321) on the final run before it | a35e806 (bench); r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
 | column step | at most 20 cycles from tile read to tile write | met with 4 lanes: 20 cycles (`model/schedule.py` in the sign-off steps) | r18, 416a06f |
-| weight set (plan) | 64 cycles with 4 lanes | not met: 73.2 cycles (`model/schedule.py` in the sign-off steps); the same on ci-local15 and on trial h6's sign-off steps (run r23, 93c6af0, 2026-12-23) | r18, 416a06f; ci-local15, 250e665 (2026-12-23) |
+| weight set (plan) | 64 cycles with 4 lanes | met in the model and on the RTL's bench at a35e806: 64.0 cycles (`model/schedule.py`, whose grants the RTL equals; the bench's lone WEIGHTS of 64 and 32 subcarriers 2,048 cycles apart), with no margin; not yet synthesized or routed. Before: 73.2 cycles up to run r26 (4c74200) | a35e806 (2026-12-24); r18, 416a06f |
 | utilization | at most 48% of the area left by macros, halos and the notch | 44.3% placed (r21: 44.7%) | r18, ff4dc15; r21, 561a598 |
 | outline | L, frozen at RTL freeze | 290.304 x 254.880 um, 73,992.7 um2 bounding box (specification, Frozen outline) | f989eeb |
 | SLVT share | at most 25% of cells | met on clean run r24 (f06a575, `make signoff`): 23.26% (34,135 cells, `check_cells`). Earlier: not met on r21's ECO'd and rerouted database: 25.58% (37,721 of 147,460 cells, `check_cells`); 23.8% synthesized, 24.4% after repair on global routes, 24.6% after the ECO's repair on r18 (own check); r21: 23.4% synthesized; the ECO now recovers SLVT cells with 60 ps of slack to LVT, 24.10% on a trial on that database (ECO timing, not `make`) | r18, d382e1f and e191b6b; r21, 561a598 and 13bf4a5; clean run r22, d26a808: 25.58% (`check_cells` in `make signoff`); trial x2, 9200a96; met on trials h2 and h6 (run r23, e65a54a and 93c6af0, hand-run): 24.17% and 24.19% (`check_cells`) |
@@ -98,11 +98,11 @@ trial h6 (run r23, 2026-12-23: the ECO of e65a54a, the swaps round and final
 of 93c6af0, hand-run on r22's route database, not a clean run), and
 gone from `signoff/pending`: the clock-pin slew and `signoff`'s clock checks,
 the project's port-register window (+29.7 ps slow, +22.7 ps fast against
-30 ps) and the SLVT share (24.19%). Open, the six rows of `signoff/pending`, each with clean run r24's figure
+30 ps) and the SLVT share (24.19%). Open, the five rows of `signoff/pending`, each with clean run r24's figure
 (f06a575, `make signoff`, 2026-12-23): setup and hold at 889 ps (-10.7 ps setup
 on 9 endpoints, -10.3 ps hold at FF on 12), slew (59 pins at SS; capacitance
 met), clock-pin slew (5 pins at 61.4 ps at TT), the port-register window
-(+41.1 ps against 30), the weight-set schedule (73.2 cycles against 64), and a
+(+41.1 ps against 30), and a
 clean `make signoff` that passes within 5 hours (r24 ran in 4.3 hours and
 failed, also on equiv, rtl, gatesim, power and ir through the restitching
 fault that 7cb7efd fixes; run r25 at 7cb7efd was stopped in its ECO route).
