@@ -189,3 +189,13 @@ r25-spef,7cb7efd,4,extraction,,,,,,,,"",81,12
 r25-eco,7cb7efd,4,ECO repair,-88.3,,-33.8,,,,,"before the ECO on the extraction; 1962 new or resized cells, 597 threshold swaps, 3529 nets to route; the port step spread the port registers to +34.4 ps slow (+23.7 before); make stopped at 21:23 in the ECO route, which could not end before the session's end",759,12
 ci-local26,eb85aa6,4,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, THREADS=2 CI_JOBS=4, beside trial t2's ECO: 10 passed, 0 failed",617,2
 r24-t2,06802e8,4,eco,5.2,,8.0,,,,,"trial t2: full ECO of the port step's take-back on r24's route database, 6 threads, hand-run: 4 delay buffers taken back, port registers -23.8 to +25.0 ps slow, -27.5 to +28.9 ps fast; model setup +5.2 ps, hold +8.0 ps; 1989 new or resized cells, 3578 nets to route; not routed",,6
+r26-synth,4c74200,4,synth,,,,,,17184.6,137134,"clean clone, empty build folder on a new machine (2.0 GHz cores), make signoff THREADS=12 started 2026-12-23 22:13; the same netlist as r24; stages take 1.4 to 2.0 times r24's wall time",348,12
+r26-floorplan,4c74200,4,floorplan,,,,,,,,"",215,12
+r26-place,4c74200,4,place,-38.0,-0.527,,,,,,"as r24",2409,12
+r26-cts,4c74200,4,cts,-98.4,,4.94,,,,,"restitching of 7cb7efd: the sources of 311158 logic pins unchanged; 11121 scan inputs moved, 74 path buffers removed",603,12
+r26-groute,4c74200,4,global route and repair,,,,0,,,,"",809,12
+r26-route,4c74200,4,detailed route,,,,0,9219,,,"first route of two passes, jemalloc: markers 38973 then 9219, 97.5 min of routing (r24: 54.1), peak 44.1 GB",6142,12
+r26-spef,4c74200,4,extraction,,,,,,,,"5_route.odb",116,12
+r26-eco,4c74200,4,ECO repair,-88.3,,-33.8,,,,,"before the ECO on the extraction; port step: 9 registers delayed, 2 delay buffers taken back (port_opcode_q[2], port_symbols_q[2]), port registers -14.2 to +23.7 ps slow, -28.6 to +29.0 ps fast; 1960 new or resized cells, 596 threshold swaps, 3526 nets to route; model after: setup -34.9 ps (lane 2 u_cmul.k2_sum_q[8], RSZ-0062), eq_data[1] -0.9 ps, hold +8.0 ps (97 hold buffers)",1458,12
+ci-local27,a35e806,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4, beside r26's route and ECO: 10 passed, 0 failed, 1 open (schedule: LANES 3 only, 93 against 87); signoff lock, design, bench, coverage and mutants passed in 653 s",1147,2
+sched-bench,dc1d272,4,bench,,,,,,,,"the new weight-set schedule on RTL alone: signoff --only design,bench -j 2: 14 of 14 and 16 of 16, bench_chunk_cycles 7791 (8321 before); model/schedule.py 64.0 cycles a weight set, 4221 for 64 subcarriers",,2
