@@ -1,0 +1,61 @@
+Run r26: a clean run of the restitching fix on a slower machine, and run r27's start on the new schedule
+=========================================================================================================
+
+Run r26 is a clean ``make signoff THREADS=12`` of 4c74200 (the restitching fix of 7cb7efd,
+the swaps round of 64961fa and the port step's take-back of 06802e8), from a new clone and an
+empty build folder, started on 2026-12-23 at 22:13. The build folder of runs r24 and r25 did
+not survive into this session, so nothing was reused. The machine is new, with 2.0 GHz
+cores, and every stage took 1.4 to 2.0 times its wall time in run r24 at the same thread
+count (``runs/runs.csv`` rows r26-*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r24 (s)
+     - r26 (s)
+     - figures in r26
+   * - synthesis
+     - 170
+     - 348
+     - 137,134 cells, 18,807 flops, as r24
+   * - floorplan
+     - 116
+     - 215
+     -
+   * - placement
+     - 1,681
+     - 2,409
+     - setup -38.0 ps on placement estimates, as r24
+   * - clock tree
+     - 369
+     - 603
+     - setup -98.4 ps, hold +4.9 ps; the sources of 311,158 logic pins unchanged by the
+       restitching
+   * - global route
+     - 617
+     - 809
+     - no overflow
+   * - first detailed route
+     - 3,443
+     - 6,142
+     - 38,973 then 9,219 markers, 97.5 minutes of routing, peak 44.1 GB
+   * - extraction
+     - 82
+     - 116
+     -
+   * - ECO
+     - 801
+     - 1,458
+     - see below
+
+The ECO read setup -88.3 ps and hold -33.8 ps on the first route's extraction, as run r25
+did. Its port step delayed 9 early port registers and took back 2 delay buffers that left
+their registers late (``port_opcode_q[2]`` at +22.1 ps and ``port_symbols_q[2]`` at +34.4
+ps slow after their delay), leaving the port registers at -14.2 to +23.7 ps slow and -28.6
+to +29.0 ps fast. It changed 1,960 cells, swapped 596 thresholds and left 3,526 nets to
+route. Unlike run r24's ECO (model +5.0 ps) and trial t2 (+5.2 ps), its setup repair
+stopped at -34.9 ps (RSZ-0062) on lane 2's ``u_cmul.k2_sum_q[8]``, with ``eq_data[1]`` at
+-0.9 ps; hold ended at +8.0 ps with 97 hold buffers. The first route of r26 differs from
+r24's because the clock-tree stage now keeps shared buffers on their flops, so the ECO
+repaired a different database. The path was not probed.
