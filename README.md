@@ -20,7 +20,21 @@ whose vertical M7 wiring (cyan) carries their traffic to the reduction tree,
 and the empty notch where the FFT's SRAM bank sits. M8 and M9 (the grid's top
 straps) are left out.
 
-**Status: not signed off.** Clean run r24 (record "Run r24: a clean run with
+**Status: not signed off.** The sequencer's schedule changed after run r24
+(merge a35e806, record "Weight-set schedule study"): a weight set takes 64.0
+cycles in the cycle model, whose grants the RTL equals, and on the bench,
+against the plan's 64 and 73.2 before, so every open item left is physical.
+The new RTL has not been through a clean run. Clean run r26 (record "Run r26:
+a clean run of the restitching fix on a slower machine, and run r27's start on
+the new schedule") of 4c74200, the last commit before the change, ran on a new
+machine whose stages take 1.66 times as long as run r24's, so that a whole
+clean run needs about 7 hours there, over the 5 hours. Its ECO ended its model
+at setup -34.9 ps on one lane multiplier path, and its ECO route was still
+running when this session's results landed. Run r27 built the new RTL to its
+global route beside it: synthesis gave 125,746 cells (r26: 137,134), and the
+clock tree read setup -94.4 ps and hold +4.4 ps (r26: -98.4 and +4.9 ps).
+
+Clean run r24 (record "Run r24: a clean run with
 the reload flag copied and a one-pass first route"; a new clone of f06a575 and
 an empty folder, `make signoff THREADS=12`, 2026-12-23) is the first clean run
 to end inside 5 hours: about 4.3 hours of stage time, with a first detailed
