@@ -199,3 +199,8 @@ r26-spef,4c74200,4,extraction,,,,,,,,"5_route.odb",116,12
 r26-eco,4c74200,4,ECO repair,-88.3,,-33.8,,,,,"before the ECO on the extraction; port step: 9 registers delayed, 2 delay buffers taken back (port_opcode_q[2], port_symbols_q[2]), port registers -14.2 to +23.7 ps slow, -28.6 to +29.0 ps fast; 1960 new or resized cells, 596 threshold swaps, 3526 nets to route; model after: setup -34.9 ps (lane 2 u_cmul.k2_sum_q[8], RSZ-0062), eq_data[1] -0.9 ps, hold +8.0 ps (97 hold buffers)",1458,12
 ci-local27,a35e806,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4, beside r26's route and ECO: 10 passed, 0 failed, 1 open (schedule: LANES 3 only, 93 against 87); signoff lock, design, bench, coverage and mutants passed in 653 s",1147,2
 sched-bench,dc1d272,4,bench,,,,,,,,"the new weight-set schedule on RTL alone: signoff --only design,bench -j 2: 14 of 14 and 16 of 16, bench_chunk_cycles 7791 (8321 before); model/schedule.py 64.0 cycles a weight set, 4221 for 64 subcarriers",,2
+r27-synth,2a6ebae,4,synth,,,,,,16017.4,125746,"new clone, empty build folder, make groute THREADS=12 beside r26's ECO and ECO route, 2026-12-24 01:11; the 64-cycle schedule (a35e806): 18862 flops (+55), SLVT 16.7% (r26: 21.4%); ABC's mapping moved by about 11,800 cells (XOR2 -6,323, AO21 +3,358)",330,12
+r27-floorplan,2a6ebae,4,floorplan,,,,,,,,"",192,12
+r27-place,2a6ebae,4,place,-93.5,-5.778,,,,,130820,"worst u_cfg_crossing.has_config_q to eq_last through the core_ready fanout (ideal clocks), then lane 0 select_r_q[9] to u_seq.bus_q[1] -75.1 ps; r26: -38.0 ps",2500,12
+r27-cts,2a6ebae,4,cts,-94.4,,4.4,,,,,"r26: -98.4 ps, +4.9 ps; restitching left the sources of 289745 logic pins unchanged",754,12
+r27-groute,2a6ebae,4,global route and repair,-2.2,-0.002,5.0,0,,,,"repair ends at -2.2 ps on eq_last (r26: -22.9 ps on lane 2 u_cmul.k2_sum_q[8]); hold +5.0 ps; stopped here for r26's ECO route",956,12
