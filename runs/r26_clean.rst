@@ -59,3 +59,51 @@ stopped at -34.9 ps (RSZ-0062) on lane 2's ``u_cmul.k2_sum_q[8]``, with ``eq_dat
 -0.9 ps; hold ended at +8.0 ps with 97 hold buffers. The first route of r26 differs from
 r24's because the clock-tree stage now keeps shared buffers on their flops, so the ECO
 repaired a different database. The path was not probed.
+
+Run r27, the new schedule to its global route
+---------------------------------------------
+
+Run r27 is ``make groute THREADS=12`` of 2a6ebae (the RTL of merge a35e806) from a new clone
+and an empty build folder, run beside r26's ECO and ECO route and stopped at the global
+route so that its detailed route would not meet r26's in memory. Its stages are hashed by
+content, so ``make signoff`` at a later commit with the same flow inputs goes on from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r26 (4c74200)
+     - r27 (a35e806's RTL)
+   * - cells after synthesis
+     - 137,134
+     - 125,746
+   * - flops
+     - 18,807
+     - 18,862
+   * - SLVT share after synthesis
+     - 21.4%
+     - 16.7%
+   * - setup after placement (ideal clocks)
+     - -38.0 ps
+     - -93.5 ps
+   * - setup and hold after the clock tree
+     - -98.4 / +4.9 ps
+     - -94.4 / +4.4 ps
+   * - setup and hold after global-route repair
+     - -22.9 / +5.0 ps
+     - -2.2 / +5.0 ps
+   * - overflow
+     - 0
+     - 0
+
+The sequencer change added 55 flops and, by reading, about 500 cells, but synthesis moved
+by about 11,800 cells. ABC's reported delay stayed at 5.17 ns and its area fell from
+11,196 to 10,014: fewer XOR2 (-6,323), OAI21 (-5,266) and NAND2 (-4,298) cells and more
+AO21 (+3,358) and AO32 (+2,319), which is a different mapping of the same datapath, not
+logic taken away (the flops are all kept, and every flop count change is the sequencer's).
+No equivalence check has been run on this netlist yet; sign-off's ``equiv`` and ``rtl``
+will judge it on the final netlist. The worst placement path of r27 runs from
+``u_cfg_crossing.has_config_q`` through the ``core_ready`` fanout to the ``eq_last``
+output (-93.5 ps with ideal clocks); the global-route repair left -2.2 ps on the same
+output. r26's repair stopped at -22.9 ps on lane 2's ``u_cmul.k2_sum_q[8]``, the endpoint
+where its ECO also stopped.
