@@ -50,7 +50,7 @@ the guides, no marker after 12 passes (64,691 / 17,756 / 14,922 / 1,249 /
 final 302 s (setup -70.2 ps, hold -1.6 ps on its own extraction), its
 database bit for bit ``zeq-rr``'s (md5 74374156...); views 261 s at -j 3;
 sign-off steps 2,459 s. The stage wall times sum to 19,343 s (5.37 hours),
-over the 5 hours that issue 12 asks for.
+over the 5 hours allowed for a clean run.
 
 Verdict of ``make signoff`` (``mk/signoff_steps.sh``, ``signoff -j 8
 --record``)::

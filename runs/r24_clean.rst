@@ -3,7 +3,7 @@ Run r24: a clean run with the reload flag copied and a one-pass first route
 
 Trial h6 (record "Run r23") left setup at -58.8 ps on 157 endpoints, and no clean
 ``make signoff`` had run since run r22, whose stage times summed to 5.37 hours, over the
-5 hours that issue 12 asks for. This record gives the probes on trial h6's and run r22's
+5 hours allowed for a clean run. This record gives the probes on trial h6's and run r22's
 databases that led to two changes, and the clean run on them. The probe scripts are in
 ``runs/r24/``, exactly as run, on 2 or 3 threads at the slow corner.
 
@@ -83,7 +83,7 @@ and swaps-round commits that followed (71fa84a, 6e19b69, 64961fa) were not in it
 * Swaps round on the routed database's extraction: setup -49.0 to -10.7 ps, hold -44.9 to
   -10.3 ps, 59 slew misses left. Final: setup -10.73 ps, hold -10.32 ps on its extraction.
 * Stage times: 12,915 s from synthesis to the final database, the views at ``-j 3``, and
-  2,375 s of sign-off steps: about 4.3 hours, inside issue 12's 5 hours.
+  2,375 s of sign-off steps: about 4.3 hours, inside the 5 hours allowed for a clean run.
 
 ``signoff`` (``mk/signoff_steps.sh``, ``-j 8 --record``)::
 
@@ -174,7 +174,7 @@ margin found 228 endpoints under it, inserted 36 hold buffers and changed 147 ce
 the model read hold +8.0 ps and setup -10.7 ps; 291 nets lost their wires and no unchanged
 cell moved. The detailed route of those nets alone took 19.5 minutes for its first pass
 (peak 45.0 GB, 499 markers after it), as long as a full route's first pass: the router
-visits every region whatever the number of nets, which answers issue 12's question on ECO
+visits every region whatever the number of nets, which answers the question of ECO
 routing for this design. Its second pass was stopped after about 8 minutes, because run
 r25's route had started beside it and the machine held 13 GB in swap; the trial reached
 no routed database and no routed hold figure.

@@ -69,7 +69,7 @@ floorplan checks pass on it. No clean `make signoff` has reached a verdict: clea
 
 Run r21 (record "Run r21: the global route's overflow at the slice columns' east edge, and a route") started clean at 561a598, overflowed 107 global-route edges along the east edge of the lane slice columns, and went on in the same folder at 029b3a0, which keeps 5% rather than 15% of M4 to M7 from the global route: no overflow, then a detailed route with no marker in 12 passes (88 minutes of passes, 45.7 GB peak on 10 threads). It is therefore not a clean run. `signoff` on that routed database before any ECO (build folder `zeq-pre`) gave SIGNOFF FAIL with 24 checks passed: slack (setup -185.2 ps, hold -32.7 ps at FF), clocks (port skew 67.8 ps at SS, clock-pin slew on 27 pins at TT) and electrical (slew on 3,903 pins at SS) stay open, and `rtl` failed only because its pending row had nothing left under it: the RTL comparison passes on this netlist, and the row is gone. Its ECO route stopped in the first pass on DRT-1231 (a pin of an unchanged, routed net without an access point in one routing worker), so the run has no ECO'd database from `make`. Routing the ECO's placed database again from scratch in a scratch folder ended with no marker in 12 passes, and its extraction timed setup at -70.18 ps and hold at -1.62 ps (flow timing, record "Run r21"): the best routed database so far, not yet from `make`. `signoff` on it gave SIGNOFF FAIL with 24 checks passed, failing `rtl` only on the pending row that main has since removed (so SIGNOFF OPEN on main's list, read, not rerun); slack (-70.2 ps setup, -17.0 ps hold at FF), clocks (clock-pin slew on 34 pins at TT) and electrical (slew on 447 pins at SS) stay open; `signoff`'s port-skew item passes, but the project's 30 ps window is still missed by late port registers (+34.8 ps slow, `check_port_clocks`).
 
-Run r22 (record "Run r22: a clean run, and a threshold-swap ECO round on the extraction") is the fourth clean attempt: a new clone at d26a808 and an empty folder. Its placement, clock tree, global route, detailed route (no marker in 12 passes, 98.2 minutes, 45.0 GB) and ECO databases are bit for bit run r21's, so the stages repeat exactly at 12 threads. Its ECO route was killed at 04:46 on 2026-12-23 by a `pkill` aimed at a trial in another folder; `make` went on in the same folder at the same commit, reusing the stages before by content hash; the ECO route (a full reroute from the guides) then ended with no marker after 12 passes in 6,527 s, and the final database is bit for bit the hand-made `zeq-rr` (final stage: setup -70.2 ps, hold -1.6 ps on its own extraction). `make signoff`'s steps then gave **SIGNOFF OPEN zeq (not signed off), 25 checks passed; open: slack, clocks, electrical** (the figures of `zeq-rr` below), with the own checks `check_cells` (SLVT 25.58%) and `check_port_clocks` (+34.8 ps slow, +33.2 ps fast) failing and the schedule open on its pending row. The stage wall times sum to 5.37 hours at 12 threads, over the 5 hours that issue 12 asks for; the two detailed routes take 6,101 and 6,527 s of it. Probes on r21's rerouted ECO database found two causes that the ECO stage now addresses (9200a96, not yet through a routed `make`): it read the SDC before the extraction, so the register that the port budgets count from was picked on estimated wires and the ECO saw the pilot inputs' hold 23 ps better than `signoff`; and the port clock branches stand late on the extraction (eq +29.8 ps, pilot +21.9 ps at SS), which the ECO now reduces by swapping their clock cells' thresholds. The same database has 25.58% SLVT cells, over the 25% of the project's cell check, which the ECO now brings back under 24.5%. A second ECO round by threshold swaps alone (`make eco-swaps`) is not in the chain: on its last trial 661 nets lost their wires.
+Run r22 (record "Run r22: a clean run, and a threshold-swap ECO round on the extraction") is the fourth clean attempt: a new clone at d26a808 and an empty folder. Its placement, clock tree, global route, detailed route (no marker in 12 passes, 98.2 minutes, 45.0 GB) and ECO databases are bit for bit run r21's, so the stages repeat exactly at 12 threads. Its ECO route was killed at 04:46 on 2026-12-23 by a `pkill` aimed at a trial in another folder; `make` went on in the same folder at the same commit, reusing the stages before by content hash; the ECO route (a full reroute from the guides) then ended with no marker after 12 passes in 6,527 s, and the final database is bit for bit the hand-made `zeq-rr` (final stage: setup -70.2 ps, hold -1.6 ps on its own extraction). `make signoff`'s steps then gave **SIGNOFF OPEN zeq (not signed off), 25 checks passed; open: slack, clocks, electrical** (the figures of `zeq-rr` below), with the own checks `check_cells` (SLVT 25.58%) and `check_port_clocks` (+34.8 ps slow, +33.2 ps fast) failing and the schedule open on its pending row. The stage wall times sum to 5.37 hours at 12 threads, over the 5 hours allowed for a clean run; the two detailed routes take 6,101 and 6,527 s of it. Probes on r21's rerouted ECO database found two causes that the ECO stage now addresses (9200a96, not yet through a routed `make`): it read the SDC before the extraction, so the register that the port budgets count from was picked on estimated wires and the ECO saw the pilot inputs' hold 23 ps better than `signoff`; and the port clock branches stand late on the extraction (eq +29.8 ps, pilot +21.9 ps at SS), which the ECO now reduces by swapping their clock cells' thresholds. The same database has 25.58% SLVT cells, over the 25% of the project's cell check, which the ECO now brings back under 24.5%. A second ECO round by threshold swaps alone (`make eco-swaps`) is not in the chain: on its last trial 661 nets lost their wires.
 
 Run r23 (record "Run r23: why the ECO's model missed the routed slack, and a second ECO round that keeps every wire", 2026-12-23) is a set of hand-run trials on clean run r22's route database, not a clean run. Probes found that the ECO ran `repair_design` after the threshold swaps, which left nets such as the 240 um `_114014_` (482 ps of slew at its far loads on the extraction, 311 ps on the placement estimate) unbuffered; that `sta::worst_slack` read -884 ps after threshold swaps where the paths read -54.9 ps; that the flattened names keep their escapes in the database, so the swap loops skipped every cell with a bracket in its name; and that the clock-pin slew misses sit on a few clock-gate leaves and the op branch's last buffers. The ECO stage now runs `repair_design` first, splits the clock leaves over 58 ps at the slow corner (24 on r22's database), gives late port registers copies of their clock drivers, reads the constraints again on the changed tree, and `make eco-swaps` (threshold swaps alone, every wire kept) is in the chain to `final`, which now reads the constraints after its extraction. Trial h6 (the ECO of e65a54a, an ECO route with no marker after 13 passes in 95.2 minutes, 46.5 GB, then the swaps round and final of 93c6af0) gave **SIGNOFF FAIL zeq (not signed off), 25 checks passed**, failing only `clocks` on its pending row, which had nothing left under it: the clock-pin slew and port skew now pass, and the row is gone. Open: slack (setup -58.8 ps on 157 endpoints; hold -0.4 ps at FF on one endpoint) and electrical (slew on 72 pins at SS, capacitance 23.3 fF against 23.04 on one pin). Every own check passes but the schedule: `check_port_clocks` (-19.8 to +29.7 ps slow, -14.2 to +22.7 ps fast) and `check_cells` (SLVT 24.19%). Trial h2, without the leaf split, reached setup -58.7 ps with hold met, and 29 clock pins over the slew limit. The ECO's model read setup +1.3 ps where trial h2's routed database read -89.0 ps: it times the nets it changes on a placement estimate, and the worst routed paths run inside the lanes across long nets, launched about 45 ps later than captured. No clean `make signoff` has run on the changed flow.
 
