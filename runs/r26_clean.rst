@@ -101,8 +101,12 @@ by about 11,800 cells. ABC's reported delay stayed at 5.17 ns and its area fell 
 11,196 to 10,014: fewer XOR2 (-6,323), OAI21 (-5,266) and NAND2 (-4,298) cells and more
 AO21 (+3,358) and AO32 (+2,319), which is a different mapping of the same datapath, not
 logic taken away (the flops are all kept, and every flop count change is the sequencer's).
-No equivalence check has been run on this netlist yet; sign-off's ``equiv`` and ``rtl``
-will judge it on the final netlist. The worst placement path of r27 runs from
+``signoff run --only rtl,equiv -j 1`` on r27's clock-tree database, linked as the final
+database of a scratch folder beside its synthesized netlist, passed both: ``equiv`` 6 of 6
+(196 s) and ``rtl`` 7 of 7 (1,612 s), with 18 of 58,587 compare points resting on 20,000
+random cycles rather than a proof (lane 0 ``u_cmul.sum_x_q`` bits). The new mapping and the
+restitching therefore keep the RTL's function up to the clock tree; the routed netlist is
+not yet judged. The worst placement path of r27 runs from
 ``u_cfg_crossing.has_config_q`` through the ``core_ready`` fanout to the ``eq_last``
 output (-93.5 ps with ideal clocks); the global-route repair left -2.2 ps on the same
 output. r26's repair stopped at -22.9 ps on lane 2's ``u_cmul.k2_sum_q[8]``, the endpoint

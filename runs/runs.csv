@@ -205,3 +205,4 @@ r27-place,2a6ebae,4,place,-93.5,-5.778,,,,,130820,"worst u_cfg_crossing.has_conf
 r27-cts,2a6ebae,4,cts,-94.4,,4.4,,,,,"r26: -98.4 ps, +4.9 ps; restitching left the sources of 289745 logic pins unchanged",754,12
 r27-groute,2a6ebae,4,global route and repair,-2.2,-0.002,5.0,0,,,,"repair ends at -2.2 ps on eq_last (r26: -22.9 ps on lane 2 u_cmul.k2_sum_q[8]); hold +5.0 ps; stopped here for r26's ECO route",956,12
 ci-local28,999055e,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4, beside r26's ECO route: 11 passed, 0 failed, 0 open (the schedule check passes for LANES 4); signoff lock, design, bench, coverage and mutants passed in 585 s",1027,2
+r27-equiv,2a6ebae,4,equivalence,,,,,,,,"signoff run --only rtl,equiv -j 1 on r27's 4_cts.odb as the final database of a scratch folder, beside r26's ECO route: equiv 6 of 6 (196 s), rtl 7 of 7 (1612 s; 18 of 58587 compare points on 20000 random cycles)",1808,1
