@@ -32,7 +32,9 @@ clean run needs about 7 hours there, over the 5 hours. Its ECO ended its model
 at setup -34.9 ps on one lane multiplier path, and its ECO route was still
 running when this session's results landed. Run r27 built the new RTL to its
 global route beside it: synthesis gave 125,746 cells (r26: 137,134), and the
-clock tree read setup -94.4 ps and hold +4.4 ps (r26: -98.4 and +4.9 ps).
+clock tree read setup -94.4 ps and hold +4.4 ps (r26: -98.4 and +4.9 ps), and
+the global-route repair left -2.2 ps (r26: -22.9 ps). `signoff`'s `equiv` and
+`rtl` pass on r27's clock-tree netlist.
 
 Clean run r24 (record "Run r24: a clean run with
 the reload flag copied and a one-pass first route"; a new clone of f06a575 and
