@@ -111,3 +111,40 @@ not yet judged. The worst placement path of r27 runs from
 output (-93.5 ps with ideal clocks); the global-route repair left -2.2 ps on the same
 output. r26's repair stopped at -22.9 ps on lane 2's ``u_cmul.k2_sum_q[8]``, the endpoint
 where its ECO also stopped.
+
+r26 after the ECO
+-----------------
+
+The ECO route routed every net again from its guides and ended with no marker after 12
+passes (40,736, 9,663, 7,873, 323, 44, 18, 14, 14, 2, 2, 2, 0), in 173.2 minutes of
+routing against run r24's 77.7, peak 43.8 GB, no antenna violation; the stage took
+10,733 s. On its extraction the swaps round read setup -41.0 ps and hold -41.4 ps before
+any change, and left setup -14.8 ps, hold -16.9 ps and 15 slew misses. The final stage's
+own extraction and timing (flow timing, not ``signoff``)::
+
+    final: setup WNS -14.9 ps, hold WNS -16.9 ps
+    setup  u_reset_sync.stage_q[1] -> eq_last                         -14.89
+    setup  u_reset_sync.stage_q[1] -> op_ready                        -12.87
+    setup  g_lane[2].load_entry_enable_q[10] -> g_tile[2].tile_q[1][32] -10.81
+    hold   u_reset_sync.stage_q[0] -> u_reset_sync.stage_q[1]          -16.95
+    hold   g_lane[3].acc_high_next_re_q[0] -> u_reset_sync.stage_q[1]  -15.25
+    hold   u_eq_feed.layers_q[79] -> out_fifo_q[2][88]                 -8.25
+    hold   u_sequencer.port_opcode_q[3] -> port_opcode_q[0]            -5.12
+    slew   15 pins over 320 ps at SS, worst _240165_/A2 428.4 ps
+
+The internal setup paths are now within 11 ps; the worst two run from the core reset
+synchronizer's second stage through the ready and valid gating to the output ports,
+whose 400 ps output delay they miss. Every hold miss above 8 ps captures at a port
+register whose clock the ECO's port step delayed: in the final database
+``u_reset_sync.stage_q[1]`` and ``port_opcode_q[0]`` are clocked through the BUFx2 delay
+cells ``eco_port_clock_1`` and ``_5`` behind the op branch's leaf twin, while
+``stage_q[0]`` sits on a lanes leaf. The ECO's model had read hold +8.0 ps with those
+cells on placement estimates, as in run r24. The take-back of 06802e8 removed only the
+buffers that left a register late beyond the window, so it did not help these two.
+``signoff``'s own steps on this database were still running when this record landed, so
+r26 has no verdict, and function on its routed netlist is not judged here.
+
+Next: keep synchronizer stages out of the port step's delay, or time each delayed register's
+hold paths after the delay and take the buffer back where no cell on the path can be slowed,
+and register the output gating near the ports rather than from the reset synchronizer's
+fanout.

@@ -206,3 +206,7 @@ r27-cts,2a6ebae,4,cts,-94.4,,4.4,,,,,"r26: -98.4 ps, +4.9 ps; restitching left t
 r27-groute,2a6ebae,4,global route and repair,-2.2,-0.002,5.0,0,,,,"repair ends at -2.2 ps on eq_last (r26: -22.9 ps on lane 2 u_cmul.k2_sum_q[8]); hold +5.0 ps; stopped here for r26's ECO route",956,12
 ci-local28,999055e,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4, beside r26's ECO route: 11 passed, 0 failed, 0 open (the schedule check passes for LANES 4); signoff lock, design, bench, coverage and mutants passed in 585 s",1027,2
 r27-equiv,2a6ebae,4,equivalence,,,,,,,,"signoff run --only rtl,equiv -j 1 on r27's 4_cts.odb as the final database of a scratch folder, beside r26's ECO route: equiv 6 of 6 (196 s), rtl 7 of 7 (1612 s; 18 of 58587 compare points on 20000 random cycles)",1808,1
+r26-eco-route,4c74200,4,ECO route,,,,,0,,,"full reroute from guides, markers by pass 40736 9663 7873 323 44 18 14 14 2 2 2 0, 173.2 min of routing (r24: 77.7), peak 43.8 GB, no antenna violation",10733,12
+r26-spef-eco,4c74200,4,extraction,,,,,,,,"5_2_eco.odb",134,12
+r26-eco-swaps,4c74200,4,swaps round,-14.8,,-16.9,,,,,"on the routed ECO database's extraction: setup -41.0 to -14.8 ps, hold -41.4 to -16.9 ps (4 port clock cells swapped), 39 slew drivers and 23 hold cells swapped, 15 slew misses left, 99 threshold swaps, SLVT 23.17%",400,12
+r26-final,4c74200,4,final,-14.89,-0.039,-16.95,,,,,"flow timing on its own extraction: setup worst u_reset_sync.stage_q[1] to eq_last -14.9 ps and op_ready -12.9 ps, lane 2 load_entry_enable_q[10] to a tile entry -10.8 ps; hold u_reset_sync.stage_q[0] to stage_q[1] -17.0 ps, whose clock runs through the ECO's eco_port_clock_1 BUFx2 behind the op leaf twin; 15 slew pins over 320 ps at SS (worst 428.4 ps); signoff's steps were still running at the session's end",472,12
