@@ -28,9 +28,12 @@ The new RTL has not been through a clean run. Clean run r26 (record "Run r26:
 a clean run of the restitching fix on a slower machine, and run r27's start on
 the new schedule") of 4c74200, the last commit before the change, ran on a new
 machine whose stages take 1.66 times as long as run r24's, so that a whole
-clean run needs about 7 hours there, over the 5 hours. Its ECO ended its model
-at setup -34.9 ps on one lane multiplier path, and its ECO route was still
-running when this session's results landed. Run r27 built the new RTL to its
+clean run needs about 7 hours there, over the 5 hours. Its ECO route ended with
+no marker after 12 passes (173 minutes), and its final stage timed setup at
+-14.9 ps (the reset synchronizer through the ready gating to `eq_last`) and
+hold at -17.0 ps at a reset synchronizer stage whose clock the ECO's port step
+had delayed, with 15 slew pins over the limit (flow timing on its own
+extraction; `signoff` had not ended when this was written). Run r27 built the new RTL to its
 global route beside it: synthesis gave 125,746 cells (r26: 137,134), and the
 clock tree read setup -94.4 ps and hold +4.4 ps (r26: -98.4 and +4.9 ps), and
 the global-route repair left -2.2 ps (r26: -22.9 ps). `signoff`'s `equiv` and
