@@ -112,7 +112,9 @@ IR drop, clock insertion, the fabric clock, port budgets and modes, DRC,
 LVS, routing and antennas, slice sites, scan, utilization, the global
 route (r21, 029b3a0), capacitance and the netlist's comparison with the RTL
 (both also on clean run r22, d26a808, `make signoff`, where DRC, LVS and
-routing pass too), the bench, coverage, mutants and the reset check. Met on
+routing pass too), the bench, coverage, mutants and the reset check, and on
+2026-12-24 the weight-set schedule (a35e806, model and bench, not yet
+routed). Met on
 trial h6 (run r23, 2026-12-23: the ECO of e65a54a, the swaps round and final
 of 93c6af0, hand-run on r22's route database, not a clean run), and
 gone from `signoff/pending`: the clock-pin slew and `signoff`'s clock checks,
