@@ -141,7 +141,11 @@ cells ``eco_port_clock_1`` and ``_5`` behind the op branch's leaf twin, while
 ``stage_q[0]`` sits on a lanes leaf. The ECO's model had read hold +8.0 ps with those
 cells on placement estimates, as in run r24. The take-back of 06802e8 removed only the
 buffers that left a register late beyond the window, so it did not help these two.
-``signoff``'s own steps on this database were still running when this record landed, so
+The project's port-register check on the final database (``check_port_clocks`` in
+``mk/signoff_steps.sh``) failed: the clk port registers stood at -12.5 to +46.6 ps from the
+mean at slow (``u_sequencer.room_q``) and -20.8 to +38.9 ps at fast
+(``u_eq_feed.out_fifo_q[3][64]``), against the ECO model's -14.2 to +23.7 and -28.6 to
++29.0 ps. ``signoff``'s own steps on this database were still running when this record landed, so
 r26 has no verdict, and function on its routed netlist is not judged here.
 
 Next: keep synchronizer stages out of the port step's delay, or time each delayed register's
