@@ -160,6 +160,41 @@ if {$eco_repair eq "full"} {
     [worst_slack_ps max] [worst_slack_ps min]]
 }
 
+# Give registers clocked through a cell that the ECO added a larger hold uncertainty, because
+# the repair times those clock nets on placement estimates. Run r24's and r26's models read
+# hold +8.0 ps, and their routed databases -10.3 and -17.0 ps at such registers (the reset
+# synchronizer's second stage behind eco_port_clock_1, record "Run r26").
+if {$eco_repair eq "full"} {
+  set eco_clocked {}
+  foreach inst [$block getInsts] {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm $clock_iterm
+    for {set level 0} {$level < 3} {incr level} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set name [[$driver getInst] getName]
+      if {[string match eco_port_clock_* $name] || [string match *_twin $name] || [string match *_port $name]} {
+        lappend eco_clocked [sta_pin $inst CLK]
+        break
+      }
+      set iterm [[$driver getInst] findITerm A]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        break
+      }
+    }
+  }
+  if {[llength $eco_clocked] > 0} {
+    set_clock_uncertainty -hold [expr {8 + $eco_new_clock_hold_margin}] $eco_clocked
+  }
+  puts [format "eco: %d registers clocked through cells the ECO added get %.0f ps more hold uncertainty, hold WNS %.1f ps" \
+    [llength $eco_clocked] $eco_new_clock_hold_margin [worst_slack_ps min]]
+}
+
 # Repair slew and capacitance first, while every net but the port clock nets is timed on the
 # extraction. Run after the threshold swaps, as on run r22, repair_design buffered 586 nets but
 # left the lane-to-sequencer net _114014_ (240 um, 11 pins, 482 ps at its far loads on the

@@ -152,3 +152,12 @@ Next: keep synchronizer stages out of the port step's delay, or time each delaye
 hold paths after the delay and take the buffer back where no cell on the path can be slowed,
 and register the output gating near the ports rather than from the reset synchronizer's
 fanout.
+
+Trial t3, a hold margin behind the ECO's clock cells (the ECO stage of the change committed
+with this paragraph, on r26's route database, 8 threads, hand-run beside r26's sign-off
+steps, 2026-12-24): registers whose clock passes a delay cell, leaf twin or port leaf
+that the ECO added get a hold uncertainty of 33 ps instead of 8 during its repair, since the
+model read such registers 18 to 25 ps better than runs r24 and r26 routed them. 391
+registers got it. The hold repair then found 1,445 endpoints under its margin against
+1,135 and inserted 204 hold buffers against 97; setup ended at -34.9 ps as in r26's ECO.
+It has not been routed, so its effect on the routed hold is not measured.

@@ -49,3 +49,8 @@ set eco_clock_slew_limit 58
 # against -9.3 ps on trial h3 without it, and -21.4 ps with the constraints read again
 # (trial h5); the port-register step then delayed 17 port registers (record "Run r23").
 set eco_clock_trim_tolerance 1000.0
+
+# Hold margin in ps added for registers clocked through clock cells that the ECO adds, on top
+# of the constraints' 8 ps: the model read such registers about 18 to 25 ps better than their
+# routed databases on runs r24 and r26
+set eco_new_clock_hold_margin 25
