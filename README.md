@@ -33,7 +33,9 @@ no marker after 12 passes (173 minutes), and its final stage timed setup at
 -14.9 ps (the reset synchronizer through the ready gating to `eq_last`) and
 hold at -17.0 ps at a reset synchronizer stage whose clock the ECO's port step
 had delayed, with 15 slew pins over the limit (flow timing on its own
-extraction; `signoff` had not ended when this was written). Run r27 built the new RTL to its
+extraction; `signoff` had not ended when this was written). The ECO now
+repairs hold with 25 ps more margin at registers clocked through its own clock
+cells (dee623d, trial t3 in that record), which has not yet been routed. Run r27 built the new RTL to its
 global route beside it: synthesis gave 125,746 cells (r26: 137,134), and the
 clock tree read setup -94.4 ps and hold +4.4 ps (r26: -98.4 and +4.9 ps), and
 the global-route repair left -2.2 ps (r26: -22.9 ps). `signoff`'s `equiv` and
