@@ -146,7 +146,7 @@ The project's port-register check on the final database (``check_port_clocks`` i
 mean at slow (``u_sequencer.room_q``) and -20.8 to +38.9 ps at fast
 (``u_eq_feed.out_fifo_q[3][64]``), against the ECO model's -14.2 to +23.7 and -28.6 to
 +29.0 ps. The scan shift simulation of the routed netlist (``check_scan_shift``) passed in 1,691 s.
-``signoff``'s own steps on this database were still running when this record landed, so
+``signoff``'s own steps on this database were stopped at 05:56 on 2026-12-24, before a verdict, to free the machine for CI, so
 r26 has no verdict, and function on its routed netlist is not judged here.
 
 Next: keep synchronizer stages out of the port step's delay, or time each delayed register's

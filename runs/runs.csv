@@ -209,7 +209,7 @@ r27-equiv,2a6ebae,4,equivalence,,,,,,,,"signoff run --only rtl,equiv -j 1 on r27
 r26-eco-route,4c74200,4,ECO route,,,,,0,,,"full reroute from guides, markers by pass 40736 9663 7873 323 44 18 14 14 2 2 2 0, 173.2 min of routing (r24: 77.7), peak 43.8 GB, no antenna violation",10733,12
 r26-spef-eco,4c74200,4,extraction,,,,,,,,"5_2_eco.odb",134,12
 r26-eco-swaps,4c74200,4,swaps round,-14.8,,-16.9,,,,,"on the routed ECO database's extraction: setup -41.0 to -14.8 ps, hold -41.4 to -16.9 ps (4 port clock cells swapped), 39 slew drivers and 23 hold cells swapped, 15 slew misses left, 99 threshold swaps, SLVT 23.17%",400,12
-r26-final,4c74200,4,final,-14.89,-0.039,-16.95,,,,,"flow timing on its own extraction: setup worst u_reset_sync.stage_q[1] to eq_last -14.9 ps and op_ready -12.9 ps, lane 2 load_entry_enable_q[10] to a tile entry -10.8 ps; hold u_reset_sync.stage_q[0] to stage_q[1] -17.0 ps, whose clock runs through the ECO's eco_port_clock_1 BUFx2 behind the op leaf twin; 15 slew pins over 320 ps at SS (worst 428.4 ps); signoff's steps were still running at the session's end",472,12
+r26-final,4c74200,4,final,-14.89,-0.039,-16.95,,,,,"flow timing on its own extraction: setup worst u_reset_sync.stage_q[1] to eq_last -14.9 ps and op_ready -12.9 ps, lane 2 load_entry_enable_q[10] to a tile entry -10.8 ps; hold u_reset_sync.stage_q[0] to stage_q[1] -17.0 ps, whose clock runs through the ECO's eco_port_clock_1 BUFx2 behind the op leaf twin; 15 slew pins over 320 ps at SS (worst 428.4 ps); signoff's steps were stopped at 05:56 before a verdict, to free the machine for CI",472,12
 r26-port-clocks,4c74200,4,check_port_clocks,,,,,,,,"make signoff's own check on the final database: clk port registers -12.5 to +46.6 ps slow (u_sequencer.room_q), -20.8 to +38.9 ps fast (u_eq_feed.out_fifo_q[3][64]) against 30; hclk -3.2 to +4.1 ps",329,12
 r26-t3,dee623d,4,eco,-34.9,,8.0,,,,,"trial t3: full ECO with 25 ps more hold uncertainty on the 391 registers clocked through cells the ECO added, on r26's route database, 8 threads, hand-run: 1445 hold endpoints under the margin (r26: 1135), 204 hold buffers (97); setup as r26's ECO; not routed",,8
 r26-scan-shift,4c74200,4,check_scan_shift,,,,,,,,"make signoff's own check on r26's final netlist: scan shift through every chain passes",1691,1

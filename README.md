@@ -33,7 +33,9 @@ no marker after 12 passes (173 minutes), and its final stage timed setup at
 -14.9 ps (the reset synchronizer through the ready gating to `eq_last`) and
 hold at -17.0 ps at a reset synchronizer stage whose clock the ECO's port step
 had delayed, with 15 slew pins over the limit (flow timing on its own
-extraction; `signoff` had not ended when this was written). The ECO now
+extraction). Its `signoff` steps were stopped at 05:56 on 2026-12-24, before a
+verdict, to free the machine for CI; its scan shift check passed and its
+port-register check failed (+46.6 ps slow). The ECO now
 repairs hold with 25 ps more margin at registers clocked through its own clock
 cells (dee623d, trial t3 in that record), which has not yet been routed. Run r27 built the new RTL to its
 global route beside it: synthesis gave 125,746 cells (r26: 137,134), and the
@@ -121,7 +123,10 @@ trial h6 (run r23, 2026-12-23: the ECO of e65a54a, the swaps round and final
 of 93c6af0, hand-run on r22's route database, not a clean run), and
 gone from `signoff/pending`: the clock-pin slew and `signoff`'s clock checks,
 the project's port-register window (+29.7 ps slow, +22.7 ps fast against
-30 ps) and the SLVT share (24.19%). Open, the five rows of `signoff/pending`, each with clean run r24's figure
+30 ps) and the SLVT share (24.19%). Open, the five rows of `signoff/pending`, each with clean run r26's figure of
+2026-12-24 (4c74200, flow timing of its final stage, no `signoff` verdict:
+setup -14.9 ps, hold -17.0 ps, 15 slew pins, port registers +46.6 ps; clock-pin
+slew not measured) beside clean run r24's `signoff` figure
 (f06a575, `make signoff`, 2026-12-23): setup and hold at 889 ps (-10.7 ps setup
 on 9 endpoints, -10.3 ps hold at FF on 12), slew (59 pins at SS; capacitance
 met), clock-pin slew (5 pins at 61.4 ps at TT), the port-register window
