@@ -213,3 +213,4 @@ r26-final,4c74200,4,final,-14.89,-0.039,-16.95,,,,,"flow timing on its own extra
 r26-port-clocks,4c74200,4,check_port_clocks,,,,,,,,"make signoff's own check on the final database: clk port registers -12.5 to +46.6 ps slow (u_sequencer.room_q), -20.8 to +38.9 ps fast (u_eq_feed.out_fifo_q[3][64]) against 30; hclk -3.2 to +4.1 ps",329,12
 r26-t3,dee623d,4,eco,-34.9,,8.0,,,,,"trial t3: full ECO with 25 ps more hold uncertainty on the 391 registers clocked through cells the ECO added, on r26's route database, 8 threads, hand-run: 1445 hold endpoints under the margin (r26: 1135), 204 hold buffers (97); setup as r26's ECO; not routed",,8
 r26-scan-shift,4c74200,4,check_scan_shift,,,,,,,,"make signoff's own check on r26's final netlist: scan shift through every chain passes",1691,1
+ci-local29,1901b2e,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4: 11 passed, 0 failed, 0 open",1118,2
