@@ -153,8 +153,9 @@ Column 3 needs the norm pass and q_3 only.
 
 Each update step to a column k > j takes two passes. The dot pass forms
 d = sum conj(w_i) a_i through the tree. The scalar unit normalizes d to 16
-bits with s = max(0, b - 15), where b is the larger bit length of the two
-parts without their signs, and forms c = rnd((d >> s) tau, 15). The update
+bits with s = max(0, b - 15), where b is the larger of the two parts' bit
+lengths in two's complement without the sign bit, so -2^k counts k bits, and
+forms c = rnd((d >> s) tau, 15). The update
 pass then writes::
 
     a_i = sat16(a_i + rnd(-(w_i c), 26 - s))     for i >= j

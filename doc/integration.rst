@@ -329,14 +329,14 @@ Power and the supply grid
 -------------------------
 
 The supply pins ``VDD`` and ``VSS`` are the straps of the slice's M9 mesh,
-each 1.6 um wide, in pairs at a pitch of 21.6 um with 0.4 um between the two
-nets. On the abstract of run r08 there are 14 straps of each net, ``VDD`` at
-x = 4.712 + 21.6 k um and ``VSS`` 2.0 um to the west of each. They run from
-y = 1.611 um to the notch floor in the east half and to y = 253.269 um in the
-west half. The slice's grid has rails on M1 and M2, straps on M5 and M6,
-sparse M7 straps and the M8 and M9 mesh. Connect your grid to every one of the
-M9 straps, from above or by M9 straps of your own on the same tracks. M8 is
-obstructed over the L.
+each 1.6 um wide, in pairs at a pitch of 10.8 um with 0.4 um between the two
+nets. There are 27 straps of each net, with their west edges at
+x = 2.712 + 10.8 k um for ``VSS`` and x = 4.712 + 10.8 k um for ``VDD``
+(k = 0 to 26). They run from y = 1.611 um to y = 253.269 um for k up to 12,
+and to y = 126.440 um from k = 13. The slice's grid has rails on M1 and M2,
+straps on M5 and M6, sparse M7 straps and the M8 and M9 mesh. Connect your
+grid to every one of the M9 straps, from above or by M9 straps of your own on
+the same tracks. M8 is obstructed over the L.
 
 The slice is one flat level and uses the whole 3% IR-drop budget of each
 rail, measured from its M9 pins to its cells (21 mV at the typical corner's
@@ -346,9 +346,10 @@ the slow corner, so your supply, your grid's drop and the slice's 3% must
 together leave at least that at the cells.
 
 The slice's power and drop figures take 4 mW for each of the six SRAM macros,
-because the macro abstract carries no power data, so they are estimates. No
-power or IR-drop analysis has run yet, because it needs the routed database.
-The figures are still to be filled from the final run.
+because the macro abstract carries no power data, so they are estimates. On
+run r18's final database, which is not signed off, the worst static drop is
+1.22% on ``VDD`` and 0.92% on ``VSS`` at 111.7 mW with the workload's
+activity.
 
 Scan and test pins
 ------------------
@@ -542,8 +543,8 @@ with a figure also stands in the project's list of open items
 
 - No clean run has reached a sign-off verdict. On run r18's final database
   after its ECO ``signoff`` gave SIGNOFF OPEN: DRC, LVS, routing, the grid,
-  static IR drop (VDD 1.22%, VSS 0.92% at 111.7 mW with the workload's
-  activity), crossings, port skew and the bench on the final netlist pass,
+  static IR drop (see Power and the supply grid), crossings, port skew and
+  the bench on the final netlist pass,
   and setup, hold, slew, clock-pin slew and its comparison with the RTL stay
   open. The views were built from that database and read back; they are not
   signed off.

@@ -166,8 +166,10 @@ already been accepted.
        beats a symbol, the last of each with ``eq_last``, using weight bank
        ``WBANK``.
 
-INTERP writes one channel word a cycle, so it runs for at least ``4N``
-cycles. A weight set takes at least 32 cycles, and an equalized subcarrier 4.
+An operation writes only entries 0 to ``N-1`` (estimates 0 to ``E-1``) of its
+bank, and the other entries keep their contents. INTERP writes one channel
+word a cycle, so it runs for at least ``4N`` cycles. A weight set takes at
+least 32 cycles, and an equalized subcarrier 4.
 
 Subcarrier ``k`` of a chunk is interpolated from estimates ``m = floor(k/S)``
 and ``m+1`` at offset ``r = k mod S``. For each I and Q value the result is
@@ -272,8 +274,8 @@ address is ``ahb_haddr[11:0]``, and bits 1:0 are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5A45_0004
-     - Bits 3:0 give the number of lanes.
+     - 0x5A45_000L
+     - Bits 3:0 give the number of lanes ``L`` (4 as delivered).
    * - 0x008
      - ``NOISE_VAR``
      - RW
@@ -308,7 +310,10 @@ address is ``ahb_haddr[11:0]``, and bits 1:0 are ignored.
    * - 0
      - ``CFG_PENDING``
      - 1 from a write to ``NOISE_VAR`` or ``CHUNK_SIZE`` until the core holds
-       the values of the last such write.
+       the values of the last such write. It returns to 0 within 64 ``hclk``
+       cycles of the last write while neither reset is asserted. A
+       ``CHUNK_SIZE`` write that is ignored leaves ``CFG_PENDING``
+       unchanged.
    * - 1
      - ``CORE_READY``
      - 1 while the core is out of reset and holds a copy of the configuration.
@@ -327,12 +332,14 @@ address is ``ahb_haddr[11:0]``, and bits 1:0 are ignored.
      - Sticky. WEIGHTS met a column with a squared norm of 0.
    * - 11
      - ``CFG_ERR``
-     - Sticky. A ``CHUNK_SIZE`` write was out of range.
+     - Sticky. A ``CHUNK_SIZE`` write was out of range. Set by the write
+       itself, so the next read shows it.
 
 Writing 1 to a sticky bit clears it. An error that the core detects appears in
 ``STATUS`` within 64 ``hclk`` cycles, unless a core reset follows within 64
 ``clk`` cycles, in which case it can be lost. ``CORE_READY``, ``CORE_IDLE`` and
-``EQ_COUNT`` follow the core within 64 ``hclk`` cycles.
+``EQ_COUNT`` follow the core within 64 ``hclk`` cycles. An EQUALIZE completes
+when its last equalized beat is transferred.
 
 You change the configuration as follows: write ``NOISE_VAR`` and
 ``CHUNK_SIZE``, poll ``STATUS`` until ``CFG_PENDING`` is 0, and only then send
@@ -370,7 +377,8 @@ A reset of one domain alone does the following.
    * - ``hresetn`` asserted
      - The registers return to their reset values, and the sticky bits are
        cleared. The core keeps the configuration that it holds, and keeps
-       working. ``EQ_COUNT`` reads 0 until the next status transfer, and
+       working. An error that the core detects while ``hresetn`` is low can be
+       lost. ``EQ_COUNT`` reads 0 until the next status transfer, and
        ``CORE_READY``, ``CORE_IDLE`` and ``EQ_COUNT`` show the core's values
        again within 64 ``hclk`` cycles of release.
    * - ``hresetn`` released

@@ -89,7 +89,7 @@ Run r23 (record "Run r23: why the ECO's model missed the routed slack, and a sec
 | core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | clean run r24 (f06a575, `make signoff`, 2026-12-23; its netlist carries the restitching fault): `signoff` setup/func/SS -10.7 ps on 9 of 38,456 endpoints (lane 2 `shifted_re_q[18]` to `g_tile[3].tile_q[0][106]`), -88.1 ps on the first route's extraction before the ECO. Earlier: not met: `signoff` on the final database after the ECO, setup/func/SS -72.35 ps on 234 of 38,414 endpoints (lane 1 `select_b_q[15]` to `x_q[11]`); before the ECO -144.74 ps on 2,430; -14.3 ps on global-route parasitics | r18, 416a06f; r21 (029b3a0, routed, before any ECO): `signoff` setup/func/SS -185.2 ps on 1,603 endpoints (lane 2 `load_reload_q` through its fanout tree to the tile enables, launched 62.7 ps later than captured), -43.6 ps on global-route parasitics after repair; after the ECO, routed again from scratch (scratch build `zeq-rr`, 13bf4a5, not `make`): `signoff` -70.2 ps on 218 endpoints; clean run r22 (d26a808, `make signoff`): the same final database bit for bit, the same figure; trial h6 (run r23, ECO of e65a54a and swaps round and final of 93c6af0 on r22's route database, hand-run): `signoff` -58.8 ps on 157 endpoints (lane 0 `load_reload_q` to `tile_q[0][85]`); trial h2 (run r23, e65a54a): -58.7 ps on 116 |
 | hold | no negative slack at either corner | clean run r24 (f06a575, `make signoff`): -10.3 ps at FF on 12 endpoints (`port_opcode_q[3]` to `port_opcode_q[0]/SI`), -6.0 ps at TT, -4.1 ps at SS (the reset synchronizer), where the ECO's model read +8 ps before the ECO route. Earlier: not met: `signoff` after the ECO, -2.6 ps (SS), -5.6 ps (TT), -14.5 ps (FF) on 2 to 4 endpoints (lane 3 `select_r_q[15]` to `u_seq.loader_reload_q`); 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes, 231 in the ECO | r18, 416a06f; r21 (029b3a0, before any ECO): -14.5 (SS), -24.0 (TT), -32.7 ps (FF) from `pil_data[35]`; after the ECO and full reroute (`zeq-rr`): -3.9 (SS), -11.1 (TT), -17.0 ps (FF) on 340 endpoints from the `pil_data` and `smp_data` inputs, the same on clean run r22 (d26a808); cause: the ECO picked the port-budget register on estimated wires (record "Run r22"); trial h6 (run r23, ECO of e65a54a, swaps round and final of 93c6af0, hand-run): -0.4 ps at FF on one endpoint (`pil_data[14]`); trial h2 (run r23, ECO of 89a8039's working tree, swaps round and final of e65a54a): met at every corner (+0.7 ps) |
 | fabric clock | 2.0 ns, 60 ps uncertainty | met: hclk setup WNS +394.9 ps, hold +8.4 ps on the final database's extraction (flow timing); no hclk path among `signoff`'s slack misses | r18, 416a06f |
-| port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | met: `signoff` on the final database, sdc, constrained and exceptions pass in both modes; the port paths are timed within the slack check, whose misses are all inside the block | r18, 416a06f |
+| port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | not met: clean run r24 (f06a575, `make signoff`): `signoff` output setup -7.0 ps on `eq_last`; clean run r26's final stage (4c74200, flow timing): -14.9 ps on `eq_last` and -12.9 ps on `op_ready`, each from the reset synchronizer through the ready gating. The modes are met: sdc, constrained and exceptions pass in both (`signoff` on r18's final database) | r24, f06a575; r26, 4c74200; r18, 416a06f |
 | skew at port registers | within 30 ps of the mean at both corners | clean run r24 (f06a575, `make signoff`): not met, -16.6 to +41.1 ps slow, -19.5 to +36.5 ps fast (`check_port_clocks`). Earlier: not met by the project's 30 ps window: `check_port_clocks` on r21's ECO'd and rerouted database (13bf4a5, 2026-12-23, SPEF of its final stage) puts the clk port registers at -23.9 to +34.8 ps from the mean at slow and -23.3 to +33.2 ps at fast (late ones: `u_eq_feed.out_fifo_q[0][34]`, `u_channel_pair.g_bank[1].u_sram.read_data_q[116]`; the ECO delays only early ones), hclk within 9.9 ps; `signoff`'s own port-skew item, with its wider limit, passes on that database; before the ECO `signoff` measured 67.8 ps at SS on 5 of 981 registers (r21, 029b3a0); last met by the 30 ps window on r18: -27.0 to +9.9 ps (slow) and -22.1 to +18.5 ps (fast) | r21, 13bf4a5 and 029b3a0; r18, 416a06f; clean run r22, d26a808: the same figures (`check_port_clocks` in `make signoff`); met on trial h6 (run r23, 93c6af0, hand-run): -19.8 to +29.7 ps slow, -14.2 to +22.7 ps fast (`check_port_clocks` in `mk/signoff_steps.sh`); trial h2 (run r23, e65a54a): +31.6 ps fast |
 | clock insertion | at most 330 ps mean at the slow corner (specification, Clock tree) | met: mean clk arrival of all 18,640 registers 315.0 ps slow, 210.0 ps fast on the final database (`check_port_clocks`); r21 before any ECO: 299.5 ps slow, 200.6 ps fast over 18,633 registers, skew 103.4 ps slow (`scripts/report_clock_tree.tcl` on the route's final database) | r18, 416a06f; r21, 029b3a0 |
 | slot time | at most 500 us | met: 354.5 us (`chunk_cycles` 7,791) on `signoff`'s bench at a35e806 (the new weight-set schedule, RTL only, `signoff --only design,bench`, 2026-12-24); 378.7 us (`chunk_cycles` 8,321) on the final run before it | a35e806 (bench); r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
@@ -102,7 +102,7 @@ Run r23 (record "Run r23: why the ECO's model missed the routed slack, and a sec
 | scan | full scan, 16 core chains and one fabric chain, shift at 100 MHz | the shift simulation passes all 17 chains on the routed final netlist (1,618 s); the floorplan and scan check traces all 17 | r18, 416a06f |
 | cells (estimate) | about 52,000 as placed | clean run r24 (f06a575): 137,134 synthesized, 141,890 placed. Earlier: 135,175 synthesized, 140,516 placed, 146,693 after the global-route repair, 148,260 after the ECO; table by unit in the specification (Planned size); r21: 135,822 synthesized, 141,812 placed | r18, ff4dc15 to e191b6b; r21, 561a598 |
 | global route | no overflow | met on r21 (029b3a0): 0 overflowed edges with 5% of M4 to M7 kept back (15% gave 107 edges after 30 passes at the slice columns' east edge, 561a598); met on r18 and r19 at 15%; not met on r20 (b0ec68a, 199 edges at 10 passes); the stage stops a run on overflow (48b7b76) | r18, d382e1f; r19, 851f320; r20, b0ec68a; r21, 561a598 and 029b3a0 |
-| lanes | 3 or 4 | 4: the 3-lane schedule misses the slot time (515 us) | r01, 4e8076b |
+| lanes | 3 or 4 | 4: the 3-lane build's row mapping misses the slot time, at about 100 cycles a weight set and 8 a subcarrier (about 620 us a slot); the packed schedule, which exists only in the model, would take 515 us | r01, 4e8076b |
 | bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | met: 16 of 16 items; 99.44% and 98.47%; 29 of 30 and 19 of 20 (`signoff` on the final run) | r18, 416a06f |
 | four-state reset check | no unknown control output after reset (Icarus) | met: 729 cycles, none unknown (`scripts/check_reset_x.py` in the sign-off steps) | r18, 416a06f |
 | weak-channel weights | float MMSE with sigma^2 = `NOISE_VAR` | met: worst channel -39.0 dB or better against a -20 dB limit (`model/evm.py`) | ci-local7, 08b3dde |
@@ -112,7 +112,7 @@ Run r23 (record "Run r23: why the ECO's model missed the routed slack, and a sec
 | netlist against RTL | the final netlist equals the RTL | met on r21's routed netlist (029b3a0, before any ECO, synthesis keeping register names): `rtl` passes with 14 of 58,768 compare points resting on 20,000 random cycles rather than a proof; `equiv` and `gatesim` (24 of 24) pass; on r18's netlist (names from before 27d3b11) `rtl` paired 7,226 registers' next states as different | r21, 029b3a0; r18, d382e1f |
 
 Closed as of 2026-12-23, each on the run and commit its table row names:
-IR drop, clock insertion, the fabric clock, port budgets and modes, DRC,
+IR drop, clock insertion, the fabric clock, the constraint modes, DRC,
 LVS, routing and antennas, slice sites, scan, utilization, the global
 route (r21, 029b3a0), capacitance and the netlist's comparison with the RTL
 (both also on clean run r22, d26a808, `make signoff`, where DRC, LVS and
@@ -129,7 +129,8 @@ setup -14.9 ps, hold -17.0 ps, 15 slew pins, port registers +46.6 ps; clock-pin
 slew not measured) beside clean run r24's `signoff` figure
 (f06a575, `make signoff`, 2026-12-23): setup and hold at 889 ps (-10.7 ps setup
 on 9 endpoints, -10.3 ps hold at FF on 12), slew (59 pins at SS; capacitance
-met), clock-pin slew (5 pins at 61.4 ps at TT), the port-register window
+met), clock-pin slew (5 pins at 61.4 ps at TT), the port budgets (output setup
+on `eq_last` and `op_ready`, in the `zeq:slack` row), the port-register window
 (+41.1 ps against 30), and a
 clean `make signoff` that passes within 5 hours (r24 ran in 4.3 hours and
 failed, also on equiv, rtl, gatesim, power and ir through the restitching
