@@ -94,8 +94,8 @@ if {$test_pins_free} {
   set_input_delay {*}$fabric -max 1000 -add_delay [get_ports scan_en]
   set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
-  # Drop setup from scan_en in the flow. It is free there only so that the
-  # shift paths get hold repair, and its setup is timed in shift mode at 10 ns.
+  # Drop setup from scan_en in the flow, which frees it only so that the shift
+  # paths get hold repair. No mode times its switch, because both hold it constant.
   set_false_path -setup -from [get_ports scan_en]
 }
 

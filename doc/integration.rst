@@ -374,6 +374,13 @@ controls it. Only the functional and the shift modes are constrained and
 timed. Capture with ``test_mode`` at 1 has no constraints, and no test
 patterns are part of the hand-off.
 
+The switch of ``scan_en`` has no timing check in any mode, because each mode
+holds it constant. It selects the scan input of every flop and opens every
+clock gate on both clocks, so you must change it only while ``clk`` and
+``hclk`` are stopped low, and leave at least one 10 ns shift period before the
+next edge of either clock. The delay of its buffer tree is not reported, so
+the 10 ns is a margin and not a checked figure.
+
 SRAM model
 ----------
 
