@@ -112,14 +112,18 @@ set_false_path -hold -from [get_ports rst_n]
 # its capture, so the data path is bounded to one clk period with no hold check.
 set_max_delay 889 -ignore_clock_latency -from [get_cells u_cfg_crossing.held_q*] -to [get_cells u_cfg_crossing.config_q*]
 set_false_path -hold -from [get_cells u_cfg_crossing.held_q*] -to [get_cells u_cfg_crossing.config_q*]
-# The request toggle enters a two-stage synchronizer on clk.
-set_max_delay 889 -ignore_clock_latency -from [get_cells u_cfg_crossing.request_q*] -to [get_cells u_cfg_crossing.u_request_sync.stage_q[0]*]
-set_false_path -hold -from [get_cells u_cfg_crossing.request_q*] -to [get_cells u_cfg_crossing.u_request_sync.stage_q[0]*]
-# The acknowledge toggle and the core's copy flag enter two-stage synchronizers on hclk.
-set_max_delay 889 -ignore_clock_latency -from [get_cells {u_cfg_crossing.acknowledge_q* u_cfg_crossing.has_config_q*}] \
-  -to [get_cells {u_cfg_crossing.u_acknowledge_sync.stage_q[0]* u_cfg_crossing.u_has_config_sync.stage_q[0]* u_status_crossing.u_ready_sync.stage_q[0]*}]
-set_false_path -hold -from [get_cells {u_cfg_crossing.acknowledge_q* u_cfg_crossing.has_config_q*}] \
-  -to [get_cells {u_cfg_crossing.u_acknowledge_sync.stage_q[0]* u_cfg_crossing.u_has_config_sync.stage_q[0]* u_status_crossing.u_ready_sync.stage_q[0]*}]
+# The request toggle and the answer to the core's request enter two-stage synchronizers on clk.
+set_max_delay 889 -ignore_clock_latency -from [get_cells {u_cfg_crossing.request_q* u_cfg_crossing.answer_q*}] \
+  -to [get_cells {u_cfg_crossing.u_request_sync.stage_q[0]* u_cfg_crossing.u_answer_sync.stage_q[0]*}]
+set_false_path -hold -from [get_cells {u_cfg_crossing.request_q* u_cfg_crossing.answer_q*}] \
+  -to [get_cells {u_cfg_crossing.u_request_sync.stage_q[0]* u_cfg_crossing.u_answer_sync.stage_q[0]*}]
+# The acknowledge toggle, the core's copy flag and its request enter two-stage synchronizers on hclk.
+set_max_delay 889 -ignore_clock_latency -from [get_cells {u_cfg_crossing.acknowledge_q* u_cfg_crossing.has_config_q* u_cfg_crossing.asking_q*}] \
+  -to [get_cells {u_cfg_crossing.u_acknowledge_sync.stage_q[0]* u_cfg_crossing.u_has_config_sync.stage_q[0]* u_cfg_crossing.u_asking_sync.stage_q[0]* \
+  u_status_crossing.u_ready_sync.stage_q[0]*}]
+set_false_path -hold -from [get_cells {u_cfg_crossing.acknowledge_q* u_cfg_crossing.has_config_q* u_cfg_crossing.asking_q*}] \
+  -to [get_cells {u_cfg_crossing.u_acknowledge_sync.stage_q[0]* u_cfg_crossing.u_has_config_sync.stage_q[0]* u_cfg_crossing.u_asking_sync.stage_q[0]* \
+  u_status_crossing.u_ready_sync.stage_q[0]*}]
 
 # Bound the status crossing, clk to hclk
 # The held status is stable while the synchronized request toggle enables its

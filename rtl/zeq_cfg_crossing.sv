@@ -17,10 +17,12 @@ module zeq_cfg_crossing (
   output logic        core_has_config
 );
 
-  logic [22:0] held_q;
+  logic [23:0] held_q;
   logic        request_q;
   logic        acknowledge_sync;
   logic        has_config_sync;
+  logic        asking_sync;
+  logic        answer_q;
   logic        dirty_q;
   logic        pending_q;
   logic        in_flight;
@@ -28,9 +30,13 @@ module zeq_cfg_crossing (
 
   logic        request_sync;
   logic        acknowledge_q;
+  logic        answer_sync;
   logic        capture;
-  logic [22:0] config_q;
+  logic        captured_q;
+  logic [23:0] config_q;
+  logic        asking_q;
   logic        has_config_q;
+  logic        first_copy;
 
   // Fabric side: snapshot the registers and toggle the request
 
@@ -50,18 +56,28 @@ module zeq_cfg_crossing (
     .q(has_config_sync)
   );
 
+  zeq_sync u_asking_sync (
+    .clk(hclk),
+    .rst_n(hresetn),
+    .d(asking_q),
+    .q(asking_sync)
+  );
+
   assign in_flight = request_q ^ acknowledge_sync;
 
-  // A request cut short by a fabric reset is captured by the core within four clk cycles.
-  // The next request comes at least three hclk cycles after the reset edge, through a
-  // register write or the core's synchronized request, so no hold-off is needed here.
-  assign launch = ~in_flight & (dirty_q | ~has_config_sync);
+  // Answer a core that asks for its first copy, and send every register write
+  assign launch = ~in_flight & (dirty_q | asking_sync);
 
-  // Keep the held data, the acknowledge and the synchronizers free of reset, so that a
-  // reset of either side leaves the core with the old copy or the complete new one
+  // Keep the held data, the acknowledge and the core's synchronizers free of reset, so that
+  // a reset of either side leaves the core with the old copy or the complete new one. Bit 23
+  // marks a copy that answers the core's request. A fabric reset clears it in the same
+  // cycle as it returns the request toggle, so the core takes that toggle for no answer.
   always_ff @(posedge hclk) begin
     if (launch) begin
-      held_q <= {noise_var, chunk_size};
+      held_q <= {asking_sync, noise_var, chunk_size};
+    end
+    if (!hresetn) begin
+      held_q[23] <= 1'b0;
     end
   end
 
@@ -70,6 +86,15 @@ module zeq_cfg_crossing (
       request_q <= 1'b0;
     end else if (launch) begin
       request_q <= ~request_q;
+    end
+  end
+
+  // Echo the core's request a cycle after the last answer to it can launch
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      answer_q <= 1'b0;
+    end else begin
+      answer_q <= asking_sync;
     end
   end
 
@@ -96,8 +121,16 @@ module zeq_cfg_crossing (
     .q(request_sync)
   );
 
+  zeq_sync u_answer_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(answer_q),
+    .q(answer_sync)
+  );
+
   always_ff @(posedge clk) begin
     acknowledge_q <= request_sync;
+    captured_q <= capture;
   end
 
   assign capture = request_sync ^ acknowledge_q;
@@ -108,12 +141,20 @@ module zeq_cfg_crossing (
     end
   end
 
-  // Ask for a fresh copy after every core reset
+  // Ask for a fresh copy after every core reset. The request rises only once the fabric's
+  // echo of the last one has fallen, so every answer launched before the reset has landed
+  // by then, and only a copy that the bank launched for this request sets has_config_q.
+  assign first_copy = captured_q & config_q[23] & asking_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      asking_q <= 1'b0;
       has_config_q <= 1'b0;
-    end else if (capture) begin
-      has_config_q <= 1'b1;
+    end else begin
+      asking_q <= ~has_config_q & ~first_copy & (asking_q | ~answer_sync);
+      if (first_copy) begin
+        has_config_q <= 1'b1;
+      end
     end
   end
 

@@ -107,12 +107,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous to clk and enters only the data input of the reset synchronizer's first stage, so the core reset asserts and releases on the second clk edge"
 
-# Request and acknowledge toggles, and the core's copy flag
+# Request and acknowledge toggles, the core's copy flag, and its request for a copy with the answer
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_crossing.request_q*", "u_cfg_crossing.acknowledge_q*", "u_cfg_crossing.has_config_q*",
+        "u_cfg_crossing.asking_q*", "u_cfg_crossing.answer_q*",
         "u_status_crossing.request_q*", "u_status_crossing.acknowledge_q*"]
-reason = "single-bit toggles and a level, each into a two-stage synchronizer of the other clock"
+reason = "single-bit toggles and levels, each into a two-stage synchronizer of the other clock"
 
 # Held configuration and status words
 [[crossing]]
