@@ -52,6 +52,7 @@ module zeq #(
 );
 
   logic         core_rst_n;
+  logic         logic_rst_n;
   logic         core_ready;
   logic         has_config;
   logic [15:0]  core_noise_var;
@@ -138,7 +139,8 @@ module zeq #(
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .rst_n_sync(core_rst_n)
+    .rst_n_sync(core_rst_n),
+    .rst_n_late(logic_rst_n)
   );
 
   // Hold every core port until the first configuration copy after reset
@@ -206,7 +208,7 @@ module zeq #(
   // Sequencer
   zeq_sequencer u_sequencer (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
     .core_ready(core_ready),
     .config_noise_var(core_noise_var),
     .config_chunk_size(core_chunk_size),
@@ -249,7 +251,7 @@ module zeq #(
   // Pilot path
   zeq_pilot_writer u_pilot_writer (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
     .core_ready(core_ready),
     .start(pilot_start),
     .bank(pilot_bank),
@@ -282,7 +284,7 @@ module zeq #(
 
   zeq_interp u_interp (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
     .scan_en(scan_en),
     .start(interp_start),
     .pilot_bank(interp_pilot_bank),
@@ -318,7 +320,7 @@ module zeq #(
     .LANES(LANES)
   ) u_engine (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
     .scan_en(scan_en),
     .core_ready(core_ready),
     .wt_start(wt_start),
