@@ -229,6 +229,15 @@ either domain in the middle of a transfer leaves the receiver with the old
 copy or the complete new one, not with the reset values or a mixture.
 Single-bit signals cross through two-stage synchronizers in ``zeq_sync``.
 
+After each core reset the core asks for its first copy with a level
+(``asking_q``), and the register bank answers it with a transfer whose held
+data carries a mark. The mark is cleared by a fabric reset in the same cycle
+as the reset returns the request toggle, so the core never takes that toggle
+for an answer. The ask rises only once the bank's echo of the previous ask
+(``answer_q``) has fallen, so every answer launched before the core reset has
+landed by then. ``has_config_q`` is set only by a marked copy that is captured
+while the core asks.
+
 Each crossing is bounded by a ``set_max_delay`` of one ``clk`` period
 (0.889 ns). No path inside one clock domain is declared false.
 
@@ -258,14 +267,17 @@ effect at the ports is given in the interface guide (section Resets).
      - The synchronizer output falls on the second ``clk`` edge, and
        ``core_ready`` falls with it. ``core_ready`` gates ``op_ready``,
        ``pil_ready``, ``smp_ready`` and ``eq_valid`` combinationally, so no
-       port accepts or presents a transfer from that edge. Queues, scoreboard, feeds and status
+       port accepts or presents a transfer from that edge. A third stage
+       resets the sequencer, the feeds and the engine a cycle later, so the
+       port gating sees the synchronizer's own output rather than the end of
+       the reset tree. Queues, scoreboard, feeds and status
        counters return to their reset state. Tile entries, pipeline data and
        SRAM contents are kept but are treated as undefined.
    * - ``rst_n`` released
      - The core leaves reset on the second ``clk`` edge without a
-       configuration copy, and the register bank, which sees that through a
-       synchronizer, sends it a fresh one. ``core_ready`` rises when the copy
-       arrives. The feeds keep no framing state across the reset, because
+       configuration copy and asks for one. The register bank, which sees the
+       ask through a synchronizer, sends a fresh copy, and only out of its own
+       reset. ``core_ready`` rises when the copy arrives. The feeds keep no framing state across the reset, because
        the stream sources restart with the core.
    * - ``hresetn`` asserted
      - The registers and sticky bits return to their reset values at the
@@ -274,7 +286,7 @@ effect at the ports is given in the interface guide (section Resets).
    * - ``hresetn`` released
      - The register bank takes a transfer in the first ``hclk`` cycle. No
        configuration transfer starts until the next write to ``NOISE_VAR`` or
-       ``CHUNK_SIZE``.
+       ``CHUNK_SIZE``, or until the core asks for a copy.
 
 Test modes
 ~~~~~~~~~~
