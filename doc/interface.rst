@@ -368,8 +368,10 @@ A reset of one domain alone does the following.
        keeps its last value until ``CORE_READY`` returns, when it reads 0.
    * - ``rst_n`` released
      - The core requests a fresh copy of the configuration from the register
-       bank. The three ready outputs stay 0 until it holds that copy, so they
-       also stay 0 while ``hresetn`` is held. A register write during the
+       bank, which sends it only after it has seen the release and only out of
+       its own reset. The three ready outputs stay 0 until the core holds that
+       copy, so a core released while ``hresetn`` is held gets the registers'
+       values from after the fabric reset. A register write during the
        core reset leaves ``CFG_PENDING`` at 1 until the copy arrives. The
        first pilot beat accepted after release is the first beat of the
        first PILOT, and the first sample beat is the first beat of the first
