@@ -1239,14 +1239,51 @@ module zeq_column_seq #(
   assign s7_slot = stage_slot_q[4];
   assign s7_col = stage_col_q[4];
 
-  // Write weight words, entry a from lane a, from the lanes' registered results
+  // Write weight words, entry a from the lane and row slot of row a + 4, from
+  // the lanes' registered results
   logic [127:0] weight_word;
+  logic         weight_write;
 
-  always_comb begin
-    weight_word = 128'd0;
-    for (int antenna = 0; antenna < 4; antenna++) begin
-      weight_word[32*antenna +: 32] = lane_result[32*((antenna + 4) % LANES) +: 32];
+  if (SOLVE_SLOTS == 1) begin : g_one_slot
+    always_comb begin
+      weight_word = 128'd0;
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        weight_word[32*antenna +: 32] = lane_result[32*((antenna + 4) % LANES) +: 32];
+      end
     end
+
+    assign weight_write = stage_weight_q[6];
+  end else begin : g_slots
+    // Follow the row slot to the registered results
+    logic [SLOT_WIDTH-1:0] weight_slot_q [2];
+
+    always_ff @(posedge clk) begin
+      weight_slot_q[0] <= stage_slot_q[4];
+      weight_slot_q[1] <= weight_slot_q[0];
+    end
+
+    // Hold the entries of earlier row slots, and write the word once in the
+    // cycle of the last slot
+    for (genvar antenna = 0; antenna < 4; antenna++) begin : g_entry
+      localparam int LANE = (antenna + 4) % LANES;
+      localparam int SLOT = (antenna + 4) / LANES;
+
+      if (SLOT == ROWS - 1) begin : g_last
+        assign weight_word[32*antenna +: 32] = lane_result[32*LANE +: 32];
+      end else begin : g_held
+        logic [31:0] entry_q;
+
+        always_ff @(posedge clk) begin
+          if (stage_weight_q[6] && weight_slot_q[1] == SLOT_WIDTH'(SLOT)) begin
+            entry_q <= lane_result[32*LANE +: 32];
+          end
+        end
+
+        assign weight_word[32*antenna +: 32] = entry_q;
+      end
+    end
+
+    assign weight_write = stage_weight_q[6] && weight_slot_q[1] == SLOT_WIDTH'(ROWS - 1);
   end
 
   logic         wt_wr_en_q;
@@ -1257,7 +1294,7 @@ module zeq_column_seq #(
     if (!rst_n) begin
       wt_wr_en_q <= 1'b0;
     end else begin
-      wt_wr_en_q <= stage_weight_q[6];
+      wt_wr_en_q <= weight_write;
     end
   end
 
