@@ -114,31 +114,62 @@ module zeq_scalar #(
     end
   end
 
-  // Decode the lead lane and the rsqrt input a cycle early
-  logic [LANES-1:0] lead_x_pick_q;
-  logic [LANES-1:0] square_pick_q;
-  logic             tree_pick_q;
-  logic             ratio_pick_q;
+  // Tap each leading row j in its own lane and row slot. A pass reads slot
+  // j / LANES that many cycles before its last read, so the taps of a later
+  // slot are delayed by as many cycles.
+  logic [31:0] lead_x_tap [4];
+  logic [33:0] lead_square_tap [4];
+
+  for (genvar row = 0; row < 4; row++) begin : g_lead_tap
+    localparam int LANE = row % LANES;
+    localparam int SLOT = row / LANES;
+
+    if (SLOT == 0) begin : g_last_read
+      assign lead_x_tap[row] = lane_operand_x[32*LANE +: 32];
+      assign lead_square_tap[row] = lane_product_re[34*LANE +: 34];
+    end else begin : g_earlier_read
+      logic [31:0] x_q [SLOT];
+      logic [33:0] square_q [SLOT];
+
+      always_ff @(posedge clk) begin
+        x_q[0] <= lane_operand_x[32*LANE +: 32];
+        square_q[0] <= lane_product_re[34*LANE +: 34];
+        for (int delay = 1; delay < SLOT; delay++) begin
+          x_q[delay] <= x_q[delay-1];
+          square_q[delay] <= square_q[delay-1];
+        end
+      end
+
+      assign lead_x_tap[row] = x_q[SLOT-1];
+      assign lead_square_tap[row] = square_q[SLOT-1];
+    end
+  end
+
+  // Decode the lead row and the rsqrt input a cycle early
+  logic [3:0] lead_x_pick_q;
+  logic [3:0] square_pick_q;
+  logic       tree_pick_q;
+  logic       ratio_pick_q;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lead_x_pick_q[lane] <= int'(norm_col) % LANES == lane;
-      square_pick_q[lane] <= norm_valid_q[3] && int'(norm_col_q[3]) % LANES == lane;
+    for (int row = 0; row < 4; row++) begin
+      lead_x_pick_q[row] <= norm_col == 2'(row);
+      square_pick_q[row] <= norm_valid_q[3] && norm_col_q[3] == 2'(row);
     end
     tree_pick_q <= norm_valid_q[4] && !norm_valid_q[3];
     ratio_pick_q <= !norm_valid_q[4] && !norm_valid_q[3];
   end
 
-  // Select the lead lane taps
+  // Select the lead taps
   logic [31:0]        lead_x;
   logic [39:0]        lead_square;
 
   always_comb begin
     lead_x = 32'd0;
     lead_square = 40'd0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lead_x = lead_x | (lane_operand_x[32*lane +: 32] & {32{lead_x_pick_q[lane]}});
-      lead_square = lead_square | (40'(lane_product_re[34*lane +: 34]) & {40{square_pick_q[lane]}});
+    for (int row = 0; row < 4; row++) begin
+      lead_x = lead_x | (lead_x_tap[row] & {32{lead_x_pick_q[row]}});
+      lead_square = lead_square | (40'(lead_square_tap[row]) & {40{square_pick_q[row]}});
     end
   end
 
