@@ -62,11 +62,11 @@
       "+test=workload +case=workload",
       "+test=stress +case=small,chunk12,permuted,zerocol,fullscale,small +seed=1",
       "+test=stress +case=spacing2,chunk12,chunks +seed=2 +chain",
-      "+test=reconfig +case=reconfig,rsqrt",
+      "+test=reconfig +case=reconfig,rsqrt,columns,columnlead",
       "+test=errors +case=opcode,small +seed=4",
       "+test=registers",
       "+test=core_reset +case=small,chunk12 +seed=5",
-      "+test=fabric_reset +case=small +seed=6",
+      "+test=fabric_reset +case=small,resetcopy,keptcopy +seed=6",
       "+test=stress +case=workload +seed=9 +lone",
       "+test=resend +case=chunks +seed=10",
       "+test=reset_timing +case=small +seed=11",

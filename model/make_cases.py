@@ -265,6 +265,57 @@ def case_rsqrt(rng):
     return case
 
 
+def unit_columns(name, channel_codes):
+    # Read out each column of W: one subcarrier, two equal estimates, and four
+    # EQUALIZE of one beat whose entry a is 256 + 0i
+    case = Case(name)
+    estimate = np.asarray([[complex(*entry) for entry in row] for row in channel_codes]) / 32768
+    case.add_pilots([estimate, estimate])
+    case.config = [(0, model.REG_CHUNK_SIZE, 1), (0, model.REG_NOISE_VAR, 0x400)]
+    case.op(model.OP_PILOT, spacing=2)
+    case.op(model.OP_INTERP, spacing=2)
+    case.op(model.OP_WEIGHTS)
+    for antenna in range(4):
+        sample = [0j] * 4
+        sample[antenna] = 256 / 32768
+        case.add_symbol([sample])
+        case.op(model.OP_EQUALIZE, symbols=1, tag=antenna)
+    return case
+
+
+def case_columns(rng):
+    # Upper triangle of 8192 + 0i, which gives W a distinct column for each antenna
+    codes = [[(8192, 0) if row <= col else (0, 0) for col in range(4)] for row in range(4)]
+    return unit_columns("columns", codes)
+
+
+def case_columnlead(rng):
+    # Column 3's leading entry sits in the second row slot of lane 0 when LANES is 3
+    codes = [
+        [(2557, 10452), (-3325, -2933), (31342, 8496), (-15617, 5163)],
+        [(3003, 5099), (9595, -3944), (17073, 1027), (9869, 11629)],
+        [(755, 23373), (4534, -2154), (-7502, -27569), (3090, 4330)],
+        [(-16703, -9793), (-6041, 3248), (-23099, -7744), (-16945, -18197)],
+    ]
+    return unit_columns("columnlead", codes)
+
+
+def case_resetcopy(rng):
+    # The registers' reset values, N = 64 and NOISE_VAR = 0, so no configuration write
+    case = Case("resetcopy")
+    _, data = chunk(case, rng, smooth_channel(rng, 64), 4, 1, 0)
+    send_equalize(case, data, 0, 0xA00)
+    return case
+
+
+def case_keptcopy(rng):
+    case = Case("keptcopy")
+    _, data = chunk(case, rng, smooth_channel(rng, 8), 4, 1, 0)
+    case.config = [(0, model.REG_NOISE_VAR, 0x400), (0, model.REG_CHUNK_SIZE, 8)]
+    send_equalize(case, data, 0, 0xA10)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -282,6 +333,10 @@ def main():
         ("chunks", lambda rng: case_sequence("chunks", rng, 16, [4, 2, 4, 4], [3, 6, 16, 1], 0x700)),
         ("lookahead", lambda rng: case_sequence("lookahead", rng, 8, [4] * 6, [14] * 6, 0x800)),
         ("rsqrt", case_rsqrt),
+        ("columns", case_columns),
+        ("columnlead", case_columnlead),
+        ("resetcopy", case_resetcopy),
+        ("keptcopy", case_keptcopy),
     ]
     for seed, (name, builder) in enumerate(builders):
         rng = np.random.default_rng(1000 + seed)

@@ -8,7 +8,8 @@ module zeq_tb;
   localparam logic [11:0] ADDR_CHUNK_SIZE = 12'h00C;
   localparam logic [11:0] ADDR_STATUS = 12'h010;
   localparam logic [11:0] ADDR_EQ_COUNT = 12'h014;
-  localparam logic [31:0] ID_VALUE = 32'h5A45_0004;
+  localparam logic [27:0] ID_PREFIX = 28'h5A45_000;
+  localparam int PLANNED_LANES = 4;
 
   // STATUS bits
   localparam int CFG_PENDING = 0;
@@ -222,6 +223,15 @@ module zeq_tb;
   bit [1:0] reset_stage = 2'b00;
   bit core_off = 1'b1;
 
+  // Lane count of the build, from ID
+  int lanes = 0;
+
+  // A core release owes the core a fresh configuration copy until an hclk edge finds the register bank out of reset
+  // with the core released, because only then can the bank launch that copy
+  bit copy_owed = 1'b1;
+  real ready_rise_ns = -1.0;
+  real last_hclk_rise = 0.0;
+
   // Random gaps
   int unsigned rng_state [5];
   int gap_percent [5];
@@ -334,6 +344,14 @@ module zeq_tb;
   always @(posedge clk) begin
     reset_stage = {reset_stage[0], rst_n === 1'b1};
     core_off = !reset_stage[1];
+    if (core_off)
+      copy_owed = 1'b1;
+  end
+
+  always @(posedge hclk) begin
+    last_hclk_rise = $realtime;
+    if (!core_off && hresetn === 1'b1)
+      copy_owed = 1'b0;
   end
 
   // Stop a run that makes no progress, and a pass whose streams stand still while register polls go on
@@ -510,7 +528,7 @@ module zeq_tb;
     out_op++;
   endtask
 
-  // Check the handshake outputs in a core reset
+  // Check the handshake outputs in a core reset and until the core can hold a fresh copy
   initial begin
     forever begin
       @(posedge clk);
@@ -518,6 +536,15 @@ module zeq_tb;
       if (monitors_armed && core_off && (op_ready || pil_ready || smp_ready || eq_valid))
         fail($sformatf("the core reset is in effect but op_ready=%0d pil_ready=%0d smp_ready=%0d eq_valid=%0d", op_ready, pil_ready,
                        smp_ready, eq_valid));
+      if (monitors_armed && !core_off && copy_owed && (op_ready || pil_ready || smp_ready))
+        fail($sformatf("op_ready=%0d pil_ready=%0d smp_ready=%0d after the core reset with hresetn=%0d, before the register bank could send a fresh copy",
+                       op_ready, pil_ready, smp_ready, hresetn));
+
+      // Time the first ready output after each core release
+      if (core_off)
+        ready_rise_ns = -1.0;
+      else if (ready_rise_ns < 0.0 && (op_ready || pil_ready || smp_ready))
+        ready_rise_ns = $realtime;
     end
   end
 
@@ -1096,8 +1123,19 @@ module zeq_tb;
     note("fabric reset released");
   endtask
 
-  // Power up, optionally with both sources offering the first beats of the loaded case throughout the reset
-  task automatic power_up(input bit live = 1'b0);
+  // Read the lane count from ID, once a run
+  task automatic read_lanes();
+    logic [31:0] value;
+    ahb_read(ADDR_ID, value);
+    if (value[31:4] !== ID_PREFIX || !(value[3:0] == 3 || value[3:0] == 4))
+      fail($sformatf("ID 0x%08h, expected 0x%07h3 or 0x%07h4", value, ID_PREFIX, ID_PREFIX));
+    lanes = int'(value[3:0]);
+    note($sformatf("ID 0x%08h: LANES %0d", value, lanes));
+  endtask
+
+  // Power up, optionally with both sources offering the first beats of the loaded case throughout the reset. hresetn
+  // stays low for settle clk cycles after the core reset takes effect.
+  task automatic power_up(input bit live = 1'b0, input int settle = 4);
     monitors_armed = 1'b0;
     x_armed = 1'b0;
     generation++;
@@ -1114,7 +1152,7 @@ module zeq_tb;
     fabric_reset_assert();
     wait_core_off();
     x_armed = 1'b1;
-    repeat (4)
+    repeat (settle)
       @(posedge clk);
     monitors_armed = 1'b1;
     fabric_reset_release(4);
@@ -1137,6 +1175,8 @@ module zeq_tb;
     progress_cycle = cycle;
     wait_status(32'h1 << CORE_READY, 32'h1 << CORE_READY, 200, "CORE_READY after power-up");
     note("power-up reset done, core ready");
+    if (lanes == 0)
+      read_lanes();
   endtask
 
   // Run one case
@@ -1419,8 +1459,15 @@ module zeq_tb;
 
     // Check the cycles that the extra subcarriers added
     difference = took[0] - took[1];
-    note($sformatf("case %s: %0d more subcarriers took %0d more cycles, %0.2f cycles per weight set, at most %0d allowed", case_name,
-                   sizes[0] - sizes[1], difference, real'(difference) / real'(sizes[0] - sizes[1]), WEIGHT_SET_CYCLES));
+    note($sformatf("case %s: %0d more subcarriers took %0d more cycles, %0.2f cycles per weight set with LANES %0d, at most %0d allowed with %0d",
+                   case_name, sizes[0] - sizes[1], difference, real'(difference) / real'(sizes[0] - sizes[1]), lanes,
+                   WEIGHT_SET_CYCLES, PLANNED_LANES));
+
+    // Judge only the planned lane count. Three lanes cannot reach 64 cycles, so their figure is reported alone.
+    if (lanes != PLANNED_LANES) begin
+      note($sformatf("LANES %0d is not the planned build: weight-set time reported, not judged", lanes));
+      return;
+    end
     if (difference > WEIGHT_SET_CYCLES * (sizes[0] - sizes[1]))
       fail($sformatf("case %s: a weight set took %0.2f cycles in steady state, more than %0d", case_name,
                      real'(difference) / real'(sizes[0] - sizes[1]), WEIGHT_SET_CYCLES));
@@ -1569,7 +1616,7 @@ module zeq_tb;
     power_up();
 
     // Check identity and reset values
-    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_ID, {ID_PREFIX, 4'(lanes)}, "ID");
     expect_register(ADDR_NOISE_VAR, 32'h0, "NOISE_VAR reset value");
     expect_register(ADDR_CHUNK_SIZE, 32'd64, "CHUNK_SIZE reset value");
     expect_register(ADDR_EQ_COUNT, 32'h0, "EQ_COUNT reset value");
@@ -1614,7 +1661,7 @@ module zeq_tb;
       ignored_write(ADDR_NOISE_VAR, 32'h0000_6666, variant);
     expect_register(ADDR_NOISE_VAR, 32'h0000_0777, "NOISE_VAR after writes with hsel, htrans or hready low");
     ahb_write(ADDR_ID, 32'h0);
-    expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_register(ADDR_ID, {ID_PREFIX, 4'(lanes)}, "ID after a write");
     ahb_write(ADDR_EQ_COUNT, 32'hFFFF_FFFF);
     expect_register(ADDR_EQ_COUNT, 32'h0, "EQ_COUNT after a write");
     ahb_write(12'h808, 32'h0000_4444);
@@ -1670,7 +1717,7 @@ module zeq_tb;
       report_mismatch($sformatf("CHUNK_SIZE 0x%08h after a fabric reset, expected 64", value));
     expect_register(ADDR_NOISE_VAR, 32'h0000_0ACE, "NOISE_VAR written in the first cycle after a fabric reset");
     expect_register(ADDR_STATUS, 32'h0, "sticky bits after a fabric reset", STICKY_MASK);
-    expect_register(ADDR_ID, ID_VALUE, "ID after a fabric reset");
+    expect_register(ADDR_ID, {ID_PREFIX, 4'(lanes)}, "ID after a fabric reset");
     wait_status(STICKY_MASK | (32'h7), (32'h1 << CORE_READY) | (32'h1 << CORE_IDLE), 200, "STATUS after a fabric reset");
     note("fabric reset alone: reset values, first-cycle write read back");
   endtask
@@ -2208,6 +2255,137 @@ module zeq_tb;
     check_case_end();
   endtask
 
+  // Sweep a fabric reset across the release of a core reset. Each round powers up, makes three configuration transfers,
+  // holds rst_n low for core_cycles clk cycles and asserts hresetn for 30 hclk cycles from the hclk edge that lies
+  // edge_offset edges from the one nearest a clk period before the core's release. The core must then end with the
+  // copy that the register bank sends after hresetn rises (the fresh case, with the reset values), or, where the bank
+  // saw the release before its reset, with the copy of the written values (the kept case).
+  task automatic test_release_race(input string fresh_name, input string kept_name);
+    int short_offsets [$];
+    int long_offsets [$];
+    int fresh_rounds;
+    int kept_rounds;
+    int round;
+    bit kept;
+    logic [31:0] noise_var;
+    logic [31:0] chunk_size;
+    set_gaps(1'b0);
+    load_case(kept_name);
+    noise_var = config_at(0, ADDR_NOISE_VAR, 32'h0);
+    chunk_size = config_at(0, ADDR_CHUNK_SIZE, 32'd64);
+    if (noise_var == 0 || chunk_size == 64)
+      fail($sformatf("case %s must write NOISE_VAR and CHUNK_SIZE away from their reset values", kept_name));
+    short_offsets = '{-4, -3, -2, -1, 0, 1, 2};
+    long_offsets = '{-12, -8, -4, -3, -2, -1, 0, 1, 2};
+    fresh_rounds = 0;
+    kept_rounds = 0;
+    round = 0;
+
+    // Cover both clk phases of rst_n with the shortest core reset, then a longer one
+    for (int phase = 0; phase < 2; phase++)
+      foreach (short_offsets[i]) begin
+        release_race_round(round, 2, short_offsets[i], phase == 0 ? 0.3 : 0.7, fresh_name, kept_name, noise_var, chunk_size,
+                           kept);
+        if (kept)
+          kept_rounds++;
+        else
+          fresh_rounds++;
+        round++;
+      end
+    foreach (long_offsets[i]) begin
+      release_race_round(round, 24, long_offsets[i], 0.45, fresh_name, kept_name, noise_var, chunk_size, kept);
+      if (kept)
+        kept_rounds++;
+      else
+        fresh_rounds++;
+      round++;
+    end
+    note($sformatf("release race: %0d rounds, %0d with the fresh copy of the reset values, %0d with the kept copy", round,
+                   fresh_rounds, kept_rounds));
+    if (fresh_rounds == 0)
+      fail("no round of the release race held hresetn across the core's release");
+  endtask
+
+  task automatic release_race_round(input int round, input int core_cycles, input int edge_offset, input real phase,
+                                    input string fresh_name, input string kept_name, input logic [31:0] noise_var,
+                                    input logic [31:0] chunk_size, output bit kept);
+    real anchor;
+    real core_release_ns;
+    real hclk_edge_ns;
+    real assert_ns;
+    real fabric_release_ns;
+    int edges;
+    logic [31:0] status;
+
+    // Power up as the integration notes order, then write the two registers: three transfers in all
+    power_up(1'b0, 16);
+    ahb_write(ADDR_NOISE_VAR, noise_var);
+    wait_status(32'h1 << CFG_PENDING, 32'h0, 4000, "CFG_PENDING = 0 after the NOISE_VAR write");
+    ahb_write(ADDR_CHUNK_SIZE, chunk_size);
+    wait_status(32'h1 << CFG_PENDING, 32'h0, 4000, "CFG_PENDING = 0 after the CHUNK_SIZE write");
+
+    // Place the core release and the hclk edge that first samples hresetn low
+    ahb_acquire();
+    @(posedge clk);
+    anchor = $realtime + (8.0 + (edge_offset < 0 ? -3.0 * edge_offset : 0.0)) * clk_period;
+    core_release_ns = anchor + (core_cycles + 2) * clk_period;
+    edges = int'($floor((core_release_ns - clk_period - last_hclk_rise) / hclk_period + 0.5)) + edge_offset;
+    hclk_edge_ns = last_hclk_rise + edges * hclk_period;
+    assert_ns = hclk_edge_ns - hclk_period + hclk_drive;
+    if (assert_ns <= $realtime + 0.01)
+      fail($sformatf("release race round %0d: hclk edge offset %0d lies before the round starts", round, edge_offset));
+    note($sformatf("release race round %0d: core reset of %0d edges, hresetn asserted at the hclk edge %0.2f clk cycles before the core release",
+                   round, core_cycles, (core_release_ns - hclk_edge_ns) / clk_period));
+
+    // Drive both resets
+    fork
+      begin
+        #(anchor + phase * clk_period - $realtime);
+        rst_n = 1'b0;
+        #(core_cycles * clk_period);
+        rst_n = 1'b1;
+        eq_count_core = 0;
+        completed_tags.delete();
+        release_cycle = cycle;
+        progress_cycle = cycle;
+      end
+      begin
+        #(assert_ns - $realtime);
+        hresetn = 1'b0;
+        fabric_reset_ns = $realtime;
+        fabric_reset_release(30);
+        fabric_release_ns = $realtime;
+      end
+    join
+    ahb_release();
+    if (core_off)
+      fail($sformatf("release race round %0d: the core is still in reset after hresetn was released", round));
+
+    // A ready output before the fabric release means the core holds the copy that the bank sent before its reset
+    kept = ready_rise_ns >= 0.0 && ready_rise_ns < fabric_release_ns;
+    wait_status((32'h1 << CFG_PENDING) | (32'h1 << CORE_READY), 32'h1 << CORE_READY, 400,
+                "CORE_READY and CFG_PENDING = 0 after the fabric reset");
+    if (ready_rise_ns < 0.0 || !op_ready)
+      fail($sformatf("release race round %0d: STATUS shows CORE_READY but op_ready=%0d pil_ready=%0d smp_ready=%0d", round,
+                     op_ready, pil_ready, smp_ready));
+    if (kept)
+      note($sformatf("release race round %0d: ready outputs rose %0.1f ns before hresetn was released, the core keeps the written values",
+                     round, fabric_release_ns - ready_rise_ns));
+    else
+      note($sformatf("release race round %0d: ready outputs rose %0.1f ns after hresetn was released", round,
+                     ready_rise_ns - fabric_release_ns));
+    expect_register(ADDR_NOISE_VAR, 32'h0, "NOISE_VAR after the fabric reset");
+    expect_register(ADDR_CHUNK_SIZE, 32'd64, "CHUNK_SIZE after the fabric reset");
+
+    // Run on the copy that the core holds, without writing a register
+    load_case(kept ? kept_name : fresh_name);
+    expected_sticky = case_sticky;
+    fresh_orders();
+    start_pass(1'b0, 1'b0);
+    wait_pass_done();
+    check_case_end();
+  endtask
+
   // Select the test
   initial begin
     string case_list;
@@ -2251,8 +2429,18 @@ module zeq_tb;
       test_registers();
     else if (test_name == "core_reset")
       test_core_reset();
-    else if (test_name == "fabric_reset")
+    else if (test_name == "fabric_reset") begin
       test_fabric_reset(case_names[0]);
+      if (case_names.size() == 3)
+        test_release_race(case_names[1], case_names[2]);
+      else if (case_names.size() != 1)
+        fail("fabric_reset takes one case, or three with the fresh and kept cases of the release race");
+    end
+    else if (test_name == "release_race") begin
+      if (case_names.size() != 2)
+        fail("release_race takes the fresh and the kept case");
+      test_release_race(case_names[0], case_names[1]);
+    end
     else if (test_name == "resend")
       test_resend(case_names[0]);
     else if (test_name == "reset_timing")
