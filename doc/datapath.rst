@@ -363,7 +363,8 @@ Three-lane build
 With ``LANES`` = 3, lane l holds the rows congruent to l modulo 3, so a pass
 over a column takes three issue cycles, and the solves and the equalizer
 iterate over the antenna rows that each lane holds. The RTL elaborates and
-synthesizes with this mapping. Its function has not been simulated.
+synthesizes with this mapping, and ``make bench-lanes3`` runs the testbench
+on it.
 
 The row mapping alone needs about 100 cycles per weight set and 8 per
 equalized subcarrier, which misses the slot time. The packed schedule

@@ -3,7 +3,7 @@
 CI_OUT ?= build/ci
 CI_SIGNOFF ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-place mutant-equivalence
+.PHONY: ci ci-place mutant-equivalence bench-lanes3
 
 # Run sign-off's quick groups, the flow through global placement and the floorplan checks
 ci:
@@ -19,3 +19,7 @@ ci-place: floorplan
 # Prove the two surviving mutants equivalent to the RTL
 mutant-equivalence:
 	python3 scripts/check_mutant_equivalence.py
+
+# Run the testbench on the 3-lane build
+bench-lanes3:
+	env LANES=3 python3 scripts/check_bench_lanes.py

@@ -10,6 +10,11 @@ source mk/steps.sh
 rm -rf "$out"
 mkdir -p "$out"
 
+# Run the testbench on the 3-lane build beside everything else, because its build takes
+# about five minutes on two jobs
+step bench_lanes3 env LANES=3 JOBS=2 CHECK_OUT="$out/bench_lanes3" python3 scripts/check_bench_lanes.py &
+lanes3=$!
+
 # Run sign-off's function groups and the own checks of the RTL in the background, beside
 # the flow, which reads nothing that they write
 (
@@ -30,4 +35,5 @@ step check_floorplan env DATABASE="$placed" $openroad scripts/check_floorplan.tc
 step check_cells env DATABASE="$placed" $openroad scripts/check_cells.tcl
 
 wait "$rtl_checks"
+wait "$lanes3"
 finish

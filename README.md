@@ -163,6 +163,7 @@ from `signoff run signoff/zeq.toml` is signed off.
 | `make power`, `make ir` | the workload's power on the final netlist and the static drop of each rail (estimates that rest on the SRAM abstract; run r18's final database: 93.1 mW, VDD 1.22%, VSS 0.92%) |
 | `make units` | the table of cells and flops by unit, from a synthesis that keeps the hierarchy |
 | `make synth LANES=3` | the 3-lane trial synthesis into `build/zeq-lanes3` |
+| `make bench-lanes3` | every run of the testbench on a 3-lane build (Verilator, about five minutes to build on two jobs); the 64-cycle weight set is judged at 4 lanes only, and the 3-lane figure is printed |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 
 `.ci/run` installs what a fresh machine lacks and runs `make ci`. A stage is
@@ -271,7 +272,7 @@ Each miss with a figure also stands in `signoff/pending`.
   reports these and judges only the built 4 lanes. The 3-lane RTL was
   synthesized once after the datapath timing changes (117,348 cells), a
   reading of it found the lane read selects too narrow for three row slots
-  (fixed in a1a0c4e), and it has never been simulated.
+  (fixed in a1a0c4e), and `make bench-lanes3` runs the testbench on it.
 - **The design is about 2.7 times the requirements' estimate of 52,000 placed
   cells** (140,371 placed in r13a). The specification's Planned size section
   gives the cells and flops by unit (the four lanes 56%, the scalar unit
