@@ -214,3 +214,4 @@ r26-port-clocks,4c74200,4,check_port_clocks,,,,,,,,"make signoff's own check on 
 r26-t3,dee623d,4,eco,-34.9,,8.0,,,,,"trial t3: full ECO with 25 ps more hold uncertainty on the 391 registers clocked through cells the ECO added, on r26's route database, 8 threads, hand-run: 1445 hold endpoints under the margin (r26: 1135), 204 hold buffers (97); setup as r26's ECO; not routed",,8
 r26-scan-shift,4c74200,4,check_scan_shift,,,,,,,,"make signoff's own check on r26's final netlist: scan shift through every chain passes",1691,1
 ci-local29,1901b2e,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4: 11 passed, 0 failed, 0 open",1118,2
+ci-local30,63936b8,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4, beside run r28's first route: 12 passed, 0 failed, 0 open; bench 16 of 16 and bench_lanes3 12 of 12 (330 s); mutants 29 of 30 and 19 of 20 (survivors 15 and 105, proved equal)",1172,2
