@@ -215,3 +215,12 @@ r26-t3,dee623d,4,eco,-34.9,,8.0,,,,,"trial t3: full ECO with 25 ps more hold unc
 r26-scan-shift,4c74200,4,check_scan_shift,,,,,,,,"make signoff's own check on r26's final netlist: scan shift through every chain passes",1691,1
 ci-local29,1901b2e,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4: 11 passed, 0 failed, 0 open",1118,2
 ci-local30,63936b8,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4, beside run r28's first route: 12 passed, 0 failed, 0 open; bench 16 of 16 and bench_lanes3 12 of 12 (330 s); mutants 29 of 30 and 19 of 20 (survivors 15 and 105, proved equal)",1172,2
+r28-synth,4907841,4,synth,,,,,,16068.0,125144,"clean clone, empty build folder, make signoff THREADS=12 started 2026-12-24 17:40 on the 2.0 GHz machine; the first-copy handshake (208dc86) and the pipelined core reset (4907841): 18872 flops (+10 against r27), SLVT 12.8% of cells; main after the 3-lane mends (c1dd98a) synthesizes to 125122 cells, a different netlist of logic proven equal module by module at LANES 4",290,12
+r28-floorplan,4907841,4,floorplan,,,,,,,,"",159,12
+r28-place,4907841,4,place,-64.1,-11.009,,,,,130909,"worst lane 2 u_cmul.sum_y_q[16] to k3_carry_q[26] (ideal clocks); the reset synchronizer and core_ready paths are off the top (r27: -93.5 ps on has_config_q to eq_last); utilization 42.4%",2198,12
+r28-cts,4907841,4,cts,-120.6,,4.55,,,,,"812 hold buffers; u_reset_sync.stage_q[1] left on clone_1_clock_tap_op, a copy of the op tap ahead of its delay buffers, 153 ps early at SS (found after the route, check_port_clocks on 5_route.odb)",658,12
+r28-groute,4907841,4,global route and repair,-0.08,,5.07,0,,,,"repair ends at -0.08 ps on lane 2 u_cmul.k2_carry_q[21] (r27: -2.2 ps on eq_last); 55 hold buffers",1105,12
+r28-route,4907841,4,detailed route,,,,0,10116,,,"first route of two passes, jemalloc: markers 42048 then 10116, 100.6 min of routing, peak 44.0 GB, no antenna violation",6324,12
+r28-spef,4907841,4,extraction,,,,,,,,"5_route.odb",110,12
+r28-eco,4907841,4,ECO repair,-120.0,,-33.4,,,,,"before the ECO on the extraction; ECO model after: setup +3.98 ps (u_seq.bus_q[11]), hold +8.01 ps; port step: 981 port registers -152.2 to +38.3 ps slow before, 1 register (u_reset_sync.stage_q[1]) delayed by 4 buffers, -82.0 to +38.3 slow and -56.5 to +41.7 fast after; 351 registers with the 25 ps hold margin; 2657 new or resized cells, 1275 threshold swaps, 4723 nets to route; SLVT 16.98%",1364,12
+r28-port-clocks-route,4907841,4,check_port_clocks,,,,,,,,"own check on the first route database and its extraction (hand-run, 2 threads, beside the ECO route): FAIL, u_reset_sync.stage_q[1] -153.0 ps slow and -96.5 ps fast, u_eq_feed.out_fifo_q[0][59] +48.4 ps slow; hclk within 3.8 ps",480,2

@@ -1,0 +1,108 @@
+Run r28: the reset and crossing mends through a clean run, to the ECO route
+===========================================================================
+
+Run r28 is a clean ``make signoff THREADS=12`` of 4907841 from a new clone and an empty
+build folder, started on 2026-12-24 at 17:40 on the machine with 2.0 GHz cores. The build
+folders of runs r26 and r27 did not survive into this session. 4907841 carries two RTL
+changes on top of the 64-cycle schedule: the configuration crossing takes the core's first
+copy after a core reset only from an answer to the core's own request (208dc86), and the
+reset synchronizer's second stage now drives only the port gating and the crossings, while
+a third stage resets the rest of the core a cycle later (4907841). Main then took the two
+3-lane mends (79a73c8, c1dd98a). Their logic at ``LANES`` = 4 was proven equal to the old
+RTL module by module (``zeq_column_seq`` 1,912 of 1,912 and ``zeq_scalar`` 12,140 of 12,140
+equivalence cells, Yosys ``equiv_induct``), but main synthesizes to a different netlist
+(125,122 cells against 125,144), so ``make signoff`` at main would not reuse r28's stages.
+The layout below is therefore the layout of 4907841's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r26 (s)
+     - r28 (s)
+     - figures in r28
+   * - synthesis
+     - 348
+     - 290
+     - 125,144 cells, 18,872 flops, SLVT 12.8% of cells
+   * - floorplan
+     - 215
+     - 159
+     -
+   * - placement
+     - 2,409
+     - 2,198
+     - setup -64.1 ps on placement estimates, lane 2 ``u_cmul``; 42.4% utilization
+   * - clock tree
+     - 603
+     - 658
+     - setup -120.6 ps, hold +4.6 ps, 812 hold buffers
+   * - global route
+     - 809
+     - 1,105
+     - repair to -0.08 ps (lane 2 ``u_cmul.k2_carry_q[21]``), hold +5.1 ps, no overflow
+   * - first detailed route
+     - 6,142
+     - 6,324
+     - 42,048 then 10,116 markers, 100.6 minutes of routing, peak 44.0 GB
+   * - extraction
+     - 116
+     - 110
+     -
+   * - ECO
+     - 1,458
+     - 1,364
+     - see below
+
+The core reset change did what it was made for before the ECO. Run r27 (the same schedule
+without it) placed at -93.5 ps with its worst path from ``u_cfg_crossing.has_config_q``
+through the ``core_ready`` fanout to ``eq_last``, and its global-route repair stopped at
+-2.2 ps on ``eq_last``. In r28 the worst placement paths are inside the lanes' complex
+multipliers, and the global-route repair ended at -0.08 ps inside lane 2. A probe of r28's
+global-route database on placement estimates (hand-run, not a flow report) put the worst
+``eq_last`` path's start at ``u_eq_feed.out_head_q[0]``, not at the reset synchronizer.
+
+The ECO read setup -120.0 ps and hold -33.4 ps on the first route's extraction (r26: -88.3
+and -33.8 ps). Its model ended at setup +3.98 ps (``u_seq.bus_q[11]``, RSZ-0062 against the
+5 ps margin) and hold +8.01 ps, with 351 registers under the 25 ps hold margin of dee623d,
+2,657 new or resized cells, 1,275 threshold swaps, no unchanged cell moved and 4,723 nets
+left to route. The SLVT share stayed at 16.98%. The ECO route started at 21:17 and routes
+all 137,490 nets again from their guides.
+
+The port-register window
+------------------------
+
+The ECO's port step read the clk port registers at -152.2 to +38.3 ps from the mean at slow
+before its change, and it could delay only the earliest one, by its limit of four buffers,
+which left -82.0 to +38.3 ps slow and -56.5 to +41.7 ps fast. The project's port-register
+check on the first route's database and extraction (``check_port_clocks``, hand-run beside
+the ECO route) names it::
+
+    check_port_clocks: FAULT clk at slow: u_reset_sync.stage_q[1]$_DFF_P_ arrives -153.0 ps from the mean, not within 30 ps
+    check_port_clocks: FAULT clk at slow: u_engine.u_eq_feed.out_fifo_q[0][59]$_DFFE_PP_ arrives +48.4 ps from the mean, not within 30 ps
+    check_port_clocks: FAULT clk at fast: u_reset_sync.stage_q[1]$_DFF_P_ arrives -96.5 ps from the mean, not within 30 ps
+
+An odb walk of the clock-tree database shows the cause. The clock-tree stage hangs every
+register that reaches a port on that port's branch, so ``stage_q[1]``, which gates every
+ready and valid output, joins the 32 registers of the op branch, whose tap stands at the
+mean of its sinks near the south edge (94.8, 9.3 um), while ``stage_q[1]`` sits beside the
+other two stages at about (95, 99) um. The tree builder reported 31 sinks on the op tap and
+left ``stage_q[1]`` alone on ``clone_1_clock_tap_op``, a copy of the tap buffer driven from
+the op trunk through ``wire22936``, ahead of the branch's delay buffers. The copy is in the
+clock-tree database and not in the placement, and no flow command names it, so it comes from
+the tree builder or its clock-net repair; the source was not traced further. Run r26's
+``stage_q[1]`` was early in the same way, which is why its ECO delayed it.
+
+Next: give registers that reach the ports of more than one interface (the reset
+synchronizer's second stage, the copy flag) the branch of their floorplan region rather than
+a port branch, so that they sit at the mean without delay buffers, and check the op tap for
+a copy after the tree is built.
+
+Not run or open
+---------------
+
+At the time of this record the ECO route is running, and the swaps round, the final stage,
+the views and ``signoff``'s steps have not run. No ``signoff`` verdict exists for r28, and
+the routed netlist's function and the routed slack are not judged. The port-register
+window will fail on ``stage_q[1]`` unless the routed database differs from the ECO's model
+by more than 50 ps.
