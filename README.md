@@ -20,28 +20,38 @@ whose vertical M7 wiring (cyan) carries their traffic to the reduction tree,
 and the empty notch where the FFT's SRAM bank sits. M8 and M9 (the grid's top
 straps) are left out.
 
-**Status: not signed off.** The sequencer's schedule changed after run r24
-(merge a35e806, record "Weight-set schedule study"): a weight set takes 64.0
-cycles in the cycle model, whose grants the RTL equals, and on the bench,
-against the plan's 64 and 73.2 before, so every open item left is physical.
-The new RTL has not been through a clean run. Clean run r26 (record "Run r26:
-a clean run of the restitching fix on a slower machine, and run r27's start on
-the new schedule") of 4c74200, the last commit before the change, ran on a new
-machine whose stages take 1.66 times as long as run r24's, so that a whole
-clean run needs about 7 hours there, over the 5 hours. Its ECO route ended with
-no marker after 12 passes (173 minutes), and its final stage timed setup at
--14.9 ps (the reset synchronizer through the ready gating to `eq_last`) and
-hold at -17.0 ps at a reset synchronizer stage whose clock the ECO's port step
-had delayed, with 15 slew pins over the limit (flow timing on its own
-extraction). Its `signoff` steps were stopped at 05:56 on 2026-12-24, before a
-verdict, to free the machine for CI; its scan shift check passed and its
-port-register check failed (+46.6 ps slow). The ECO now
-repairs hold with 25 ps more margin at registers clocked through its own clock
-cells (dee623d, trial t3 in that record), which has not yet been routed. Run r27 built the new RTL to its
-global route beside it: synthesis gave 125,746 cells (r26: 137,134), and the
-clock tree read setup -94.4 ps and hold +4.4 ps (r26: -98.4 and +4.9 ps), and
-the global-route repair left -2.2 ps (r26: -22.9 ps). `signoff`'s `equiv` and
-`rtl` pass on r27's clock-tree netlist.
+**Status: not signed off.** On 2026-12-24 three RTL faults were mended, each
+with a testbench test that fails before the mend: in the 3-lane build the
+weight word lost antenna 0's and 1's columns (79a73c8) and the scalar unit took
+column 3's leading entry from the wrong row slot (c1dd98a), and in either build
+a fabric reset near a core release gave the core a stale configuration copy and
+raised its ready outputs while `hresetn` was held (208dc86). The testbench now
+runs on a 3-lane build too (`make bench-lanes3`, 12 of 12 runs, a CI step). The
+core reset's second stage now gates only the ports and the crossings, and a third
+stage resets the rest of the core a cycle later (4907841), which took the reset
+synchronizer and the ready gating off the worst paths. The switch of `scan_en`
+has no timing check in any mode, as the integration notes now say. CI run
+ci-local30 (63936b8) passed 12 of 12 steps.
+
+Clean run r28 (record "Run r28: the reset and crossing mends through a clean
+run, to the ECO route") of 4907841, from an empty folder on the machine with
+2.0 GHz cores, reached its ECO route within the session: placement -64.1 ps,
+clock tree -120.6 ps, global-route repair -0.08 ps with no overflow, a first
+route of 100.6 minutes, and an ECO whose model ended at setup +4.0 ps and hold
++8.0 ps. It has no `signoff` verdict. Its clock tree left the reset
+synchronizer's second stage on a copy of the op tap buffer, 153 ps ahead of the
+mean at the slow corner, so the project's port-register check fails on it. The
+3-lane mends came after 4907841 and synthesize to another netlist, though their
+4-lane logic is proven equal module by module, so main itself has not been
+through a clean run. A whole clean run takes about 7.5 hours on this machine,
+over the 5 hours allowed.
+
+Clean run r26 (record "Run r26: a clean run of the restitching fix on a slower
+machine, and run r27's start on the new schedule") of 4c74200, before the new
+schedule, ended its ECO route with no marker after 12 passes, and its final
+stage timed setup at -14.9 ps (the reset synchronizer through the ready gating
+to `eq_last`) and hold at -17.0 ps (flow timing on its own extraction, no
+`signoff` verdict).
 
 Clean run r24 (record "Run r24: a clean run with
 the reload flag copied and a one-pass first route"; a new clone of f06a575 and
@@ -89,7 +99,7 @@ Run r23 (record "Run r23: why the ECO's model missed the routed slack, and a sec
 | core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | clean run r24 (f06a575, `make signoff`, 2026-12-23; its netlist carries the restitching fault): `signoff` setup/func/SS -10.7 ps on 9 of 38,456 endpoints (lane 2 `shifted_re_q[18]` to `g_tile[3].tile_q[0][106]`), -88.1 ps on the first route's extraction before the ECO. Earlier: not met: `signoff` on the final database after the ECO, setup/func/SS -72.35 ps on 234 of 38,414 endpoints (lane 1 `select_b_q[15]` to `x_q[11]`); before the ECO -144.74 ps on 2,430; -14.3 ps on global-route parasitics | r18, 416a06f; r21 (029b3a0, routed, before any ECO): `signoff` setup/func/SS -185.2 ps on 1,603 endpoints (lane 2 `load_reload_q` through its fanout tree to the tile enables, launched 62.7 ps later than captured), -43.6 ps on global-route parasitics after repair; after the ECO, routed again from scratch (scratch build `zeq-rr`, 13bf4a5, not `make`): `signoff` -70.2 ps on 218 endpoints; clean run r22 (d26a808, `make signoff`): the same final database bit for bit, the same figure; trial h6 (run r23, ECO of e65a54a and swaps round and final of 93c6af0 on r22's route database, hand-run): `signoff` -58.8 ps on 157 endpoints (lane 0 `load_reload_q` to `tile_q[0][85]`); trial h2 (run r23, e65a54a): -58.7 ps on 116 |
 | hold | no negative slack at either corner | clean run r24 (f06a575, `make signoff`): -10.3 ps at FF on 12 endpoints (`port_opcode_q[3]` to `port_opcode_q[0]/SI`), -6.0 ps at TT, -4.1 ps at SS (the reset synchronizer), where the ECO's model read +8 ps before the ECO route. Earlier: not met: `signoff` after the ECO, -2.6 ps (SS), -5.6 ps (TT), -14.5 ps (FF) on 2 to 4 endpoints (lane 3 `select_r_q[15]` to `u_seq.loader_reload_q`); 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes, 231 in the ECO | r18, 416a06f; r21 (029b3a0, before any ECO): -14.5 (SS), -24.0 (TT), -32.7 ps (FF) from `pil_data[35]`; after the ECO and full reroute (`zeq-rr`): -3.9 (SS), -11.1 (TT), -17.0 ps (FF) on 340 endpoints from the `pil_data` and `smp_data` inputs, the same on clean run r22 (d26a808); cause: the ECO picked the port-budget register on estimated wires (record "Run r22"); trial h6 (run r23, ECO of e65a54a, swaps round and final of 93c6af0, hand-run): -0.4 ps at FF on one endpoint (`pil_data[14]`); trial h2 (run r23, ECO of 89a8039's working tree, swaps round and final of e65a54a): met at every corner (+0.7 ps) |
 | fabric clock | 2.0 ns, 60 ps uncertainty | met: hclk setup WNS +394.9 ps, hold +8.4 ps on the final database's extraction (flow timing); no hclk path among `signoff`'s slack misses | r18, 416a06f |
-| port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | not met: clean run r24 (f06a575, `make signoff`): `signoff` output setup -7.0 ps on `eq_last`; clean run r26's final stage (4c74200, flow timing): -14.9 ps on `eq_last` and -12.9 ps on `op_ready`, each from the reset synchronizer through the ready gating. The modes are met: sdc, constrained and exceptions pass in both (`signoff` on r18's final database) | r24, f06a575; r26, 4c74200; r18, 416a06f |
+| port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | not met: clean run r24 (f06a575, `make signoff`): `signoff` output setup -7.0 ps on `eq_last`; clean run r26's final stage (4c74200, flow timing): -14.9 ps on `eq_last` and -12.9 ps on `op_ready`, each from the reset synchronizer through the ready gating; clean run r28 (4907841, with the third reset stage): the global-route repair ended at -0.08 ps inside lane 2 with no port path at the top, not yet routed or judged by `signoff`. The modes are met: sdc, constrained and exceptions pass in both (`signoff` on r18's final database) | r24, f06a575; r26, 4c74200; r18, 416a06f |
 | skew at port registers | within 30 ps of the mean at both corners | clean run r24 (f06a575, `make signoff`): not met, -16.6 to +41.1 ps slow, -19.5 to +36.5 ps fast (`check_port_clocks`). Earlier: not met by the project's 30 ps window: `check_port_clocks` on r21's ECO'd and rerouted database (13bf4a5, 2026-12-23, SPEF of its final stage) puts the clk port registers at -23.9 to +34.8 ps from the mean at slow and -23.3 to +33.2 ps at fast (late ones: `u_eq_feed.out_fifo_q[0][34]`, `u_channel_pair.g_bank[1].u_sram.read_data_q[116]`; the ECO delays only early ones), hclk within 9.9 ps; `signoff`'s own port-skew item, with its wider limit, passes on that database; before the ECO `signoff` measured 67.8 ps at SS on 5 of 981 registers (r21, 029b3a0); last met by the 30 ps window on r18: -27.0 to +9.9 ps (slow) and -22.1 to +18.5 ps (fast) | r21, 13bf4a5 and 029b3a0; r18, 416a06f; clean run r22, d26a808: the same figures (`check_port_clocks` in `make signoff`); met on trial h6 (run r23, 93c6af0, hand-run): -19.8 to +29.7 ps slow, -14.2 to +22.7 ps fast (`check_port_clocks` in `mk/signoff_steps.sh`); trial h2 (run r23, e65a54a): +31.6 ps fast |
 | clock insertion | at most 330 ps mean at the slow corner (specification, Clock tree) | met: mean clk arrival of all 18,640 registers 315.0 ps slow, 210.0 ps fast on the final database (`check_port_clocks`); r21 before any ECO: 299.5 ps slow, 200.6 ps fast over 18,633 registers, skew 103.4 ps slow (`scripts/report_clock_tree.tcl` on the route's final database) | r18, 416a06f; r21, 029b3a0 |
 | slot time | at most 500 us | met: 354.5 us (`chunk_cycles` 7,791) on `signoff`'s bench at a35e806 (the new weight-set schedule, RTL only, `signoff --only design,bench`, 2026-12-24); 378.7 us (`chunk_cycles` 8,321) on the final run before it | a35e806 (bench); r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
@@ -100,10 +110,10 @@ Run r23 (record "Run r23: why the ECO's model missed the routed slack, and a sec
 | SLVT share | at most 25% of cells | met on clean run r24 (f06a575, `make signoff`): 23.26% (34,135 cells, `check_cells`). Earlier: not met on r21's ECO'd and rerouted database: 25.58% (37,721 of 147,460 cells, `check_cells`); 23.8% synthesized, 24.4% after repair on global routes, 24.6% after the ECO's repair on r18 (own check); r21: 23.4% synthesized; the ECO now recovers SLVT cells with 60 ps of slack to LVT, 24.10% on a trial on that database (ECO timing, not `make`) | r18, d382e1f and e191b6b; r21, 561a598 and 13bf4a5; clean run r22, d26a808: 25.58% (`check_cells` in `make signoff`); trial x2, 9200a96; met on trials h2 and h6 (run r23, e65a54a and 93c6af0, hand-run): 24.17% and 24.19% (`check_cells`) |
 | slice sites | every tile and lane pipeline register at its scripted site | 8,980 lane registers at their sites on the final database (`check_slices`) | r18, 416a06f |
 | scan | full scan, 16 core chains and one fabric chain, shift at 100 MHz | the shift simulation passes all 17 chains on the routed final netlist (1,618 s); the floorplan and scan check traces all 17 | r18, 416a06f |
-| cells (estimate) | about 52,000 as placed | clean run r24 (f06a575): 137,134 synthesized, 141,890 placed. Earlier: 135,175 synthesized, 140,516 placed, 146,693 after the global-route repair, 148,260 after the ECO; table by unit in the specification (Planned size); r21: 135,822 synthesized, 141,812 placed | r18, ff4dc15 to e191b6b; r21, 561a598 |
+| cells (estimate) | about 52,000 as placed | clean run r28 (4907841, 2026-12-24): 125,144 synthesized, 130,909 placed (main after the 3-lane mends: 125,122 synthesized); table by unit in the specification (Planned size). Earlier: clean run r24 (f06a575) 137,134 synthesized, 141,890 placed | r28, 4907841; r24, f06a575 |
 | global route | no overflow | met on r21 (029b3a0): 0 overflowed edges with 5% of M4 to M7 kept back (15% gave 107 edges after 30 passes at the slice columns' east edge, 561a598); met on r18 and r19 at 15%; not met on r20 (b0ec68a, 199 edges at 10 passes); the stage stops a run on overflow (48b7b76) | r18, d382e1f; r19, 851f320; r20, b0ec68a; r21, 561a598 and 029b3a0 |
-| lanes | 3 or 4 | 4: the 3-lane build's row mapping misses the slot time, at about 100 cycles a weight set and 8 a subcarrier (about 620 us a slot); the packed schedule, which exists only in the model, would take 515 us | r01, 4e8076b |
-| bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | met: 16 of 16 items; 99.44% and 98.47%; 29 of 30 and 19 of 20 (`signoff` on the final run) | r18, 416a06f |
+| lanes | 3 or 4 | 4: the 3-lane build's row mapping misses the slot time, at about 100 cycles a weight set and 8 a subcarrier (about 620 us a slot; the bench measures 100.72 cycles a weight set and 13,708 cycles a workload chunk at 3 lanes); the packed schedule, which exists only in the model, would take 515 us | r01, 4e8076b; 3-lane bench, ci-local30 (63936b8) |
+| bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | met: 16 of 16 items with the tests of the three mended faults; 99.46% and 98.34%; 29 of 30 and 19 of 20, survivors 15 and 105 proved equal (`signoff` groups in CI run ci-local30); the 3-lane build passes 12 of 12 bench runs (`make bench-lanes3` in the same CI run) | ci-local30, 63936b8 (2026-12-24) |
 | four-state reset check | no unknown control output after reset (Icarus) | met: 729 cycles, none unknown (`scripts/check_reset_x.py` in the sign-off steps) | r18, 416a06f |
 | weak-channel weights | float MMSE with sigma^2 = `NOISE_VAR` | met: worst channel -39.0 dB or better against a -20 dB limit (`model/evm.py`) | ci-local7, 08b3dde |
 | static IR drop | 3% per rail with 4 mW a SRAM | met: `signoff` on the final database with the workload's activity (111.7 mW with 4 mW for each SRAM; estimate, since the SRAMs rest on their abstract): VDD 8.56 mV (1.22%), VSS 6.42 mV (0.92%); r21 after the ECO and full reroute: VDD 7.50 mV (1.07%), VSS 6.39 mV (0.91%) at 112.4 mW (estimate) | r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
@@ -123,21 +133,17 @@ trial h6 (run r23, 2026-12-23: the ECO of e65a54a, the swaps round and final
 of 93c6af0, hand-run on r22's route database, not a clean run), and
 gone from `signoff/pending`: the clock-pin slew and `signoff`'s clock checks,
 the project's port-register window (+29.7 ps slow, +22.7 ps fast against
-30 ps) and the SLVT share (24.19%). Open, the five rows of `signoff/pending`, each with clean run r26's figure of
-2026-12-24 (4c74200, flow timing of its final stage, no `signoff` verdict:
-setup -14.9 ps, hold -17.0 ps, 15 slew pins, port registers +46.6 ps; clock-pin
-slew not measured) beside clean run r24's `signoff` figure
-(f06a575, `make signoff`, 2026-12-23): setup and hold at 889 ps (-10.7 ps setup
-on 9 endpoints, -10.3 ps hold at FF on 12), slew (59 pins at SS; capacitance
-met), clock-pin slew (5 pins at 61.4 ps at TT), the port budgets (output setup
-on `eq_last` and `op_ready`, in the `zeq:slack` row), the port-register window
-(+41.1 ps against 30), and a
-clean `make signoff` that passes within 5 hours (r24 ran in 4.3 hours and
-failed, also on equiv, rtl, gatesim, power and ir through the restitching
-fault that 7cb7efd fixes; run r25 at 7cb7efd was stopped in its ECO route).
-The ECO's port step now takes back delay buffers that leave a port register
-late (06802e8, trial t2 on r24's route database: -23.8 to +25.0 ps slow), not
-yet through a routed run. The block is not signed off, and v1.0 is not tagged.
+30 ps) and the SLVT share (24.19%). Open, the five rows of `signoff/pending`:
+setup and hold at 889 ps, slew, clock-pin slew, the port budgets (in the
+`zeq:slack` row), the port-register window and a clean `make signoff` that
+passes within 5 hours. Their last `signoff` figures are clean run r24's
+(f06a575, 2026-12-23): -10.7 ps setup on 9 endpoints, -10.3 ps hold at FF on
+12, 59 slew pins at SS, 5 clock pins at 61.4 ps at TT and the port window at
++41.1 ps. Clean run r26's final stage (4c74200, flow timing) read -14.9 ps
+setup, -17.0 ps hold and 15 slew pins, and clean run r28 (4907841) has only
+the ECO's model (+4.0 ps setup, +8.0 ps hold) and a port-register check on its
+first route that fails at -153.0 ps on the reset synchronizer's second stage.
+The block is not signed off, and v1.0 is not tagged.
 
 Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 27 ps setup uncertainty, with parasitics estimated from placement or global
