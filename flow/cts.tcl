@@ -65,6 +65,7 @@ foreach inst [all_registers -cells] {
   }
 }
 set port_branch [dict create]
+set shared_registers [dict create]
 foreach {branch pattern} $port_branches {
   foreach port [get_ports $pattern] {
     if {[sta::port_direction $port] eq "input"} {
@@ -76,9 +77,20 @@ foreach {branch pattern} $port_branches {
       set name [[sta::sta_to_db_inst $cell] getName]
       if {[dict exists $flops $name] && ![dict exists $port_branch $name]} {
         dict set port_branch $name $branch
+      } elseif {[dict exists $port_branch $name] && [dict get $port_branch $name] ne $branch} {
+        dict set shared_registers $name 1
       }
     }
   }
+}
+
+# Leave registers that reach the ports of several interfaces to their region. The reset
+# synchronizer's second stage gates every ready output, and on run r28 it stood 90 um from the
+# op tap, where the tree left it alone on a copy of the tap ahead of the branch's delay
+# buffers, 153 ps early at the slow corner.
+foreach name [dict keys $shared_registers] {
+  dict unset port_branch $name
+  puts "cts: $name reaches the ports of several interfaces, left to its region"
 }
 
 # Sort the other clk sinks by floorplan region, with the clock gates apart. The arms split
