@@ -93,10 +93,30 @@ clock-tree database and not in the placement, and no flow command names it, so i
 the tree builder or its clock-net repair; the source was not traced further. Run r26's
 ``stage_q[1]`` was early in the same way, which is why its ECO delayed it.
 
-Next: give registers that reach the ports of more than one interface (the reset
-synchronizer's second stage, the copy flag) the branch of their floorplan region rather than
-a port branch, so that they sit at the mean without delay buffers, and check the op tap for
-a copy after the tree is built.
+The clock-tree stage now gives registers that reach the ports of more than one interface
+the branch of their floorplan region (160a6c5). Trial c1 ran that stage alone on r28's
+placement (2 threads, hand-run beside the ECO route). It left two registers to their region,
+``u_cfg_crossing.has_config_q`` and ``u_reset_sync.stage_q[1]``, and ``stage_q[1]`` now hangs
+on the same sequencers leaf as ``stage_q[0]`` and ``stage_q[2]``, with no copy of the op tap
+in the database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r28
+     - trial c1
+   * - clock of ``stage_q[1]``
+     - ``clone_1_clock_tap_op`` from the op trunk
+     - ``clkbuf_leaf_87_clock_tap_sequencers_net``
+   * - op branch
+     - 32 sinks, 31 on the tap
+     - 30 sinks, +4.0 / -0.4 ps from its targets
+   * - setup and hold after the tree
+     - -120.6 / +4.5 ps
+     - -120.6 / +4.5 ps
+
+The trial was not routed, so its port window on routed wires is not measured.
 
 Not run or open
 ---------------
