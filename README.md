@@ -41,6 +41,9 @@ route of 100.6 minutes, and an ECO whose model ended at setup +4.0 ps and hold
 +8.0 ps. It has no `signoff` verdict. Its clock tree left the reset
 synchronizer's second stage on a copy of the op tap buffer, 153 ps ahead of the
 mean at the slow corner, so the project's port-register check fails on it. The
+clock-tree stage now leaves registers that reach the ports of several
+interfaces to their floorplan region (160a6c5), and trial c1 on r28's placement
+puts that stage on its neighbours' leaf with no copy of the tap, not yet routed. The
 3-lane mends came after 4907841 and synthesize to another netlist, though their
 4-lane logic is proven equal module by module, so main itself has not been
 through a clean run. A whole clean run takes about 7.5 hours on this machine,
