@@ -116,7 +116,12 @@ in the database:
      - -120.6 / +4.5 ps
      - -120.6 / +4.5 ps
 
-The trial was not routed, so its port window on routed wires is not measured.
+``check_port_clocks`` on both clock-tree databases, with the platform's wire estimates
+and no extraction (hand-run, 2 threads), puts the earliest clk port register at -171.4 ps
+slow (``stage_q[1]``) in r28 and at -63.1 ps (``u_sequencer.port_tag_q[14]``) in trial c1.
+The latest stays at +104.4 ps (``u_eq_feed.out_fifo_q[0][1]``) in both, against +48.4 ps
+on r28's extraction, so these estimates overstate the spread. The trial was not routed, so
+its port window on routed wires is not measured.
 
 Not run or open
 ---------------

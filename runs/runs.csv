@@ -226,3 +226,4 @@ r28-eco,4907841,4,ECO repair,-120.0,,-33.4,,,,,"before the ECO on the extraction
 r28-port-clocks-route,4907841,4,check_port_clocks,,,,,,,,"own check on the first route database and its extraction (hand-run, 2 threads, beside the ECO route): FAIL, u_reset_sync.stage_q[1] -153.0 ps slow and -96.5 ps fast, u_eq_feed.out_fifo_q[0][59] +48.4 ps slow; hclk within 3.8 ps",480,2
 ci-local31,bea39e0,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4, beside run r28's ECO route: 12 passed, 0 failed, 0 open",1155,2
 r28-c1,160a6c5,4,cts,-120.6,,4.5,,,,,"trial c1: the clock-tree stage of 160a6c5 alone on r28's placement, 2 threads, hand-run: has_config_q and u_reset_sync.stage_q[1] left to their region; stage_q[1] on the sequencers leaf of stage_q[0] and stage_q[2], no copy of the op tap; op branch 30 sinks, +4.0 / -0.4 ps from its targets",915,2
+r28-c1-port-clocks,160a6c5,4,check_port_clocks,,,,,,,,"own check on the clock-tree databases with platform wire estimates, no extraction, hand-run: r28 -171.4 to +104.5 ps slow (u_reset_sync.stage_q[1] earliest), trial c1 -63.1 to +104.4 ps slow (u_sequencer.port_tag_q[14] earliest); both FAIL the 30 ps window on these estimates",900,2
