@@ -227,3 +227,4 @@ r28-port-clocks-route,4907841,4,check_port_clocks,,,,,,,,"own check on the first
 ci-local31,bea39e0,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4, beside run r28's ECO route: 12 passed, 0 failed, 0 open",1155,2
 r28-c1,160a6c5,4,cts,-120.6,,4.5,,,,,"trial c1: the clock-tree stage of 160a6c5 alone on r28's placement, 2 threads, hand-run: has_config_q and u_reset_sync.stage_q[1] left to their region; stage_q[1] on the sequencers leaf of stage_q[0] and stage_q[2], no copy of the op tap; op branch 30 sinks, +4.0 / -0.4 ps from its targets",915,2
 r28-c1-port-clocks,160a6c5,4,check_port_clocks,,,,,,,,"own check on the clock-tree databases with platform wire estimates, no extraction, hand-run: r28 -171.4 to +104.5 ps slow (u_reset_sync.stage_q[1] earliest), trial c1 -63.1 to +104.4 ps slow (u_sequencer.port_tag_q[14] earliest); both FAIL the 30 ps window on these estimates",900,2
+ci-local32,d966323,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4, beside run r28's ECO route: 12 passed, 0 failed, 0 open",1303,2
