@@ -123,11 +123,32 @@ The latest stays at +104.4 ps (``u_eq_feed.out_fifo_q[0][1]``) in both, against 
 on r28's extraction, so these estimates overstate the spread. The trial was not routed, so
 its port window on routed wires is not measured.
 
+After the ECO
+-------------
+
+The ECO route routed all 137,490 nets again from their guides. It ended after 18 passes
+(46,137, 11,401, 10,058, 385, 28, 19, 19 and then 1 marker from the eighth pass on), in
+196.7 minutes of routing, peak 44.5 GB, no antenna violation; the stage took 12,240 s.
+One marker is left: an M4 metal spacing between ``net20578`` and an obstruction at
+(145.09, 143.04) um. On the routed ECO database's extraction the swaps round read setup
+-83.9 ps and hold -11.4 ps before any change, against the ECO model's +3.98 and +8.01 ps,
+and left setup -56.2 ps, hold -8.0 ps and 73 slew misses after 306 threshold swaps. The
+final stage's own extraction and timing (flow timing, not ``signoff``)::
+
+    final: setup WNS -56.2 ps, hold WNS -8.0 ps
+    setup  lane 1 x_q[20]                                          -56.17
+    setup  lane 1 u_cmul.k1_sum_q[6]                               -42.67
+    hold   u_pilot_pair.write_data_q[52] -> g_bank[0].u_sram wd_in  -7.99
+    hold   u_channel_pair read_data_q[0] -> u_pilot_pair.write_data_q[23]/SI  -6.65
+    slew   73 pins over 320 ps at SS, worst _169933_/B 359.5 ps
+
+The worst setup paths sit inside lane 1, where the routed database is about 60 ps slower
+than the ECO's model; they were not probed. No port path is among the worst.
+
 Not run or open
 ---------------
 
-At the time of this record the ECO route is running, and the swaps round, the final stage,
-the views and ``signoff``'s steps have not run. No ``signoff`` verdict exists for r28, and
-the routed netlist's function and the routed slack are not judged. The port-register
-window will fail on ``stage_q[1]`` unless the routed database differs from the ECO's model
-by more than 50 ps.
+``signoff``'s steps on the final database had started but not ended at the end of the
+session, so r28 has no verdict, and the routed netlist's function is not judged. The
+remaining router marker, the lane 1 setup paths and the port-register window on
+``stage_q[1]`` are open.

@@ -228,3 +228,7 @@ ci-local31,bea39e0,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4, b
 r28-c1,160a6c5,4,cts,-120.6,,4.5,,,,,"trial c1: the clock-tree stage of 160a6c5 alone on r28's placement, 2 threads, hand-run: has_config_q and u_reset_sync.stage_q[1] left to their region; stage_q[1] on the sequencers leaf of stage_q[0] and stage_q[2], no copy of the op tap; op branch 30 sinks, +4.0 / -0.4 ps from its targets",915,2
 r28-c1-port-clocks,160a6c5,4,check_port_clocks,,,,,,,,"own check on the clock-tree databases with platform wire estimates, no extraction, hand-run: r28 -171.4 to +104.5 ps slow (u_reset_sync.stage_q[1] earliest), trial c1 -63.1 to +104.4 ps slow (u_sequencer.port_tag_q[14] earliest); both FAIL the 30 ps window on these estimates",900,2
 ci-local32,d966323,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4, beside run r28's ECO route: 12 passed, 0 failed, 0 open",1303,2
+r28-eco-route,4907841,4,ECO route,,,,,1,,,"full reroute from guides, markers by pass 46137 11401 10058 385 28 19 19 then 1 to pass 18; one M4 spacing marker (net20578 against an obstruction at 145.09 143.04 um); 196.7 min of routing, peak 44.5 GB, no antenna violation",12240,12
+r28-spef-eco,4907841,4,extraction,,,,,,,,"5_2_eco.odb",171,12
+r28-eco-swaps,4907841,4,swaps round,-56.2,,-8.0,,,,,"on the routed ECO database's extraction: setup -83.9 to -56.2 ps, hold -11.4 to -8.0 ps, 306 threshold swaps, 73 slew misses left; ECO model had read +3.98 and +8.01 ps",361,12
+r28-final,4907841,4,final,-56.17,-0.466,-7.99,,,,,"flow timing on its own extraction: setup worst lane 1 x_q[20] -56.2 ps; hold u_pilot_pair.write_data_q[52] to the pilot SRAM -8.0 ps; 73 slew pins at SS (worst 359.5 ps); signoff steps not ended at the session's end",442,12
