@@ -35,10 +35,12 @@ ci-local30 (63936b8) passed 12 of 12 steps.
 
 Clean run r28 (record "Run r28: the reset and crossing mends through a clean
 run, to the ECO route") of 4907841, from an empty folder on the machine with
-2.0 GHz cores, reached its ECO route within the session: placement -64.1 ps,
+2.0 GHz cores, reached its final stage within the session: placement -64.1 ps,
 clock tree -120.6 ps, global-route repair -0.08 ps with no overflow, a first
 route of 100.6 minutes, and an ECO whose model ended at setup +4.0 ps and hold
-+8.0 ps. It has no `signoff` verdict. Its clock tree left the reset
++8.0 ps. Routed, the ECO left one router marker, and the final stage's flow
+timing reads setup -56.2 ps inside lane 1, hold -8.0 ps and 73 slew pins. It has
+no `signoff` verdict. Its clock tree left the reset
 synchronizer's second stage on a copy of the op tap buffer, 153 ps ahead of the
 mean at the slow corner, so the project's port-register check fails on it. The
 clock-tree stage now leaves registers that reach the ports of several
