@@ -232,3 +232,4 @@ r28-eco-route,4907841,4,ECO route,,,,,1,,,"full reroute from guides, markers by 
 r28-spef-eco,4907841,4,extraction,,,,,,,,"5_2_eco.odb",171,12
 r28-eco-swaps,4907841,4,swaps round,-56.2,,-8.0,,,,,"on the routed ECO database's extraction: setup -83.9 to -56.2 ps, hold -11.4 to -8.0 ps, 306 threshold swaps, 73 slew misses left; ECO model had read +3.98 and +8.01 ps",361,12
 r28-final,4907841,4,final,-56.17,-0.466,-7.99,,,,,"flow timing on its own extraction: setup worst lane 1 x_q[20] -56.2 ps; hold u_pilot_pair.write_data_q[52] to the pilot SRAM -8.0 ps; 73 slew pins at SS (worst 359.5 ps); signoff steps not ended at the session's end",442,12
+ci-local33,a624765,4,ci,,,,,,,,"clean clone, empty HOME, THREADS=2, CI_JOBS=4, beside run r28's signoff steps: 12 passed, 0 failed, 0 open",1054,2
