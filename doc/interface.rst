@@ -442,3 +442,11 @@ measure the weight-set time as the difference between a WEIGHTS of 64 and one
 of 32 subcarriers on the same banks, each sent alone and timed from its
 transfer on the link to the first equalized beat of a one-symbol EQUALIZE
 sent right behind it. The difference must be at most 32 x 64 = 2,048 cycles.
+
+The start-up and drain cancel in that difference, so each time is also
+specified on its own. With four lanes, a WEIGHTS sent to an idle slice starts
+3 cycles after its transfer, and the EQUALIZE behind it transfers its first
+equalized beat 18 cycles after the WEIGHTS completes, provided that its
+samples are already offered and ``eq_ready`` is 1. The first equalized beat
+is therefore transferred exactly ``64N + 146`` cycles after the WEIGHTS, which
+is 4,242 cycles for 64 subcarriers and 2,194 for 32, as the model prints.

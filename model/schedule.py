@@ -55,6 +55,15 @@ EQ_START = 4
 SIGMA_CYCLES = 14
 DRAIN_CYCLES = 9
 
+# Port latencies around a lone WEIGHTS. Its start pulse follows the link transfer
+# through the operation queue, the unit queue and the start register. An EQUALIZE
+# waiting on its weight bank starts 2 cycles after the completion, through the bank
+# scoreboard and the start register, and its first beat is transferred 16 cycles
+# later, after issue, lane grant, 12 beat pipeline stages and the output queue.
+START_AFTER_TRANSFER = 3
+EQUALIZE_AFTER_DONE = 2
+BEAT_AFTER_EQUALIZE = 16
+
 
 class Build:
     def __init__(self, lanes):
@@ -353,6 +362,13 @@ def main():
     lane_cycles = sum(build.length(kind, col) for kind, col, _, _, _ in PROGRAM
                       if kind not in (LOAD, RELOAD)) + 3 * build.rows
     print(f"LANES 4: WEIGHTS of {args.subcarriers} subcarriers takes {total} cycles")
+
+    # Add the port latencies, so that a WEIGHTS sent alone can be timed at the ports
+    for subcarriers, cycles in ((args.subcarriers, total), (args.subcarriers // 2, half)):
+        first_beat = START_AFTER_TRANSFER + cycles + EQUALIZE_AFTER_DONE + BEAT_AFTER_EQUALIZE
+        print(f"LANES 4: WEIGHTS of {subcarriers} subcarriers sent alone, first equalized beat of the EQUALIZE "
+              f"behind it {first_beat} cycles after the WEIGHTS transfer")
+
     print(f"LANES 4: {steady:.1f} cycles per weight set in steady state "
           f"({lane_cycles} lane cycles), bound {args.weights_bound_4}")
     print(f"LANES 4: {build.eq_cycles} cycles per equalized subcarrier, bound {args.equalize_bound_4}")

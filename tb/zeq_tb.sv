@@ -1404,10 +1404,11 @@ module zeq_tb;
   endtask
 
   // Time a WEIGHTS of the full chunk and of half of it on the same banks, each from its transfer to the first beat of a
-  // one-symbol EQUALIZE sent right behind it, so that the fixed latencies cancel in the difference
+  // one-symbol EQUALIZE sent right behind it
   task automatic time_weight_sets(input logic [63:0] weights, input logic [63:0] equalize, input int first_sample,
                                   input int full_size);
     localparam int WEIGHT_SET_CYCLES = 64;
+    localparam int FIXED_CYCLES = 146;
     int sizes [2];
     longint took [2];
     longint accepted;
@@ -1452,8 +1453,8 @@ module zeq_tb;
       while (expect_order.size() != 0)
         @(posedge clk);
       wait_idle(4000, "WEIGHTS and EQUALIZE");
-      note($sformatf("case %s: WEIGHTS of %0d subcarriers, first equalized beat %0d cycles after its transfer", case_name, size,
-                     took[run]));
+      note($sformatf("case %s: WEIGHTS of %0d subcarriers, first equalized beat %0d cycles after its transfer, %0d specified with %0d lanes",
+                     case_name, size, took[run], WEIGHT_SET_CYCLES * size + FIXED_CYCLES, PLANNED_LANES));
     end
     check_case_end();
 
@@ -1471,6 +1472,15 @@ module zeq_tb;
     if (difference > WEIGHT_SET_CYCLES * (sizes[0] - sizes[1]))
       fail($sformatf("case %s: a weight set took %0.2f cycles in steady state, more than %0d", case_name,
                      real'(difference) / real'(sizes[0] - sizes[1]), WEIGHT_SET_CYCLES));
+
+    // Check the start-up and drain, which cancel in the difference
+    foreach (sizes[run])
+      if (took[run] != WEIGHT_SET_CYCLES * sizes[run] + FIXED_CYCLES)
+        fail($sformatf("case %s: WEIGHTS of %0d subcarriers gave its first equalized beat %0d cycles after its transfer, not %0d x %0d + %0d = %0d",
+                       case_name, sizes[run], took[run], WEIGHT_SET_CYCLES, sizes[run], FIXED_CYCLES,
+                       WEIGHT_SET_CYCLES * sizes[run] + FIXED_CYCLES));
+    note($sformatf("case %s: first equalized beats %0d and %0d cycles after the WEIGHTS transfers, as specified", case_name,
+                   took[0], took[1]));
   endtask
 
   // Run cases without gaps
