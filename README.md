@@ -29,8 +29,9 @@ runs on a 3-lane build too (`make bench-lanes3`, 12 of 12 runs, a CI step). The
 core reset's second stage now gates only the ports and the crossings, and a third
 stage resets the rest of the core a cycle later (4907841), which took the reset
 synchronizer and the ready gating off the worst paths. The switch of `scan_en`
-has no timing check in any mode, as the integration notes now say. CI run
-ci-local36 (17d0bf8, 2026-12-25, the landed head) passed 12 of 12 steps.
+has no timing check in any mode, as the integration notes now say. The
+bench also checks the start-up and drain of a lone WEIGHTS exactly (fe1846e).
+CI run ci-local37 (fe1846e, 2026-12-26) passed 12 of 12 steps.
 
 Clean run r28 (record "Run r28: the reset and crossing mends through a clean
 run, to the ECO route") of 4907841, from an empty folder on the machine with
@@ -127,7 +128,7 @@ Run r23 (record "Run r23: why the ECO's model missed the routed slack, and a sec
 | clock insertion | at most 330 ps mean at the slow corner (specification, Clock tree) | met: mean clk arrival of all 18,640 registers 315.0 ps slow, 210.0 ps fast on the final database (`check_port_clocks`); r21 before any ECO: 299.5 ps slow, 200.6 ps fast over 18,633 registers, skew 103.4 ps slow (`scripts/report_clock_tree.tcl` on the route's final database) | r18, 416a06f; r21, 029b3a0 |
 | slot time | at most 500 us | met: 354.5 us (`chunk_cycles` 7,791) on `signoff`'s bench at a35e806 (the new weight-set schedule, RTL only, `signoff --only design,bench`, 2026-12-24); 378.7 us (`chunk_cycles` 8,321) on the final run before it | a35e806 (bench); r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
 | column step | at most 20 cycles from tile read to tile write | met with 4 lanes: 20 cycles (`model/schedule.py` in the sign-off steps) | r18, 416a06f |
-| weight set (plan) | 64 cycles with 4 lanes | met in the model and on the RTL's bench at a35e806: 64.0 cycles (`model/schedule.py`, whose grants the RTL equals; the bench's lone WEIGHTS of 64 and 32 subcarriers 2,048 cycles apart), with no margin; not yet synthesized or routed. Before: 73.2 cycles up to run r26 (4c74200) | a35e806 (2026-12-24); r18, 416a06f |
+| weight set (plan) | 64 cycles with 4 lanes | met in the model and on the RTL's bench at a35e806: 64.0 cycles (`model/schedule.py`, whose grants the RTL equals; the bench's lone WEIGHTS of 64 and 32 subcarriers 2,048 cycles apart), with no margin; not yet synthesized or routed. The bench also holds each lone WEIGHTS to its specified start-up and drain, first equalized beat exactly 64N + 146 cycles after the transfer (4,242 and 2,194 cycles in CI run ci-local37, fe1846e). Before: 73.2 cycles up to run r26 (4c74200) | a35e806 (2026-12-24); r18, 416a06f |
 | utilization | at most 48% of the area left by macros, halos and the notch | 44.3% placed (r21: 44.7%) | r18, ff4dc15; r21, 561a598 |
 | outline | L, frozen at RTL freeze | 290.304 x 254.880 um, 73,992.7 um2 bounding box (specification, Frozen outline) | f989eeb |
 | SLVT share | at most 25% of cells | met on clean run r24 (f06a575, `make signoff`): 23.26% (34,135 cells, `check_cells`). Earlier: not met on r21's ECO'd and rerouted database: 25.58% (37,721 of 147,460 cells, `check_cells`); 23.8% synthesized, 24.4% after repair on global routes, 24.6% after the ECO's repair on r18 (own check); r21: 23.4% synthesized; the ECO now recovers SLVT cells with 60 ps of slack to LVT, 24.10% on a trial on that database (ECO timing, not `make`) | r18, d382e1f and e191b6b; r21, 561a598 and 13bf4a5; clean run r22, d26a808: 25.58% (`check_cells` in `make signoff`); trial x2, 9200a96; met on trials h2 and h6 (run r23, e65a54a and 93c6af0, hand-run): 24.17% and 24.19% (`check_cells`) |
@@ -136,7 +137,7 @@ Run r23 (record "Run r23: why the ECO's model missed the routed slack, and a sec
 | cells (estimate) | about 52,000 as placed | clean run r28 (4907841, 2026-12-24): 125,144 synthesized, 130,909 placed (main after the 3-lane mends: 125,122 synthesized); table by unit in the specification (Planned size). Earlier: clean run r24 (f06a575) 137,134 synthesized, 141,890 placed | r28, 4907841; r24, f06a575 |
 | global route | no overflow | met on r21 (029b3a0): 0 overflowed edges with 5% of M4 to M7 kept back (15% gave 107 edges after 30 passes at the slice columns' east edge, 561a598); met on r18 and r19 at 15%; not met on r20 (b0ec68a, 199 edges at 10 passes); the stage stops a run on overflow (48b7b76) | r18, d382e1f; r19, 851f320; r20, b0ec68a; r21, 561a598 and 029b3a0 |
 | lanes | 3 or 4 | 4: the 3-lane build's row mapping misses the slot time, at about 100 cycles a weight set and 8 a subcarrier (about 620 us a slot; the bench measures 100.72 cycles a weight set and 13,708 cycles a workload chunk at 3 lanes); the packed schedule, which exists only in the model, would take 515 us | r01, 4e8076b; 3-lane bench, ci-local30 (63936b8) |
-| bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | met in CI run ci-local34 (ee6cbcf, 2026-12-25): bench 16 of 16, coverage and mutants pass, survivors 15 and 105 as before, 3-lane bench passes. Before: met: 16 of 16 items with the tests of the three mended faults; 99.46% and 98.34%; 29 of 30 and 19 of 20, survivors 15 and 105 proved equal (`signoff` groups in CI run ci-local30); the 3-lane build passes 12 of 12 bench runs (`make bench-lanes3` in the same CI run) | ci-local34, ee6cbcf; ci-local30, 63936b8 (2026-12-24) |
+| bench, coverage, mutants | bit-exact; 90% lines and branches; 26 of 30 and 14 of 20 | met in CI run ci-local37 (fe1846e, 2026-12-26): bench 16 of 16 with the start-up check of a lone WEIGHTS, coverage and mutants pass, survivors 15 and 105 as before, 3-lane bench passes. Before: ci-local34 (ee6cbcf, 2026-12-25), the same without that check. Earlier: met: 16 of 16 items with the tests of the three mended faults; 99.46% and 98.34%; 29 of 30 and 19 of 20, survivors 15 and 105 proved equal (`signoff` groups in CI run ci-local30); the 3-lane build passes 12 of 12 bench runs (`make bench-lanes3` in the same CI run) | ci-local37, fe1846e; ci-local34, ee6cbcf; ci-local30, 63936b8 (2026-12-24) |
 | four-state reset check | no unknown control output after reset (Icarus) | met: 729 cycles, none unknown (`scripts/check_reset_x.py` in the sign-off steps) | r18, 416a06f |
 | weak-channel weights | float MMSE with sigma^2 = `NOISE_VAR` | met: worst channel -39.0 dB or better against a -20 dB limit (`model/evm.py`) | ci-local7, 08b3dde |
 | static IR drop | 3% per rail with 4 mW a SRAM | met: `signoff` on the final database with the workload's activity (111.7 mW with 4 mW for each SRAM; estimate, since the SRAMs rest on their abstract): VDD 8.56 mV (1.22%), VSS 6.42 mV (0.92%); r21 after the ECO and full reroute: VDD 7.50 mV (1.07%), VSS 6.39 mV (0.91%) at 112.4 mW (estimate) | r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
