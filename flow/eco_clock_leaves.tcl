@@ -94,63 +94,40 @@ proc clock_leaf_split {limit_ps} {
       puts "eco: clock leaf $name has [llength $sinks] sinks, left"
       continue
     }
-    # Move the sinks over the limit, topped up to half the leaf with the sinks nearest to
-    # their centre, to a twin at the centre of those moved
+    # Move a compact half of the leaf to a twin at its centre: the sink over the limit that
+    # lies farthest from the buffer, and the sinks nearest to it. Run r30's first ECO took
+    # every sink over the limit, which lie on both sides of a leaf, so that the twins stood
+    # within 3 um of their leaves and the lane 0 gate 2 leaf still read 69.6 ps; the op
+    # branch's twin stood between sinks 130 um apart and read 142 ps (record "Run r30").
     set over [dict create]
     foreach pin $pins {
       dict set over $pin 1
     }
-    set far {}
-    set rest {}
-    set sum_x 0
-    set sum_y 0
+    lassign [$buffer getLocation] bx by
+    set seed ""
+    set seed_distance -1
     foreach iterm $sinks {
       set pin_name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {[dict exists $over $pin_name]} {
-        lappend far $iterm
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-      } else {
-        lappend rest $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $bx) + abs($y - $by)}]
+      if {[dict exists $over $pin_name] && $distance > $seed_distance} {
+        set seed $iterm
+        set seed_distance $distance
       }
     }
-    if {[llength $far] == 0} {
+    if {$seed eq ""} {
       puts "eco: clock leaf $name, no sink found over the limit, left"
       continue
     }
-    # With every sink over the limit, the half farther from the buffer moves
-    if {[llength $rest] == 0} {
-      lassign [$buffer getLocation] bx by
-      set by_distance {}
-      foreach iterm $far {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend by_distance [list [expr {abs($x - $bx) + abs($y - $by)}] $iterm]
-      }
-      set far {}
-      set sum_x 0
-      set sum_y 0
-      foreach entry [lsort -integer -decreasing -index 0 $by_distance] {
-        if {[llength $far] < [llength $sinks] / 2} {
-          set iterm [lindex $entry 1]
-          lappend far $iterm
-          lassign [[$iterm getInst] getLocation] x y
-          incr sum_x $x
-          incr sum_y $y
-        } else {
-          lappend rest [lindex $entry 1]
-        }
-      }
-    }
-    set cx [expr {$sum_x / [llength $far]}]
-    set cy [expr {$sum_y / [llength $far]}]
+    lassign [[$seed getInst] getLocation] seed_x seed_y
     set by_distance {}
-    foreach iterm $rest {
+    foreach iterm $sinks {
       lassign [[$iterm getInst] getLocation] x y
-      lappend by_distance [list [expr {abs($x - $cx) + abs($y - $cy)}] $iterm]
+      lappend by_distance [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $iterm]
     }
+    set far {}
     foreach entry [lsort -integer -index 0 $by_distance] {
-      if {[llength $far] >= [llength $sinks] / 2} {
+      if {[llength $far] >= max(1, [llength $sinks] / 2)} {
         break
       }
       lappend far [lindex $entry 1]
