@@ -104,19 +104,68 @@ database). The split now moves a compact half of the leaf round the farthest sin
 limit (26d0694). On this database it splits six leaves, each twin's sinks within about
 35 um of each other, with ``room_q`` on a twin of its own.
 
-Not run or open
----------------
-
-The three open groups stand in ``signoff/pending``. A second ECO round on this final
-database with the new split (section "ECO round 2" below) started at 14:17.
+A second ECO round on this final database with the new split (section "ECO round 2"
+below) cleared the clock and electrical misses and left setup and hold within 5.01 ps.
 
 ECO round 2
 -----------
 
-A second ECO round on r30's final database runs main's flow at 26d0694 in a worktree with an
+A second ECO round on r30's final database ran main's flow at 26d0694 in a worktree with an
 empty build folder (``make signoff BUILD=/var/cache/zeq-r30e2/zeq
 ECO_FROM=/var/cache/zeq-r30/zeq THREADS=12``, from 14:17). It is an ECO round, not a clean
-run. Its ECO read setup -5.2 ps and hold -11.4 ps on the final extraction, split six clock
-leaves with the new rule (``room_q`` on a twin of its own), repaired the 21 slew misses and
-ended its model at setup +5.0 ps and hold +8.0 ps with 156 new or resized cells and 298
-nets to route (662 s). Its ECO route had not ended when this record was written.
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - wall time
+   * - ECO
+     - before: setup -5.2 ps, hold -11.4 ps; six leaves split with the compact rule,
+       ``room_q`` on a twin of its own; the 21 slew misses repaired; model after: setup
+       +5.0 ps, hold +8.0 ps; 156 new or resized cells, 298 nets to route
+     - 662 s
+   * - ECO route, try 1
+     - stopped in its first pass on DRT-1231 at ``u_pilot_pair.write_data_q[35]/SE``, a
+       kept scan-enable net
+     - about 1,500 s
+   * - ECO route, try 2
+     - that net's wires taken off, 323 nets without wires; markers by pass 1,505, 243, 207,
+       11, 10, 10, 0; 44.8 minutes, peak 44.8 GB; no antenna violation
+     - 4,486 s for the stage
+   * - swaps round
+     - before: setup -3.9 ps, hold -6.8 ps; after 44 swaps: setup -1.9 ps, hold -5.0 ps,
+       no slew miss
+     - 222 s
+   * - final stage, views
+     - flow timing: setup -1.9 ps, hold -5.0 ps
+     - 709 s
+
+The routed ECO database read setup 8.9 ps worse than the model this time (-3.9 against
++5.0 ps), against 67 ps in round 1, because only 323 nets were routed again. Its
+``make signoff`` (``signoff --record``, 2,703 s of steps) gave::
+
+  SIGNOFF FAIL zeq (not signed off): 25 passed; failed: clocks, electrical; open: slack;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+* ``clocks`` and ``electrical`` failed only on their pending rows: every clock and
+  electrical item passed, and ``signoff`` asks for the rows to go. Main's
+  ``signoff/pending`` no longer has them.
+* ``slack``: setup -1.93 ps at SS on 1 of 38,584 endpoints (lane 1
+  ``g_first[3].first5_q`` to ``acc_high_next_im_q[9]``); hold -5.01 ps at FF on 2 endpoints
+  (lane 2 ``e6_q[26]`` to ``g_tile[3].tile_q[0][51]``'s scan input).
+* ``routing``, ``drc``, ``lvs``, ``equiv``, ``gatesim``, ``rtl`` and the rest pass.
+* ``check_port_clocks``: FAIL, -12.0 to +35.9 ps slow (``room_q``), -18.9 to +36.8 ps fast
+  (``u_eq_feed.out_fifo_q[0][48]``); ``signoff``'s port skew passes. The other own checks
+  pass.
+
+Not run or open
+---------------
+
+Slack stays open by 1.93 ps of setup and 5.01 ps of hold, and the project's 30 ps port
+window by the eq registers and ``room_q``. The next round needs a few hold buffers and a
+resize in lane 1. Its ECO route takes at least one full pass over the die, about 25 minutes.
+Each DRT-1231 stop costs such a pass again, and the stop's cause was not traced. The lane
+select nets that the ECO's model misses on new long wires are a candidate for register
+copies in the RTL, which have not been tried.

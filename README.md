@@ -11,9 +11,9 @@ timing, and no timing across a hierarchy needs checking.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of clean run r30 (record "Run r30: a clean run of main to
-sign-off"): the final stage's GDS after the ECO, the kept-wire ECO route and the threshold-swap
-round of 9976680 (M2 to M7, drawn by `flow/routed_picture.py`): the weight pair in the
+The picture shows the routed design of the second ECO round on clean run r30 (record "Run
+r30: a clean run of main to sign-off", section "ECO round 2"): the final stage's GDS after
+the ECO, the kept-wire ECO route and the threshold-swap round of 26d0694 (M2 to M7, drawn by `flow/routed_picture.py`): the weight pair in the
 north-west arm, the channel and pilot pairs in the south-east arm, the four lanes in the
 south-west quadrant, whose vertical M7 wiring (cyan) carries their traffic to the reduction
 tree, and the empty notch where the FFT's SRAM bank
@@ -43,9 +43,13 @@ went on to its verdict: **SIGNOFF OPEN zeq, 25 checks passed, none failed**; ope
 `room_q`, behind one badly placed clock-leaf twin) and electrical (21 slew pins at SS).
 Routing passes with no marker, and `equiv`, `gatesim`, `rtl`, `drc` and `lvs` pass. The
 stages took 3.9 hours from the empty folder to the views, and `make signoff`'s steps 50
-minutes more. The ECO's clock-leaf split now moves a compact half of a leaf (26d0694), and a
-second ECO round on r30's final database with it is running (record "Run r30", section
-"ECO round 2").
+minutes more. The ECO's clock-leaf split now moves a compact half of a leaf (26d0694). A
+second ECO round on r30's final database with it (`make signoff ECO_FROM=...`, not a clean
+run) cleared the clock and electrical misses: its `make signoff` gave **SIGNOFF FAIL zeq,
+25 checks passed**, failing clocks and electrical only because their pending rows had
+nothing left under them (the rows are now gone), with slack open at -1.93 ps setup on one
+endpoint in lane 1 and -5.01 ps hold at FF on two in lane 2. This is the best routed
+database so far, and it is not signed off.
 
 Clean run r28 (record "Run r28: the reset and crossing mends through a clean
 run, to the ECO route") of 4907841, from an empty folder on the machine with
@@ -135,11 +139,11 @@ Run r23 (record "Run r23: why the ECO's model missed the routed slack, and a sec
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | not met: clean run r30 (9976680, `make signoff`, 2026-12-26) `signoff` setup/func/SS -5.15 ps on 3 of 38,584 endpoints (lane 2 `select_b_q[14]` to `x_q[24]`), -127.1 ps on the first route's extraction before the ECO. Before: r28's second ECO round (275d399, `make signoff ECO_FROM`, 2026-12-25) `signoff` setup/func/SS -17.85 ps on 9 of 38,584 endpoints (lane 1 `select_a_q[4]` to `x_q[23]`); run r28 (4907841 layout, `signoff` at c39c31b) -56.17 ps on 22. Before: clean run r24 (f06a575, `make signoff`, 2026-12-23; its netlist carries the restitching fault): `signoff` setup/func/SS -10.7 ps on 9 of 38,456 endpoints (lane 2 `shifted_re_q[18]` to `g_tile[3].tile_q[0][106]`), -88.1 ps on the first route's extraction before the ECO. Earlier: not met: `signoff` on the final database after the ECO, setup/func/SS -72.35 ps on 234 of 38,414 endpoints (lane 1 `select_b_q[15]` to `x_q[11]`); before the ECO -144.74 ps on 2,430; -14.3 ps on global-route parasitics | r30, 9976680; r28 ECO round 2, 275d399; r28, 4907841; r18, 416a06f; r21 (029b3a0, routed, before any ECO): `signoff` setup/func/SS -185.2 ps on 1,603 endpoints (lane 2 `load_reload_q` through its fanout tree to the tile enables, launched 62.7 ps later than captured), -43.6 ps on global-route parasitics after repair; after the ECO, routed again from scratch (scratch build `zeq-rr`, 13bf4a5, not `make`): `signoff` -70.2 ps on 218 endpoints; clean run r22 (d26a808, `make signoff`): the same final database bit for bit, the same figure; trial h6 (run r23, ECO of e65a54a and swaps round and final of 93c6af0 on r22's route database, hand-run): `signoff` -58.8 ps on 157 endpoints (lane 0 `load_reload_q` to `tile_q[0][85]`); trial h2 (run r23, e65a54a): -58.7 ps on 116 |
-| hold | no negative slack at either corner | not met: clean run r30 (9976680, `signoff`): -11.44 ps at FF on 5 endpoints and -0.09 ps at TT on 1, lane 3 `x_q[25]` to `u_sequencer.room_q`'s scan input, `room_q` clocked late. Before: r28's second ECO round (275d399, `signoff`): -19.87 ps at SS, -31.39 ps at TT, -42.07 ps at FF on 4, 19 and 77 endpoints in lane 2, behind a clock net rerouted at 2.4 times its capacitance; run r28 (`signoff` at c39c31b): -7.99 ps at FF on 5. Before: clean run r24 (f06a575, `make signoff`): -10.3 ps at FF on 12 endpoints (`port_opcode_q[3]` to `port_opcode_q[0]/SI`), -6.0 ps at TT, -4.1 ps at SS (the reset synchronizer), where the ECO's model read +8 ps before the ECO route. Earlier: not met: `signoff` after the ECO, -2.6 ps (SS), -5.6 ps (TT), -14.5 ps (FF) on 2 to 4 endpoints (lane 3 `select_r_q[15]` to `u_seq.loader_reload_q`); 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes, 231 in the ECO | r30, 9976680; r28 ECO round 2, 275d399; r28, 4907841; r18, 416a06f; r21 (029b3a0, before any ECO): -14.5 (SS), -24.0 (TT), -32.7 ps (FF) from `pil_data[35]`; after the ECO and full reroute (`zeq-rr`): -3.9 (SS), -11.1 (TT), -17.0 ps (FF) on 340 endpoints from the `pil_data` and `smp_data` inputs, the same on clean run r22 (d26a808); cause: the ECO picked the port-budget register on estimated wires (record "Run r22"); trial h6 (run r23, ECO of e65a54a, swaps round and final of 93c6af0, hand-run): -0.4 ps at FF on one endpoint (`pil_data[14]`); trial h2 (run r23, ECO of 89a8039's working tree, swaps round and final of e65a54a): met at every corner (+0.7 ps) |
+| core clock | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | not met: r30's second ECO round (26d0694, `make signoff ECO_FROM`, 2026-12-26) `signoff` setup/func/SS -1.93 ps on 1 of 38,584 endpoints (lane 1 `g_first[3].first5_q` to `acc_high_next_im_q[9]`); clean run r30 (9976680, `make signoff`, 2026-12-26) `signoff` setup/func/SS -5.15 ps on 3 of 38,584 endpoints (lane 2 `select_b_q[14]` to `x_q[24]`), -127.1 ps on the first route's extraction before the ECO. Before: r28's second ECO round (275d399, `make signoff ECO_FROM`, 2026-12-25) `signoff` setup/func/SS -17.85 ps on 9 of 38,584 endpoints (lane 1 `select_a_q[4]` to `x_q[23]`); run r28 (4907841 layout, `signoff` at c39c31b) -56.17 ps on 22. Before: clean run r24 (f06a575, `make signoff`, 2026-12-23; its netlist carries the restitching fault): `signoff` setup/func/SS -10.7 ps on 9 of 38,456 endpoints (lane 2 `shifted_re_q[18]` to `g_tile[3].tile_q[0][106]`), -88.1 ps on the first route's extraction before the ECO. Earlier: not met: `signoff` on the final database after the ECO, setup/func/SS -72.35 ps on 234 of 38,414 endpoints (lane 1 `select_b_q[15]` to `x_q[11]`); before the ECO -144.74 ps on 2,430; -14.3 ps on global-route parasitics | r30 ECO round 2, 26d0694; r30, 9976680; r28 ECO round 2, 275d399; r28, 4907841; r18, 416a06f; r21 (029b3a0, routed, before any ECO): `signoff` setup/func/SS -185.2 ps on 1,603 endpoints (lane 2 `load_reload_q` through its fanout tree to the tile enables, launched 62.7 ps later than captured), -43.6 ps on global-route parasitics after repair; after the ECO, routed again from scratch (scratch build `zeq-rr`, 13bf4a5, not `make`): `signoff` -70.2 ps on 218 endpoints; clean run r22 (d26a808, `make signoff`): the same final database bit for bit, the same figure; trial h6 (run r23, ECO of e65a54a and swaps round and final of 93c6af0 on r22's route database, hand-run): `signoff` -58.8 ps on 157 endpoints (lane 0 `load_reload_q` to `tile_q[0][85]`); trial h2 (run r23, e65a54a): -58.7 ps on 116 |
+| hold | no negative slack at either corner | not met: r30's second ECO round (26d0694, `signoff`): -5.01 ps at FF on 2 endpoints (lane 2 `e6_q[26]` to `g_tile[3].tile_q[0][51]`'s scan input), met at SS and TT; clean run r30 (9976680, `signoff`): -11.44 ps at FF on 5 endpoints and -0.09 ps at TT on 1, lane 3 `x_q[25]` to `u_sequencer.room_q`'s scan input, `room_q` clocked late. Before: r28's second ECO round (275d399, `signoff`): -19.87 ps at SS, -31.39 ps at TT, -42.07 ps at FF on 4, 19 and 77 endpoints in lane 2, behind a clock net rerouted at 2.4 times its capacitance; run r28 (`signoff` at c39c31b): -7.99 ps at FF on 5. Before: clean run r24 (f06a575, `make signoff`): -10.3 ps at FF on 12 endpoints (`port_opcode_q[3]` to `port_opcode_q[0]/SI`), -6.0 ps at TT, -4.1 ps at SS (the reset synchronizer), where the ECO's model read +8 ps before the ECO route. Earlier: not met: `signoff` after the ECO, -2.6 ps (SS), -5.6 ps (TT), -14.5 ps (FF) on 2 to 4 endpoints (lane 3 `select_r_q[15]` to `u_seq.loader_reload_q`); 3,940 hold buffers after the tree (7,869 in r17 before the chains were reordered along the leaves), 832 on global routes, 231 in the ECO | r30 ECO round 2, 26d0694; r30, 9976680; r28 ECO round 2, 275d399; r28, 4907841; r18, 416a06f; r21 (029b3a0, before any ECO): -14.5 (SS), -24.0 (TT), -32.7 ps (FF) from `pil_data[35]`; after the ECO and full reroute (`zeq-rr`): -3.9 (SS), -11.1 (TT), -17.0 ps (FF) on 340 endpoints from the `pil_data` and `smp_data` inputs, the same on clean run r22 (d26a808); cause: the ECO picked the port-budget register on estimated wires (record "Run r22"); trial h6 (run r23, ECO of e65a54a, swaps round and final of 93c6af0, hand-run): -0.4 ps at FF on one endpoint (`pil_data[14]`); trial h2 (run r23, ECO of 89a8039's working tree, swaps round and final of e65a54a): met at every corner (+0.7 ps) |
 | fabric clock | 2.0 ns, 60 ps uncertainty | met: hclk setup WNS +394.9 ps, hold +8.4 ps on the final database's extraction (flow timing); no hclk path among `signoff`'s slack misses | r18, 416a06f |
 | port budgets and modes | 311, 445, 400 ps and 1.0 ns; `func` and `shift` | clean run r30 (9976680, `signoff`): no port among the 3 setup misses (lane 2) nor the 5 hold misses (`room_q`'s scan input); not counted as met while slack fails. Before: r28's second ECO round (275d399, `signoff`): no port among the 9 setup misses (lane 1 and sequencer registers; `eq_last` +4.08 ps in the final stage's flow timing) nor among the 40 worst hold misses read (lane 2 tiles); not counted as met while slack fails. Before: not met: clean run r24 (f06a575, `make signoff`): `signoff` output setup -7.0 ps on `eq_last`; clean run r26's final stage (4c74200, flow timing): -14.9 ps on `eq_last` and -12.9 ps on `op_ready`, each from the reset synchronizer through the ready gating; clean run r28 (4907841, with the third reset stage): the global-route repair ended at -0.08 ps inside lane 2 with no port path at the top, not yet routed or judged by `signoff`. The modes are met: sdc, constrained and exceptions pass in both (`signoff` on r18's final database) | r28 ECO round 2, 275d399; r24, f06a575; r26, 4c74200; r18, 416a06f |
-| skew at port registers | within 30 ps of the mean at both corners | not met: clean run r30 (9976680, `check_port_clocks` in `make signoff`): -11.2 to +51.1 ps slow (`u_sequencer.room_q`), -17.6 to +36.3 ps fast (eq registers); `signoff` port skew 51.1 ps at SS on `room_q` against 44.45. Before: r28's second ECO round (275d399, `check_port_clocks` in `make signoff`): -15.8 to +31.3 ps slow, -20.0 to +37.8 ps fast (late eq registers); `signoff`'s port skew passes there; run r28's final database: -84.2 to +38.0 ps slow, and `signoff` port skew 84.2 ps at SS on `u_reset_sync.stage_q[1]`. Before: clean run r24 (f06a575, `make signoff`): not met, -16.6 to +41.1 ps slow, -19.5 to +36.5 ps fast (`check_port_clocks`). Earlier: not met by the project's 30 ps window: `check_port_clocks` on r21's ECO'd and rerouted database (13bf4a5, 2026-12-23, SPEF of its final stage) puts the clk port registers at -23.9 to +34.8 ps from the mean at slow and -23.3 to +33.2 ps at fast (late ones: `u_eq_feed.out_fifo_q[0][34]`, `u_channel_pair.g_bank[1].u_sram.read_data_q[116]`; the ECO delays only early ones), hclk within 9.9 ps; `signoff`'s own port-skew item, with its wider limit, passes on that database; before the ECO `signoff` measured 67.8 ps at SS on 5 of 981 registers (r21, 029b3a0); last met by the 30 ps window on r18: -27.0 to +9.9 ps (slow) and -22.1 to +18.5 ps (fast) | r28 ECO round 2, 275d399; r28, 4907841; r21, 13bf4a5 and 029b3a0; r18, 416a06f; clean run r22, d26a808: the same figures (`check_port_clocks` in `make signoff`); met on trial h6 (run r23, 93c6af0, hand-run): -19.8 to +29.7 ps slow, -14.2 to +22.7 ps fast (`check_port_clocks` in `mk/signoff_steps.sh`); trial h2 (run r23, e65a54a): +31.6 ps fast |
+| skew at port registers | within 30 ps of the mean at both corners | not met: r30's second ECO round (26d0694, `check_port_clocks` in `make signoff`): -12.0 to +35.9 ps slow (`room_q`), -18.9 to +36.8 ps fast (eq registers); `signoff`'s port skew passes there; clean run r30 (9976680, `check_port_clocks` in `make signoff`): -11.2 to +51.1 ps slow (`u_sequencer.room_q`), -17.6 to +36.3 ps fast (eq registers); `signoff` port skew 51.1 ps at SS on `room_q` against 44.45. Before: r28's second ECO round (275d399, `check_port_clocks` in `make signoff`): -15.8 to +31.3 ps slow, -20.0 to +37.8 ps fast (late eq registers); `signoff`'s port skew passes there; run r28's final database: -84.2 to +38.0 ps slow, and `signoff` port skew 84.2 ps at SS on `u_reset_sync.stage_q[1]`. Before: clean run r24 (f06a575, `make signoff`): not met, -16.6 to +41.1 ps slow, -19.5 to +36.5 ps fast (`check_port_clocks`). Earlier: not met by the project's 30 ps window: `check_port_clocks` on r21's ECO'd and rerouted database (13bf4a5, 2026-12-23, SPEF of its final stage) puts the clk port registers at -23.9 to +34.8 ps from the mean at slow and -23.3 to +33.2 ps at fast (late ones: `u_eq_feed.out_fifo_q[0][34]`, `u_channel_pair.g_bank[1].u_sram.read_data_q[116]`; the ECO delays only early ones), hclk within 9.9 ps; `signoff`'s own port-skew item, with its wider limit, passes on that database; before the ECO `signoff` measured 67.8 ps at SS on 5 of 981 registers (r21, 029b3a0); last met by the 30 ps window on r18: -27.0 to +9.9 ps (slow) and -22.1 to +18.5 ps (fast) | r28 ECO round 2, 275d399; r28, 4907841; r21, 13bf4a5 and 029b3a0; r18, 416a06f; clean run r22, d26a808: the same figures (`check_port_clocks` in `make signoff`); met on trial h6 (run r23, 93c6af0, hand-run): -19.8 to +29.7 ps slow, -14.2 to +22.7 ps fast (`check_port_clocks` in `mk/signoff_steps.sh`); trial h2 (run r23, e65a54a): +31.6 ps fast |
 | clock insertion | at most 330 ps mean at the slow corner (specification, Clock tree) | met: mean clk arrival of all 18,640 registers 315.0 ps slow, 210.0 ps fast on the final database (`check_port_clocks`); r21 before any ECO: 299.5 ps slow, 200.6 ps fast over 18,633 registers, skew 103.4 ps slow (`scripts/report_clock_tree.tcl` on the route's final database) | r18, 416a06f; r21, 029b3a0 |
 | slot time | at most 500 us | met: 354.5 us (`chunk_cycles` 7,791) on `signoff`'s bench at a35e806 (the new weight-set schedule, RTL only, `signoff --only design,bench`, 2026-12-24); 378.7 us (`chunk_cycles` 8,321) on the final run before it | a35e806 (bench); r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
 | column step | at most 20 cycles from tile read to tile write | met with 4 lanes: 20 cycles (`model/schedule.py` in the sign-off steps) | r18, 416a06f |
@@ -157,7 +161,7 @@ Run r23 (record "Run r23: why the ECO's model missed the routed slack, and a sec
 | weak-channel weights | float MMSE with sigma^2 = `NOISE_VAR` | met: worst channel -39.0 dB or better against a -20 dB limit (`model/evm.py`) | ci-local7, 08b3dde |
 | static IR drop | 3% per rail with 4 mW a SRAM | met: `signoff` on the final database with the workload's activity (111.7 mW with 4 mW for each SRAM; estimate, since the SRAMs rest on their abstract): VDD 8.56 mV (1.22%), VSS 6.42 mV (0.92%); r21 after the ECO and full reroute: VDD 7.50 mV (1.07%), VSS 6.39 mV (0.91%) at 112.4 mW (estimate) | r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
 | routing, antennas, power, DRC, LVS | M1 to M7 signals, M8 and M9 power; no router marker | met on clean run r30 (9976680, `make signoff`): ECO route without marker after 9 passes, no antenna violation, `signoff` routing, drc, lvs, grid and ir pass. Before: not met: one M4 spacing marker (`net20578` against an obstruction at the notch's west edge) on run r28 and its second ECO round, where `signoff` routing fails; drc, lvs, grid, ir and no antenna violation pass on both. Before: met on the final database: detailed route and ECO route without markers, no antenna violation; `signoff` drc (156 of 780 windows drawn), lvs, routing, grid and placement pass; r21 after the ECO and full reroute: no router marker, no antenna violation, `signoff` drc (156 of 780 windows), lvs, routing and grid pass | r30, 9976680; r28 ECO round 2, 275d399; r28, 4907841; r18, 416a06f; r21, 13bf4a5 (2026-12-23) |
-| slew, capacitance | the kit's limits at every corner | not met: clean run r30 (9976680, `signoff`): slew over 320 ps on 21 pins at SS (worst 356.1 ps), clock-pin slew 139.0 ps at TT on 7 pins (worst `room_q`), capacitance met. Before: r28's second ECO round (275d399, `signoff`): slew over 320 ps on 6 pins at SS (three `test_mode` loads at 360 ps), clock-pin slew 93.3 ps at TT on 17 pins in lane 2; run r28 (`signoff` at c39c31b): 73 pins at SS, clock-pin slew met; capacitance met on both. Before: clean run r24 (f06a575, `make signoff`): slew over 320 ps on 59 pins at SS (worst 454 ps), 5 at TT, capacitance met; clock-pin slew 61.4 ps on 5 pins at TT. Earlier: not met: after the ECO slew over 320 ps on 219 pins at SS (worst 577 ps) and 5 at TT, capacitance 23.05 and 23.22 fF on one pin (limit 23.04); before the ECO 3,953 pins; clock-pin slew over 60 ps at TT on 74 pins, on the leaves that carry the SRAM clocks | r28 ECO round 2, 275d399; r28, 4907841; r18, 416a06f; r21 (029b3a0, before any ECO): 3,903 pins at SS (worst 658.8 ps), capacitance 24.06 fF on one pin; after the ECO and full reroute (`zeq-rr`, not `make`): slew on 447 pins at SS (worst 560.8 ps), capacitance passes, clock-pin slew over 60 ps at TT on 34 pins (worst 91.1 ps); clean run r22 (d26a808, `make signoff`): the same; trial h6 (run r23, 93c6af0, hand-run): slew on 72 pins at SS (worst 472.8 ps), 7 at TT and FF, capacitance 23.05 to 23.3 fF on `_159783_/Y` (limit 23.04), clock-pin slew passes; trial h2 (run r23, e65a54a): 69 pins at SS, 29 clock pins over 60 ps at TT |
+| slew, capacitance | the kit's limits at every corner | met on r30's second ECO round (26d0694, `signoff`): slew, capacitance and clock-pin slew pass at every corner. Not met on clean run r30 (9976680, `signoff`): slew over 320 ps on 21 pins at SS (worst 356.1 ps), clock-pin slew 139.0 ps at TT on 7 pins (worst `room_q`), capacitance met. Before: r28's second ECO round (275d399, `signoff`): slew over 320 ps on 6 pins at SS (three `test_mode` loads at 360 ps), clock-pin slew 93.3 ps at TT on 17 pins in lane 2; run r28 (`signoff` at c39c31b): 73 pins at SS, clock-pin slew met; capacitance met on both. Before: clean run r24 (f06a575, `make signoff`): slew over 320 ps on 59 pins at SS (worst 454 ps), 5 at TT, capacitance met; clock-pin slew 61.4 ps on 5 pins at TT. Earlier: not met: after the ECO slew over 320 ps on 219 pins at SS (worst 577 ps) and 5 at TT, capacitance 23.05 and 23.22 fF on one pin (limit 23.04); before the ECO 3,953 pins; clock-pin slew over 60 ps at TT on 74 pins, on the leaves that carry the SRAM clocks | r28 ECO round 2, 275d399; r28, 4907841; r18, 416a06f; r21 (029b3a0, before any ECO): 3,903 pins at SS (worst 658.8 ps), capacitance 24.06 fF on one pin; after the ECO and full reroute (`zeq-rr`, not `make`): slew on 447 pins at SS (worst 560.8 ps), capacitance passes, clock-pin slew over 60 ps at TT on 34 pins (worst 91.1 ps); clean run r22 (d26a808, `make signoff`): the same; trial h6 (run r23, 93c6af0, hand-run): slew on 72 pins at SS (worst 472.8 ps), 7 at TT and FF, capacitance 23.05 to 23.3 fF on `_159783_/Y` (limit 23.04), clock-pin slew passes; trial h2 (run r23, e65a54a): 69 pins at SS, 29 clock pins over 60 ps at TT |
 | netlist against RTL | the final netlist equals the RTL | met on r21's routed netlist (029b3a0, before any ECO, synthesis keeping register names): `rtl` passes with 14 of 58,768 compare points resting on 20,000 random cycles rather than a proof; `equiv` and `gatesim` (24 of 24) pass; on r18's netlist (names from before 27d3b11) `rtl` paired 7,226 registers' next states as different | r21, 029b3a0; r18, d382e1f |
 
 Closed as of 2026-12-23, each on the run and commit its table row names:
@@ -172,15 +176,16 @@ trial h6 (run r23, 2026-12-23: the ECO of e65a54a, the swaps round and final
 of 93c6af0, hand-run on r22's route database, not a clean run), and
 gone from `signoff/pending`: the clock-pin slew and `signoff`'s clock checks,
 the project's port-register window (+29.7 ps slow, +22.7 ps fast against
-30 ps) and the SLVT share (24.19%). Open, the five rows of `signoff/pending`:
-setup and hold at 889 ps, slew and clock-pin slew, the port budgets (in the
-`zeq:slack` row), the port-register window and a clean `make signoff` that
-passes within 5 hours. Their last `signoff` figures are those of clean run r30
+30 ps) and the SLVT share (24.19%). Open, the three rows of `signoff/pending`:
+setup and hold at 889 ps with the port budgets (the `zeq:slack` row), the
+port-register window and a clean `make signoff` that passes within 5 hours. Their last `signoff` figures are those of clean run r30
 (9976680, 2026-12-26, SIGNOFF OPEN with 25 passed): -5.15 ps setup on 3
 endpoints, -11.44 ps hold at FF on 5, 21 slew pins at SS, port skew 51.1 ps and
 clock-pin slew 139.0 ps at TT on `room_q`, and the port window at +51.1 ps slow
-(`check_port_clocks`). Routing, which failed on one M4 marker on run r28 and its
-second ECO round, passes on r30.
+(`check_port_clocks`). Its second ECO round (26d0694, not a clean run) met slew,
+clock-pin slew and port skew, so those rows are gone, and left setup at -1.93 ps,
+hold at -5.01 ps and the port window at +36.8 ps fast. Routing, which failed on
+one M4 marker on run r28 and its second ECO round, passes on both.
 The block is not signed off, and v1.0 is not tagged.
 
 Every timing figure is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
