@@ -151,7 +151,9 @@ The routed ECO database read setup 8.9 ps worse than the model this time (-3.9 a
 
 * ``clocks`` and ``electrical`` failed only on their pending rows: every clock and
   electrical item passed, and ``signoff`` asks for the rows to go. Main's
-  ``signoff/pending`` no longer has them.
+  ``signoff/pending`` no longer has them. Run again from main at 1757681 on this round's
+  folder (``signoff run ... -D build=/var/cache/zeq-r30e2/zeq -j 8 --only
+  electrical,clocks``), both groups pass: electrical 13 of 13, clocks 16 of 16.
 * ``slack``: setup -1.93 ps at SS on 1 of 38,584 endpoints (lane 1
   ``g_first[3].first5_q`` to ``acc_high_next_im_q[9]``); hold -5.01 ps at FF on 2 endpoints
   (lane 2 ``e6_q[26]`` to ``g_tile[3].tile_q[0][51]``'s scan input).
