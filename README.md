@@ -31,8 +31,8 @@ stage resets the rest of the core a cycle later (4907841), which took the reset
 synchronizer and the ready gating off the worst paths. The switch of `scan_en`
 has no timing check in any mode, as the integration notes now say. The
 bench also checks the start-up and drain of a lone WEIGHTS exactly (fe1846e).
-CI runs ci-local37 (fe1846e) and ci-local38 (6c1a239, the head with run r30's
-records, 2026-12-26) passed 12 of 12 steps.
+CI runs ci-local37 (fe1846e), ci-local38 (6c1a239) and ci-local39 (87a4f49, the
+head with all of run r30's records, 2026-12-26) passed 12 of 12 steps.
 
 Clean run r30 (record "Run r30: a clean run of main to sign-off"; a new clone of
 9976680 and an empty folder, `make route` and then `make signoff` at `THREADS=12`, on the
